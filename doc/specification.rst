@@ -1,0 +1,593 @@
+partridge specification
+=======================
+
+partridge is the track-seed trigger chip of one tracker tower. It takes the
+strip hits of the tower's X and Y views from a 100 MHz link, fills a Hough
+accumulator of 16 slope bins by 64 intercept bins per view, finds the 3x3 local
+maxima after each event, pairs X peaks with Y peaks whose layer ranges overlap,
+and sends the pairs out as seeds with a trigger-accept. It is one flat chip in
+IHP SG13G2 with 68 pads, 12 SRAM macros and about 32,000 cells, clocked at
+133.3 MHz.
+
+The chip is one level, ``partridge``. The RTL top ``partridge`` holds the pads
+and one instance ``u_core`` of ``partridge_core``, which holds everything else.
+
+Data flow
+---------
+
+A hit word enters on the link, is registered at the pads on ``hit_clk`` and is
+written into its view's FIFO. Every later stage runs on ``core_clk``. The X and
+Y paths are identical up to the pairing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Function
+   * - ``hit_receiver``
+     - 1
+     - Registers the link word, writes a hit into its view's FIFO and an
+       end-of-event word into both, drives ``hit_busy``. Link clock.
+   * - ``hit_fifo``
+     - 2
+     - 256x32 two-port SRAM as an asynchronous FIFO. Gray pointers, two-flop
+       synchronizers.
+   * - ``vote_generator``
+     - 2
+     - Reads one hit every four cycles and drives four ``vote_lane``\ s.
+   * - ``vote_lane``
+     - 8
+     - One slope bin's intercept bin per cycle, in two stages.
+   * - ``vote_crossbar``
+     - 2
+     - Routes the four votes of a cycle into four bank queues, stalls the
+       lanes when a queue lacks room.
+   * - ``accumulator_bank``
+     - 8
+     - Vote queue, read-modify-write pipeline and one 256x16 two-port SRAM.
+   * - ``peak_finder``
+     - 2
+     - Scans and clears its view's four banks after each event and writes
+       the peaks into the peak list.
+   * - ``peak_list``
+     - 2
+     - 256x32 single-port SRAM with one event's peaks of one view.
+   * - ``scan_control``
+     - 1
+     - Starts the scan of both views when every bank has reached its
+       end-of-event marker and pairing has released the peak lists.
+   * - ``pairing``
+     - 1
+     - Holds up to ``PAIR_ENTRIES`` Y peaks and streams the X list past them.
+   * - ``seed_output``
+     - 1
+     - Seed FIFO, the 66.7 MHz seed port, ``seed_clk`` and
+       ``trigger_accept``.
+   * - ``spi_slave``, ``register_file``
+     - 1 each
+     - SPI slave and the core-clock registers behind it.
+   * - ``mbist``
+     - 1
+     - March C- over all 12 SRAMs. The compare logic sits in each SRAM
+       wrapper.
+
+Wrappers: ``sram_2p_256x32``, ``sram_2p_256x16``, ``sram_1p_256x32``,
+``clock_gate``, ``clock_mux``, ``clock_divider``, ``sync_2ff``,
+``reset_sync``. No other module below the top instantiates a kit cell. Every
+SRAM wrapper registers its read data in flip-flops at the macro pins, so a
+read issued in cycle ``c`` gives registered data in cycle ``c + 2``.
+
+Hit word and events
+-------------------
+
+A hit word is 18 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 17
+     - ``view``
+     - 0 for X, 1 for Y
+   * - 16
+     - ``end_of_event``
+     - 1 closes the event in both views; the other fields are ignored
+   * - 15:11
+     - ``layer``
+     - layer number, 0 to 31
+   * - 10:0
+     - ``strip``
+     - strip number, 0 to 2047
+
+An event is the hits sent between two end-of-event words. An event may be
+empty in one view or in both. A word transfers at a rising edge of ``hit_clk``
+at which ``hit_valid`` is high and ``hit_busy`` is low, both as seen at the
+pins at that edge. When ``hit_busy`` is high the word is refused and the
+readout must hold it. ``hit_busy`` is driven by a flip-flop on ``hit_clk``, so
+the readout sees it one edge ahead.
+
+Inside the chip the receiver registers ``hit_valid``, ``hit_data`` and the
+value of ``hit_busy`` at each edge, and writes the word into the FIFOs in the
+next cycle if it was valid and not refused. ``hit_busy`` rises when either FIFO
+has fewer than ``BUSY_MARGIN`` = 4 free entries counted with the words still in
+the receiver, and is high while the link domain is in reset and while BIST
+runs. The FIFO word is the hit word in bits 17:0 with bits 31:18 zero.
+
+Voting
+------
+
+Each view has a layer height table ``height[layer]`` of 12-bit unsigned values
+in units of the strip pitch. Slope bin ``s`` (0 to 15) stands for the slope
+``t(s) = c(s) / 16`` with the odd coefficient ``c(s) = 2s - 15``. For a hit
+at ``layer``, ``strip`` the vote of slope bin ``s`` is
+
+.. code-block:: text
+
+   u = 16 * strip - c(s) * height[layer]        (signed, 19 bits)
+   valid = 0 <= u < 32768
+   b = u[14:9]                                    (intercept bin, 0 to 63)
+
+A vote with ``valid`` low is dropped in the lane and takes no bank slot.
+
+Lane ``l`` (0 to 3) of a view computes slope bin ``s = 4k + l`` in the ``k``-th
+cycle of a hit (slope group ``k``, 0 to 3). A lane has two stages: the height
+lookup with the first multiply stage, then the last multiply stage with the
+subtraction, bin and range check.
+
+Accumulator cell and bank mapping
+---------------------------------
+
+An accumulator cell is 16 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Update by a vote of ``layer``
+   * - 15:10
+     - ``count``
+     - ``min(count + 1, 63)``
+   * - 9:5
+     - ``first``
+     - ``min(first, layer)``
+   * - 4:0
+     - ``last``
+     - ``max(last, layer)``
+
+An empty cell is ``count = 0``, ``first = 31``, ``last = 0`` (16'h03E0), so
+the first vote loads both layer fields through the same min and max.
+
+Cell ``(s, b)`` of a view lies in bank ``(b + r(s)) mod 4`` at address
+``{s[3:0], b[5:2]}``, with the rotation ``r(s) = (s[1:0] + s[3:2]) mod 4``.
+Four adjacent bins of a row are always in four banks. The rotation spreads the
+votes of a hit over the banks for every layer height. The choice is made with
+the reference model on the reference event set (see Throughput).
+
+Accumulator bank pipeline
+-------------------------
+
+Each bank takes one vote a cycle from the head of its queue, or straight from
+the crossbar when the queue is empty (bypass). The stages of a vote that reads
+in cycle ``t``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - t
+     - read address at the macro (R)
+   * - t+1
+     - read data registered at the pins (D); forward compares
+   * - t+2
+     - modify: forward mux, saturating increment, min and max (M)
+   * - t+3
+     - write address and data at the macro (W)
+
+The macro writes at the edge that ends W. A vote that reads in cycle ``t`` can
+therefore meet the results of the three votes that read in ``t-1``, ``t-2``
+and ``t-3``: the first two are not yet written and the third is written at the
+same edge as the read. In D the bank compares the vote's address with the
+addresses in M, W and the stage after W (X, which holds the last written
+address and data one cycle longer), and registers the result. In M the newest
+match wins: the value leaving M, else the one in W, else the one in X, else
+the read data. A read whose address equals the address being written in that
+cycle is not issued to the macro, so the macro never serves a read and a write
+of one address together. Votes to one cell commute, so a queue may apply them
+in any order, and every vote is counted exactly once.
+
+End-of-event marker and peak scan
+---------------------------------
+
+An end-of-event word reaches the lanes as a marker behind the last vote of the
+event and enters all four bank queues of its view. A bank stops when the
+marker reaches the head of its queue and its R, D, M and W stages are empty.
+It then takes neither a vote nor the bypass until the scan of that event has
+cleared the view's last cell, and then drops the marker. Votes of the next
+event wait in the queue, and the lanes stall once a queue lacks room.
+
+``scan_control`` starts the scan of both views together when all eight banks
+are stopped at a marker and pairing has released both peak lists. During the
+scan the peak finder owns both ports of its four banks. It reads address
+``a = 0 .. 255`` in order, which gives row ``s = a[7:4]`` and bins
+``4 a[3:0] .. 4 a[3:0] + 3`` from the four banks, and writes the empty value to
+each address behind the read. A scan takes 256 read cycles plus its pipeline.
+
+Peak rule. Cell ``(s, b)`` with count ``c`` is a peak when ``c`` is at least the
+view's threshold and, for each of its up to eight neighbours ``(s', b')``
+inside the grid, ``c > c'`` when the neighbour comes first in scan order
+(``s' < s``, or ``s' = s`` and ``b' < b``) and ``c >= c'`` otherwise.
+Neighbours outside the 16 x 64 grid are ignored. Of a plateau of equal counts
+the cell that comes first in scan order is the peak.
+
+A peak is written to the next address of the view's peak list, in scan order.
+The peak word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:26
+     - zero
+   * - 25:20
+     - ``count``
+   * - 19:15
+     - ``first``
+   * - 14:10
+     - ``last``
+   * - 9:6
+     - slope bin ``s``
+   * - 5:0
+     - intercept bin ``b``
+
+The 3x3 rule leaves at most 256 peaks in a 16 x 64 grid, so the list never
+overflows. After every release of the core reset and after BIST, both views
+run one clear-only scan (no peak writes) before the generators start, because
+the SRAMs power up with random contents.
+
+Pairing
+-------
+
+When a scan ends, pairing takes both peak lists (``nx`` X peaks, ``ny`` Y
+peaks) and releases them when it has finished. It works in passes. Pass ``p``
+loads Y peaks ``p * PAIR_ENTRIES`` up to ``PAIR_ENTRIES`` more into registers
+and then streams the X list in order. An X peak and a Y peak match when their
+layer ranges overlap in at least ``min_overlap`` layers:
+
+.. code-block:: text
+
+   overlap = min(x.last, y.last) - max(x.first, y.first) + 1
+   match   = overlap >= min_overlap
+
+Each X peak is held while a priority encoder issues its matches, lowest Y
+index first, one a cycle. Seeds therefore come in the order pass, X index, Y
+index. Pairing stalls while the seed FIFO is nearly full. With ``ny = 0`` or
+``nx = 0`` there is no pass and no seed. ``PAIR_ENTRIES`` is 16, and 8 to 32
+is allowed.
+
+Seed port
+---------
+
+A seed is two 16-bit words sent on consecutive rising edges of ``seed_clk``
+with ``seed_valid`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 15:0
+   * - 0
+     - ``{x_slope[3:0], x_bin[5:0], y_slope[3:0], y_bin[5:4]}``
+   * - 1
+     - ``{y_bin[3:0], overlap_first[4:0], overlap_last[4:0], event[1:0]}``
+
+``overlap_first`` and ``overlap_last`` bound the shared layers, and ``event``
+is the low two bits of the event number (events counted from 0 after reset).
+``trigger_accept`` is high with word 1 of the last seed of each event that
+has at least one seed, and low otherwise. The port sends at most one seed in
+two ``seed_clk`` cycles, which is one seed in four core cycles.
+
+``seed_div_clk`` is ``core_clk`` divided by two. ``seed_clk`` is
+``seed_div_clk`` on its output pad, a generated clock on the port. The seed
+port registers launch on the rising edge of ``seed_div_clk``. While the core
+is in reset, ``seed_clk`` is low and ``seed_data``, ``seed_valid`` and
+``trigger_accept`` are low.
+
+SPI and registers
+-----------------
+
+The SPI slave runs in mode 0 (``spi_sclk`` low when idle, ``spi_mosi``
+sampled on the rising edge). ``spi_miso`` changes after the rising edge and is
+sampled by the master on the next rising edge, so the first bit is driven from
+the fall of ``spi_cs_n``. Every frame is 32 bits, most significant first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits (in order sent)
+     - Content
+   * - 1
+     - ``read`` (1) or write (0)
+   * - 7
+     - register address
+   * - 8
+     - turnaround, ignored; ``spi_miso`` is 0
+   * - 16
+     - write data from the master, or read data from the slave
+
+A write takes effect only when all 32 bits have been received. A read frame
+samples the register when the address is complete, and the data crosses to
+the SPI domain during the eight turnaround bits. A frame cut short by
+``spi_cs_n`` does nothing. ``spi_miso`` is low while ``spi_cs_n`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x5048
+     - chip identifier
+   * - 0x01
+     - ``CONTROL``
+     - W
+     - 0
+     - bit 0 ``bist_start``: 1 starts BIST (reads 0)
+   * - 0x02
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 ``bist_busy``, bit 1 ``bist_done``, bit 2 ``bist_pass``, bit 3
+       ``clearing`` (clear-only scan in progress)
+   * - 0x03
+     - ``BIST_FAIL``
+     - R
+     - 0
+     - bit ``i`` set when macro ``i`` failed (0 to 3 X banks, 4 to 7 Y banks,
+       8 and 9 FIFO X and Y, 10 and 11 peak list X and Y)
+   * - 0x04
+     - ``THRESHOLD_X``
+     - RW
+     - 6
+     - 6-bit peak threshold of view X
+   * - 0x05
+     - ``THRESHOLD_Y``
+     - RW
+     - 6
+     - 6-bit peak threshold of view Y
+   * - 0x06
+     - ``MIN_OVERLAP``
+     - RW
+     - 3
+     - 5-bit pairing overlap count
+   * - 0x08
+     - ``EVENT_COUNT``
+     - RW
+     - 0
+     - events whose pairing finished, 16-bit, wraps
+   * - 0x09
+     - ``HIT_COUNT_X``
+     - RW
+     - 0
+     - X hits read from the FIFO, 16-bit, wraps
+   * - 0x0A
+     - ``HIT_COUNT_Y``
+     - RW
+     - 0
+     - Y hits read from the FIFO, 16-bit, wraps
+   * - 0x0B
+     - ``SEED_COUNT``
+     - RW
+     - 0
+     - seeds sent, 16-bit, wraps
+   * - 0x0C
+     - ``PEAK_COUNT``
+     - R
+     - 0
+     - peaks of the last scan, ``{ny[7:0], nx[7:0]}``
+   * - 0x40 to 0x5F
+     - ``HEIGHT_X[0..31]``
+     - RW
+     - reference geometry
+     - 12-bit layer height of view X
+   * - 0x60 to 0x7F
+     - ``HEIGHT_Y[0..31]``
+     - RW
+     - reference geometry
+     - 12-bit layer height of view Y
+
+Unused addresses read 0 and ignore writes. Unused upper data bits read 0. A
+counter written by SPI takes the written value; an increment in the same core
+cycle as the write is lost. A counter read returns its value in the core cycle
+in which the request was taken.
+
+The reference geometry, the reset value of the height tables, has 18 layers:
+``HEIGHT_X[i] = 64 + 144 i`` and ``HEIGHT_Y[i] = 72 + 144 i`` for ``i`` = 0
+to 17, and 0 for layers 18 to 31.
+
+Memory BIST
+-----------
+
+Writing ``bist_start`` starts March C- on all 12 macros in parallel through
+their BIST ports, at the core clock: up(w0); up(r0, w1); up(r1, w0);
+down(r0, w1); down(r1, w0); down(r0), with all-zero and all-one data. Each
+wrapper compares its registered read data with the expected value and keeps a
+sticky fail bit. BIST is started only with the readout stopped and no event in
+flight. While it runs ``hit_busy`` is high, the generators do not read the
+FIFOs, and ``seed_valid`` and ``trigger_accept`` stay low. When it ends,
+``bist_done`` is set and ``bist_pass`` is high when no macro failed. Both
+views then run a clear-only scan. The FIFO contents are lost, because
+``A_BIST_EN`` switches the FIFO's write port to the core clock. The chip must
+be reset with ``rst_n`` before traffic resumes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``core_clk``
+     - pad, southwest corner
+     - 7.5 ns
+     - everything but the link input, SPI shift logic and seed port
+   * - ``hit_clk``
+     - pad
+     - 10 ns
+     - ``hit_receiver``, FIFO write ports
+   * - ``spi_sclk``
+     - pad, runs only in a frame
+     - 100 ns
+     - ``spi_slave`` shift logic
+   * - ``seed_div_clk``
+     - ``core_clk`` divided by 2
+     - 15 ns
+     - seed port registers
+   * - ``seed_clk``
+     - ``seed_div_clk`` on the output pad
+     - 15 ns
+     - forwarded clock
+
+The three pad clocks are mutually asynchronous. The crossings are the FIFO
+pointers (Gray code, two flip-flops), the SPI request and acknowledge toggles
+(held data qualified by a synchronized toggle), the BIST-active level into the
+link domain (two flip-flops), the resets, and the static configuration.
+
+Resets
+------
+
+``rst_n`` is the chip reset. It is asserted asynchronously and released
+through a ``reset_sync`` in the core and link domains. It must be low for at
+least 40 ns (four ``hit_clk`` periods, five ``core_clk`` periods), and must be
+released while ``spi_cs_n`` is high. While it is low, and until the core has
+finished its clear-only scan, no event is processed. While the link domain is
+in reset ``hit_busy`` is high, so no word transfers. While the core domain is
+in reset the seed port sends nothing.
+
+``spi_cs_n`` high resets the SPI bit counter and shift register
+asynchronously. It must be high for at least 50 ns between frames. The request
+toggle, held address and data and the acknowledge synchronizer are reset by
+``rst_n`` alone. A reset of either kind ends any transfer in progress: a
+hit word not yet written to a FIFO is dropped, and an SPI frame that has not
+completed does nothing.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - ``core_clk`` at 50 ns on every flip-flop
+   * - ``capture``
+     - 1
+     - 0
+     - ``core_clk`` at 50 ns on every flip-flop
+   * - ``bist``
+     - 0
+     - 0
+     - as ``func``, with the macros' BIST enables held at 1
+
+In test mode ``clock_mux`` cells put ``core_clk`` on the link, SPI and seed
+domains, and ``rst_n`` reaches every flip-flop directly. There are 16 scan
+chains; chain ``i`` enters on ``hit_data[i]`` and leaves on ``seed_data[i]``.
+Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+
+Unit interfaces
+---------------
+
+The SRAM wrappers share one BIST bus from ``mbist``: ``bist_en`` (macro BIST
+enables), ``bist_write``, ``bist_read``, ``bist_addr[7:0]``, ``bist_data``
+(the data bit, copied to every bit), ``bist_compare`` (compare the registered
+read data in this cycle), ``bist_expect`` (expected bit) and ``bist_clear``
+(clear the fail bit). Each wrapper returns ``bist_fail``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+   * - ``sram_2p_256x16``, ``sram_2p_256x32``
+     - ``write_clk, write_en, write_addr[7:0], write_data[W-1:0],
+       read_clk, read_en, read_addr[7:0], read_data[W-1:0]`` (registered),
+       ``bist_clk`` and the BIST bus
+   * - ``sram_1p_256x32``
+     - ``clk, enable, write_en, addr[7:0], write_data[31:0],
+       read_data[31:0]`` (registered) and the BIST bus
+   * - ``hit_fifo``
+     - write side (``hit_clk``): ``write_rst_n, write_en, write_data[31:0],
+       free[8:0]``; read side (``core_clk``): ``read_rst_n, read_en, empty,
+       read_data[31:0]`` (valid two cycles after ``read_en``); BIST bus
+   * - ``clock_gate``
+     - ``clk, enable, test_enable, gated_clk``
+   * - ``clock_mux``
+     - ``clk_func, clk_test, select_test, clk_out``
+   * - ``clock_divider``
+     - ``clk, rst_n, clk_div`` (divide by two, output from a gate after the
+       divider register)
+   * - ``sync_2ff``
+     - ``clk, rst_n, d, q``
+   * - ``reset_sync``
+     - ``clk, rst_n_in, test_mode, rst_n_out``
+
+Throughput counters
+-------------------
+
+Each view has a 32-bit vote-cycle counter. It counts the core cycles from an
+event's first FIFO read of that view (inclusive) to the cycle of that event's
+last bank write in the view (inclusive), leaving out every cycle in which a
+peak scan runs. An event with no hits in the view counts nothing. An event of
+``n`` hits with no bank conflicts and no stall counts exactly
+``4 (n - 1) + 11`` cycles: one hit read every four cycles, and the last slope
+group written ten cycles after the last read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x10
+     - ``VOTE_CYCLES_X_LO``
+     - RW
+     - low half; a read also copies the high half into the shadow; any write
+       clears the whole counter
+   * - 0x11
+     - ``VOTE_CYCLES_X_HI``
+     - R
+     - high half, from the shadow
+   * - 0x12
+     - ``VOTE_CYCLES_Y_LO``
+     - RW
+     - as 0x10, view Y
+   * - 0x13
+     - ``VOTE_CYCLES_Y_HI``
+     - R
+     - as 0x11, view Y
+
+``vote_cycles_per_hit`` of a view is its counter divided by its hit count
+over a run, and the figure is the larger of the two views' values.
