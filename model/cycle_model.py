@@ -240,7 +240,7 @@ class View:
 
 def simulate(words, heights, events, min_overlap, rotate=pm.rotation, depth=QUEUE_DEPTH,
              stall_rule="free", scan_cycles=SCAN_CYCLES, pair_entries=pm.PAIR_ENTRIES,
-             link=False, eoe_slot=4, hold=False):
+             link=False, eoe_slot=4, hold=True):
     """Runs the words of one case and returns the counters and statistics."""
     views = [View(heights[view], rotate) for view in (0, 1)]
     event_total = sum(1 for word in words if not word & (1 << 19) and word & pm.END_OF_EVENT)
@@ -419,12 +419,12 @@ def height_sweep(depth=QUEUE_DEPTH, hits=100):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("case", nargs="?", default=os.path.join(REPOSITORY, "tests", "cases", "reference"))
-    parser.add_argument("--rotation", default="sum", choices=sorted(ROTATIONS))
+    parser.add_argument("--rotation", default="double", choices=sorted(ROTATIONS))
     parser.add_argument("--depth", type=int, default=QUEUE_DEPTH)
     parser.add_argument("--stall", default="free", choices=("free", "need"))
     parser.add_argument("--link", action="store_true", help="feed the FIFOs from the link at full rate")
-    parser.add_argument("--hold", action="store_true",
-                        help="read no hit of the next event before the scan starts")
+    parser.add_argument("--no-hold", dest="hold", action="store_false",
+                        help="read hits of the next event before the scan starts")
     parser.add_argument("--sweep", action="store_true", help="rotations against queue depths")
     parser.add_argument("--heights", action="store_true",
                         help="rotations on one-layer streams over all heights")

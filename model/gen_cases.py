@@ -425,7 +425,7 @@ BUILDERS = [build_reference, build_no_conflict, build_directed, build_pairing, b
 def expected_registers(case):
     chip = case.chip or case.run()
     addresses = [pm.ID, pm.THRESHOLD_X, pm.THRESHOLD_Y, pm.MIN_OVERLAP, pm.EVENT_COUNT,
-                 pm.HIT_COUNT_X, pm.HIT_COUNT_Y, pm.SEED_COUNT, pm.PEAK_COUNT]
+                 pm.HIT_COUNT_X, pm.HIT_COUNT_Y, pm.SEED_COUNT, pm.PEAK_COUNT_X, pm.PEAK_COUNT_Y]
     if case.exact_vote_cycles:
         chip.vote_cycles = exact_vote_cycles(case, chip)
         addresses += [pm.VOTE_CYCLES_X_LO, pm.VOTE_CYCLES_X_HI, pm.VOTE_CYCLES_Y_LO, pm.VOTE_CYCLES_Y_HI]

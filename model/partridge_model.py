@@ -26,7 +26,8 @@ EVENT_COUNT = 0x08
 HIT_COUNT_X = 0x09
 HIT_COUNT_Y = 0x0A
 SEED_COUNT = 0x0B
-PEAK_COUNT = 0x0C
+PEAK_COUNT_X = 0x0C
+PEAK_COUNT_Y = 0x0D
 VOTE_CYCLES_X_LO = 0x10
 VOTE_CYCLES_X_HI = 0x11
 VOTE_CYCLES_Y_LO = 0x12
@@ -76,7 +77,7 @@ def coefficient(slope):
 
 
 def rotation(slope):
-    return ((slope & 3) + (slope >> 2)) & 3
+    return ((slope & 3) + 2 * (slope >> 2)) & 3
 
 
 def vote(strip, height, slope):
@@ -224,7 +225,7 @@ class Partridge:
         self.event_count = 0
         self.hit_count = [0, 0]
         self.seed_count = 0
-        self.peak_count = 0
+        self.peak_count = [0, 0]
         self.vote_cycles = [0, 0]
         self.vote_cycles_shadow = [0, 0]
         self.event_number = 0
@@ -268,8 +269,8 @@ class Partridge:
             return self.hit_count[address - HIT_COUNT_X]
         if address == SEED_COUNT:
             return self.seed_count
-        if address == PEAK_COUNT:
-            return self.peak_count
+        if address in (PEAK_COUNT_X, PEAK_COUNT_Y):
+            return self.peak_count[address - PEAK_COUNT_X]
         if address in (VOTE_CYCLES_X_LO, VOTE_CYCLES_Y_LO):
             view = (address - VOTE_CYCLES_X_LO) // 2
             self.vote_cycles_shadow[view] = (self.vote_cycles[view] >> 16) & 0xFFFF
@@ -298,7 +299,7 @@ class Partridge:
     def end_event(self):
         peaks = [find_peaks(self.grids[view], self.thresholds[view]) for view in (0, 1)]
         self.grids = [empty_grid(), empty_grid()]
-        self.peak_count = (len(peaks[VIEW_Y]) & 0xFF) << 8 | (len(peaks[VIEW_X]) & 0xFF)
+        self.peak_count = [len(peaks[VIEW_X]), len(peaks[VIEW_Y])]
 
         seeds = pair_peaks(peaks[VIEW_X], peaks[VIEW_Y], self.min_overlap,
                            self.event_number, self.pair_entries)

@@ -25,7 +25,7 @@ module pairing #(
     output reg  [31:0] seed,
     output reg         seed_last,
     output reg         event_done,
-    output reg  [15:0] peak_count
+    output reg  [17:0] peak_count
 );
 
     localparam [1:0] STATE_IDLE = 2'd0;
@@ -146,7 +146,7 @@ module pairing #(
             total_y <= 9'd0;
             event_tag <= 2'd0;
             pass_base <= 9'd0;
-            peak_count <= 16'd0;
+            peak_count <= 18'd0;
             y_issue <= {INDEX_BITS{1'b0}};
             y_pipe_valid <= 2'b00;
             y_pipe_slot0 <= {SLOT_BITS{1'b0}};
@@ -214,7 +214,7 @@ module pairing #(
                         total_x <= count_x;
                         total_y <= count_y;
                         event_tag <= event_number;
-                        peak_count <= {count_y[7:0], count_x[7:0]};
+                        peak_count <= {count_y, count_x};
                         pass_base <= 9'd0;
                         y_issue <= {INDEX_BITS{1'b0}};
                         y_valid <= {PAIR_ENTRIES{1'b0}};

@@ -179,7 +179,7 @@ module partridge_core (
     wire         hit_read_x;
     wire         hit_read_y;
     wire         seed_sent;
-    wire [15:0]  peak_count;
+    wire [17:0]  peak_count;
     wire         vote_active_x;
     wire         vote_active_y;
     wire         clearing;

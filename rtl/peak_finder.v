@@ -51,7 +51,7 @@ module peak_finder (
     assign scan_read_address = step[7:0];
 
     // un-rotate the bank order of the row
-    wire [1:0] data_rotation = slope_delay2[1:0] + slope_delay2[3:2];
+    wire [1:0] data_rotation = slope_delay2[1:0] + {slope_delay2[2], 1'b0};
     wire [63:0] arriving_cells;
 
     genvar bin;

@@ -25,7 +25,7 @@ module register_file (
     input  wire         hit_read_x,
     input  wire         hit_read_y,
     input  wire         seed_sent,
-    input  wire [15:0]  peak_count,
+    input  wire [17:0]  peak_count,
     input  wire         vote_active_x,
     input  wire         vote_active_y,
     input  wire         bist_busy,
@@ -46,7 +46,8 @@ module register_file (
     localparam [6:0] ADDR_HIT_COUNT_X    = 7'h09;
     localparam [6:0] ADDR_HIT_COUNT_Y    = 7'h0A;
     localparam [6:0] ADDR_SEED_COUNT     = 7'h0B;
-    localparam [6:0] ADDR_PEAK_COUNT     = 7'h0C;
+    localparam [6:0] ADDR_PEAK_COUNT_X   = 7'h0C;
+    localparam [6:0] ADDR_PEAK_COUNT_Y   = 7'h0D;
     localparam [6:0] ADDR_VOTE_CYCLES_XL = 7'h10;
     localparam [6:0] ADDR_VOTE_CYCLES_XH = 7'h11;
     localparam [6:0] ADDR_VOTE_CYCLES_YL = 7'h12;
@@ -254,7 +255,8 @@ module register_file (
                 ADDR_HIT_COUNT_X:    read_value = hit_count_x;
                 ADDR_HIT_COUNT_Y:    read_value = hit_count_y;
                 ADDR_SEED_COUNT:     read_value = seed_count;
-                ADDR_PEAK_COUNT:     read_value = peak_count;
+                ADDR_PEAK_COUNT_X:   read_value = {7'd0, peak_count[8:0]};
+                ADDR_PEAK_COUNT_Y:   read_value = {7'd0, peak_count[17:9]};
                 ADDR_VOTE_CYCLES_XL: read_value = vote_cycles_x[15:0];
                 ADDR_VOTE_CYCLES_XH: read_value = vote_cycles_x_shadow;
                 ADDR_VOTE_CYCLES_YL: read_value = vote_cycles_y[15:0];

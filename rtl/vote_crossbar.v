@@ -27,7 +27,7 @@ module vote_crossbar (
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
             wire [3:0] slope = lane_slope[4*lane +: 4];
             wire [5:0] bin = lane_bin[6*lane +: 6];
-            wire [1:0] rotation = slope[1:0] + slope[3:2];
+            wire [1:0] rotation = slope[1:0] + {slope[2], 1'b0};
             wire [1:0] target = bin[1:0] + rotation;
 
             assign vote_address[8*lane +: 8] = {slope, bin[5:2]};

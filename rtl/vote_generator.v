@@ -57,9 +57,12 @@ module vote_generator (
     assign issue_strip = source_hit[10:0];
     assign issue_height = height_table[issue_layer * 12 +: 12];
 
-    // The view may run one event ahead of its banks, never two.
+    // Hits of the next event are read only once the scan of the closed event has started, so
+    // its vote window never overlaps the one before.
+    wire next_event_open = markers_outstanding == 2'd0 || (markers_outstanding == 2'd1 && scan_running);
+
     assign fifo_read_en = !hold && !stall && !fifo_empty && read_pending == 2'b00 && !next_valid
-                          && markers_outstanding != 2'd2 && (!active || group[1]);
+                          && next_event_open && (!active || group[1]);
 
     assign hit_read = arriving && !arriving_marker;
 
