@@ -162,10 +162,10 @@ An empty cell is ``count = 0``, ``first = 31``, ``last = 0`` (16'h03E0), so
 the first vote loads both layer fields through the same min and max.
 
 Cell ``(s, b)`` of a view lies in bank ``(b + r(s)) mod 4`` at address
-``{s[3:0], b[5:2]}``, with the rotation ``r(s) = (s[1:0] + s[3:2]) mod 4``.
+``{s[3:0], b[5:2]}``, with the rotation ``r(s) = (s[1:0] + 2 s[3:2]) mod 4``.
 Four adjacent bins of a row are always in four banks. The rotation spreads the
-votes of a hit over the banks for every layer height. The choice is made with
-the reference model on the reference event set (see Throughput).
+votes of a hit over the banks for every layer height. It was chosen with the
+cycle model (see Throughput).
 
 Accumulator bank pipeline
 -------------------------
@@ -207,8 +207,10 @@ An end-of-event word reaches the lanes as a marker behind the last vote of the
 event and enters all four bank queues of its view. A bank stops when the
 marker reaches the head of its queue and its R, D, M and W stages are empty.
 It then takes neither a vote nor the bypass until the scan of that event has
-cleared the view's last cell, and then drops the marker. Votes of the next
-event wait in the queue, and the lanes stall once a queue lacks room.
+cleared the view's last cell, and then drops the marker. A generator that has
+issued an end-of-event marker reads no hit of the next event until the scan of
+the closed event has started. During the scan it reads on, the votes of the
+next event wait in the queues, and the lanes stall once a queue lacks room.
 
 ``scan_control`` starts the scan of both views together when all eight banks
 are stopped at a marker and pairing has released both peak lists. During the
@@ -221,8 +223,11 @@ Peak rule. Cell ``(s, b)`` with count ``c`` is a peak when ``c`` is at least the
 view's threshold and, for each of its up to eight neighbours ``(s', b')``
 inside the grid, ``c > c'`` when the neighbour comes first in scan order
 (``s' < s``, or ``s' = s`` and ``b' < b``) and ``c >= c'`` otherwise.
-Neighbours outside the 16 x 64 grid are ignored. Of a plateau of equal counts
-the cell that comes first in scan order is the peak.
+Neighbours outside the 16 x 64 grid are ignored. Two neighbouring cells are
+never both peaks, so a grid holds at most 256. A plateau of equal counts gives
+its first cell in scan order as a peak, and a further cell of the plateau only
+when none of that cell's own neighbours that come first has its count (a
+V-shaped plateau, for example, gives two).
 
 A peak is written to the next address of the view's peak list, in scan order.
 The peak word:
@@ -391,10 +396,15 @@ the SPI domain during the eight turnaround bits. A frame cut short by
      - 0
      - seeds sent, 16-bit, wraps
    * - 0x0C
-     - ``PEAK_COUNT``
+     - ``PEAK_COUNT_X``
      - R
      - 0
-     - peaks of the last scan, ``{ny[7:0], nx[7:0]}``
+     - X peaks of the last scan, 9-bit
+   * - 0x0D
+     - ``PEAK_COUNT_Y``
+     - R
+     - 0
+     - Y peaks of the last scan, 9-bit
    * - 0x40 to 0x5F
      - ``HEIGHT_X[0..31]``
      - RW
@@ -536,7 +546,7 @@ read data in this cycle), ``bist_expect`` (expected bit) and ``bist_clear``
        ``bist_clk`` and the BIST bus
    * - ``sram_1p_256x32``
      - ``clk, enable, write_en, addr[7:0], write_data[31:0],
-       read_data[31:0]`` (registered) and the BIST bus
+       read_data[31:0]`` (registered), ``bist_clk`` and the BIST bus
    * - ``hit_fifo``
      - write side (``hit_clk``): ``write_rst_n, write_en, write_data[31:0],
        free[8:0]``; read side (``core_clk``): ``read_rst_n, read_en, empty,
@@ -546,12 +556,125 @@ read data in this cycle), ``bist_expect`` (expected bit) and ``bist_clear``
    * - ``clock_mux``
      - ``clk_func, clk_test, select_test, clk_out``
    * - ``clock_divider``
-     - ``clk, rst_n, clk_div`` (divide by two, output from a gate after the
-       divider register)
+     - ``clk, rst_n, clk_div, phase`` (divide by two, ``clk_div`` from a
+       buffer cell after the divider register, ``phase`` high in the core
+       cycle that ends with the fall of ``clk_div``)
    * - ``sync_2ff``
      - ``clk, rst_n, d, q``
    * - ``reset_sync``
      - ``clk, rst_n_in, test_mode, rst_n_out``
+
+Throughput
+----------
+
+A view reads one hit every four cycles, and each bank takes one vote a cycle,
+so voting keeps pace with the FIFO only while every slope group spreads its
+votes over the four banks. Votes that crowd into one bank wait in its queue.
+The rotation ``r(s)``, the queue depth and the read rule of the generators
+were chosen with the cycle model (``model/cycle_model.py``) on the reference
+event set, against the goal of ``vote_cycles_per_hit`` at most 5.0.
+
+Reference event set
+~~~~~~~~~~~~~~~~~~~
+
+The set is the case ``reference`` in ``tests/cases``, written by
+``model/gen_cases.py`` from a fixed seed with the registers at their reset
+values. It uses the reference geometry (18 layers, 2048 strips, heights in
+strip pitches). In each event a photon converts just below a layer between 0
+and 11, and two tracks open from the vertex upward through every later layer,
+with their own projected slopes in each view. The mean slope of the pair lies
+between -0.75 and 0.75 strips per unit of height, and the two tracks differ by
+0.03 to 0.2. Each layer fires with a probability of 0.95, and one to four noise
+hits are added per view. Hits are sent by layer, X before Y, and the
+end-of-event word closes the event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Events
+     - 400
+   * - Link words
+     - 19,422
+   * - Hits X, Y
+     - 9,458 and 9,564 (10 to 39 per view and event)
+   * - Seeds
+     - 578, in 292 events
+
+Cycle model
+~~~~~~~~~~~
+
+The model follows the stage table cycle by cycle: FIFO read, hit register, the
+two lane stages, crossbar with bank read or queue write, then D, M and W. A
+vote to an empty queue goes straight to the bank read. The end-of-event word
+takes one read slot and enters all four queues of its view as a marker. A bank
+stops once the marker is at the head of its queue and its pipeline is empty.
+The scan of both views starts when all eight banks have stopped and pairing
+has released the lists, and takes 262 cycles. Pairing time is estimated from
+its passes and matches. The link is taken to keep both FIFOs from running
+empty, and a run with the link modelled at full rate gives the same figure.
+
+With the rotation, depth and read rule of this specification the model gives
+4.18 for X and 4.17 for Y, so the figure is 4.18. An event with no conflict
+and no wait would give 4.30 with the old read rule, and the floor on this set
+is set by the 11 fill cycles of each event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``r(s)``
+     - Depth 4
+     - Depth 6
+     - Depth 8
+     - Depth 12
+     - One layer, worst
+   * - 0
+     - 6.60
+     - 4.49
+     - 4.15
+     - 3.93
+     - 12.99
+   * - ``s[1:0]``
+     - 6.68
+     - 4.40
+     - 4.12
+     - 3.91
+     - 12.12
+   * - ``(s[1:0] + s[3:2]) mod 4``
+     - 6.68
+     - 4.62
+     - 4.31
+     - 4.04
+     - 9.13
+   * - ``(s[1:0] + 2 s[3:2]) mod 4``
+     - 6.68
+     - 4.50
+     - 4.18
+     - 3.97
+     - 5.95
+   * - ``s[1:0] xor s[3:2]``
+     - 6.63
+     - 4.65
+     - 4.27
+     - 4.03
+     - 6.17
+
+The last column takes one layer at a time, with 100 hits at each height from 0
+to 4080 in steps of 16, at depth 8, because the height table is programmable
+and the rotation must hold on another geometry. The plain interleave and
+``s[1:0]`` do well on the reference set but put all 16 votes of a hit into one
+bank at some height (0 for the first, near 256 for the second). The chosen
+rotation has the best worst case. A depth of 4 fails, because the stall rule
+then holds the lanes whenever a queue holds anything, and 12 gains little over
+8.
+
+The read rule matters more than the rotation. When the generators may read the
+next event's hits before its scan starts, a view that finishes first reads
+them and then waits for the other view, and those cycles count for the next
+event. That rule gives 4.74. A stall rule that stalls only when a bank lacks
+room for its own votes of the group would give 4.02, and is left as the next
+step if margin is needed.
 
 Throughput counters
 -------------------
@@ -559,7 +682,8 @@ Throughput counters
 Each view has a 32-bit vote-cycle counter. It counts the core cycles from an
 event's first FIFO read of that view (inclusive) to the cycle of that event's
 last bank write in the view (inclusive), leaving out every cycle in which a
-peak scan runs. An event with no hits in the view counts nothing. An event of
+peak scan runs (the 257 cycles in which the peak finders own the banks). A
+cycle is counted once even where two events' windows meet. An event with no hits in the view counts nothing. An event of
 ``n`` hits with no bank conflicts and no stall counts exactly
 ``4 (n - 1) + 11`` cycles: one hit read every four cycles, and the last slope
 group written ten cycles after the last read.
