@@ -272,7 +272,7 @@ layer ranges overlap in at least ``min_overlap`` layers:
 Each X peak is held while a priority encoder issues its matches, lowest Y
 index first, one a cycle. Seeds therefore come in the order pass, X index, Y
 index. Pairing stalls while the seed FIFO is nearly full. With ``ny = 0`` or
-``nx = 0`` there is no pass and no seed. ``PAIR_ENTRIES`` is 16, and 8 to 32
+``nx = 0`` there is no pass and no seed. ``PAIR_ENTRIES`` is 8, and 8 to 32
 is allowed.
 
 Seed port

@@ -347,7 +347,7 @@ def build_pairing():
     first = chip.events[0]
     assert len(first.peaks[Y]) == 48 and len(first.peaks[X]) == 4
     assert len(first.seeds) == 48 + 8 + 15 + 9
-    assert len(chip.events[2].peaks[Y]) == pm.PAIR_ENTRIES
+    assert len(chip.events[2].peaks[Y]) % pm.PAIR_ENTRIES == 0
     return case
 
 

@@ -5,7 +5,7 @@
 // issued lowest Y index first, one a cycle. We hold every seed back by one, so the last seed of
 // the event can still be flagged when pairing finds nothing after it.
 module pairing #(
-    parameter PAIR_ENTRIES = 16
+    parameter PAIR_ENTRIES = 8
 ) (
     input  wire        clk,
     input  wire        rst_n,
