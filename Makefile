@@ -1,0 +1,92 @@
+# partridge build: synthesis, floorplan, placement
+
+FLOW_DIR := build/flow
+NETLIST ?= build/synth/partridge.v
+SDC ?= constraints/func.sdc
+RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/partridge/base
+STAMPS := $(FLOW_DIR)/stamps
+PYTHON ?= python3
+
+-include tools/synth.mk
+include tools/flow.mk
+
+.PHONY: all synth floorplan place cts route gds timing picture check check-fails clean FORCE
+.DELETE_ON_ERROR:
+all: place
+
+synth: $(NETLIST)
+
+# A stage is redone when the hash of its inputs changes. The hash file is rewritten
+# only then, so make sees no change when a file is merely touched.
+define inputs_hash
+$(STAMPS)/$(1).hash: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ cat $(2); echo "$(NETLIST) $(SDC) $(THREADS)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/flow.mk flow/pads.tcl flow/tracks.tcl \
+  flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
+CTS_INPUTS := $(STAMPS)/place.hash
+ROUTE_INPUTS := $(STAMPS)/cts.hash
+GDS_INPUTS := $(STAMPS)/route.hash
+
+$(eval $(call inputs_hash,floorplan,$(FLOOR_INPUTS)))
+$(eval $(call inputs_hash,place,$(PLACE_INPUTS)))
+$(eval $(call inputs_hash,cts,$(CTS_INPUTS)))
+$(eval $(call inputs_hash,route,$(ROUTE_INPUTS)))
+$(eval $(call inputs_hash,gds,$(GDS_INPUTS)))
+
+# Floorplan: pads, scan flops, SRAMs, rows and power grid
+floorplan: $(FLOW_DIR)/floorplan.def
+$(FLOW_DIR)/floorplan.def: $(STAMPS)/floorplan.hash
+	rm -rf $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
+
+# Placement: global, scan stitching, repair and detailed
+place: $(FLOW_DIR)/placed.def
+$(FLOW_DIR)/placed.def: $(STAMPS)/place.hash $(FLOW_DIR)/floorplan.def
+	$(ORFS) do-place
+	ODB=$(RESULTS)/3_3_place_gp.odb DEF=$(FLOW_DIR)/global_placed.def $(PNR_SCRIPT) flow/write_def.tcl
+	ODB=$(RESULTS)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
+
+cts: $(FLOW_DIR)/cts.def
+$(FLOW_DIR)/cts.def: $(STAMPS)/cts.hash $(FLOW_DIR)/placed.def
+	$(ORFS) do-cts
+	ODB=$(RESULTS)/4_cts.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
+
+route: $(FLOW_DIR)/routed.def
+$(FLOW_DIR)/routed.def: $(STAMPS)/route.hash $(FLOW_DIR)/cts.def
+	$(ORFS) do-route
+	ODB=$(RESULTS)/5_route.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.hash $(FLOW_DIR)/routed.def
+	$(ORFS) do-finish
+
+# Reports on the placed design
+timing: $(FLOW_DIR)/placed_timing.rpt
+$(FLOW_DIR)/placed_timing.rpt: $(FLOW_DIR)/placed.def
+	ODB=$(RESULTS)/3_place.odb SDC_FILE=$(RESULTS)/3_place.sdc \
+	  LIB_FILES="$$($(ORFS) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(PNR_SCRIPT) flow/report_timing.tcl > $@
+	tail -n 20 $@
+
+picture: $(FLOW_DIR)/placed.png
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def
+	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+check: $(FLOW_DIR)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+# The check must fail on a floorplan with one bank turned upside down.
+check-fails: $(FLOW_DIR)/placed.def
+	sed -E '0,/u_bank.u_sram.u_macro RM_IHPSG13_2P_256x16_c2_bm_bist \+ FIXED \( ([0-9]+) ([0-9]+) \) FS/s//u_bank.u_sram.u_macro RM_IHPSG13_2P_256x16_c2_bm_bist + FIXED ( \1 \2 ) N/' \
+	  $< > $(FLOW_DIR)/rotated_bank.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/rotated_bank.def --config flow/config.mk

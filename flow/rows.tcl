@@ -1,0 +1,5 @@
+# Rows around the SRAMs
+
+# A strip left between two halos is too narrow to feed from the grid, so it gets no rows.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 30

@@ -1,0 +1,107 @@
+# Scan chains stitched by location after global placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 16
+set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+
+proc pad_of_port { block port_name } {
+  set port [$block findBTerm $port_name]
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    utl::error FLW 401 "Port $port_name is missing."
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isPad] } {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 402 "Port $port_name has no pad."
+}
+
+proc net_on_pin { block inst pin_name new_name } {
+  set iterm [$inst findITerm $pin_name]
+  if { [$iterm getNet] == "NULL" } {
+    $iterm connect [odb::dbNet_create $block $new_name]
+  }
+  return [$iterm getNet]
+}
+
+proc center_of { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Scan flops still open on their scan input
+set flops {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0 } {
+    continue
+  }
+  if { [[$inst findITerm SCD] getNet] != "NULL" } {
+    continue
+  }
+  lassign [center_of $inst] x y
+  lappend flops [list $inst $x $y]
+}
+set flop_count [llength $flops]
+if { $flop_count < $chain_count } {
+  utl::error FLW 403 "Only $flop_count scan flops found."
+}
+
+# Equal horizontal bands from south to north, one chain each
+set test_mode_net [net_on_pin $block [pad_of_port $block test_mode] p2c test_mode_core]
+set flops [lsort -integer -index 2 $flops]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr { $chain * $flop_count / $chain_count }]
+  set last [expr { ($chain + 1) * $flop_count / $chain_count - 1 }]
+  set band [lsort -integer -index 1 [lrange $flops $first $last]]
+
+  # Run from the end of the band nearer the scan input pad
+  set in_pad [pad_of_port $block "hit_data\[$chain\]"]
+  set in_x [lindex [center_of $in_pad] 0]
+  if { abs($in_x - [lindex $band end 1]) < abs($in_x - [lindex $band 0 1]) } {
+    set band [lreverse $band]
+  }
+
+  # A chain must not end on the first stage of a synchronizer, so a plain flop is moved to its end.
+  for {set index [expr { [llength $band] - 1 }]} {$index >= 0} {incr index -1} {
+    if { ![string match -nocase *sync* [[lindex $band $index 0] getName]] } {
+      break
+    }
+  }
+  if { $index < 0 } {
+    utl::error FLW 404 "Chain $chain holds only synchronizer flops."
+  }
+  set band [concat [lreplace $band $index $index] [list [lindex $band $index]]]
+
+  # Stitch
+  set previous_net [net_on_pin $block $in_pad p2c "scan_in_$chain"]
+  foreach entry $band {
+    set flop [lindex $entry 0]
+    [$flop findITerm SCD] connect $previous_net
+    set previous_net [net_on_pin $block $flop Q "scan_q_[$flop getId]"]
+  }
+
+  # Test-mode mux ahead of the scan output pad, placed just inside the core next to the pad
+  set out_pad [pad_of_port $block "seed_data\[$chain\]"]
+  set c2p [$out_pad findITerm c2p]
+  set functional_net [$c2p getNet]
+  set mux [odb::dbInst_create $block [$db findMaster sg13g2_mux2_1] "scan_out_mux_$chain"]
+  set mux_net [odb::dbNet_create $block "scan_out_$chain"]
+  $c2p disconnect
+  $c2p connect $mux_net
+  [$mux findITerm X] connect $mux_net
+  [$mux findITerm A0] connect $functional_net
+  [$mux findITerm A1] connect $previous_net
+  [$mux findITerm S] connect $test_mode_net
+
+  set core [$block getCoreArea]
+  set inset [ord::microns_to_dbu 20]
+  lassign [center_of $out_pad] pad_x pad_y
+  set mux_x [expr { min(max($pad_x, [$core xMin] + $inset), [$core xMax] - $inset) }]
+  set mux_y [expr { min(max($pad_y, [$core yMin] + $inset), [$core yMax] - $inset) }]
+  $mux setLocation $mux_x $mux_y
+  $mux setPlacementStatus PLACED
+
+  utl::info FLW 405 "Chain $chain: [llength $band] flops, hit_data\[$chain\] to seed_data\[$chain\]."
+}
