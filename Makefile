@@ -45,10 +45,12 @@ $(FLOW_DIR)/floorplan.def: $(STAMPS)/floorplan.hash
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
 
-# Placement: global, scan stitching, repair and detailed
+# Placement: global, scan stitching, repair and detailed, then timing repair on
+# the legal placement. The clock tree starts from the repaired database.
 place: $(FLOW_DIR)/placed.def
 $(FLOW_DIR)/placed.def: $(STAMPS)/place.hash $(FLOW_DIR)/floorplan.def
-	$(ORFS) do-place
+	$(ORFS) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	ODB=$(RESULTS)/3_3_place_gp.odb DEF=$(FLOW_DIR)/global_placed.def $(PNR_SCRIPT) flow/write_def.tcl
 	ODB=$(RESULTS)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
 

@@ -36,6 +36,8 @@ module vote_generator (
     reg         next_valid;
     reg         next_marker;
     reg  [15:0] next_hit;
+    reg  [11:0] current_height;
+    reg  [11:0] next_height;
     reg  [1:0]  markers_outstanding;
     reg         event_has_hits;
 
@@ -55,7 +57,13 @@ module vote_generator (
     assign issue_group = active ? group : 2'd0;
     assign issue_layer = source_hit[15:11];
     assign issue_strip = source_hit[10:0];
-    assign issue_height = height_table[issue_layer * 12 +: 12];
+
+    // The height is looked up as a word arrives from the FIFO and kept with the hit, so the lane's
+    // first stage sees a register or one table lookup, never a lookup behind the source mux.
+    wire [11:0] fifo_height = height_table[fifo_read_data[15:11] * 12 +: 12];
+    wire [11:0] source_height = active ? current_height : (next_valid ? next_height : fifo_height);
+
+    assign issue_height = source_height;
 
     // Hits of the next event are read only once the scan of the closed event has started, so
     // its vote window never overlaps the one before.
@@ -72,9 +80,11 @@ module vote_generator (
             active <= 1'b0;
             group <= 2'd0;
             current_hit <= 16'd0;
+            current_height <= 12'd0;
             next_valid <= 1'b0;
             next_marker <= 1'b0;
             next_hit <= 16'd0;
+            next_height <= 12'd0;
             markers_outstanding <= 2'd0;
             event_has_hits <= 1'b0;
         end else begin
@@ -87,6 +97,7 @@ module vote_generator (
                         active <= 1'b0;
                 end else begin
                     current_hit <= source_hit;
+                    current_height <= source_height;
                     active <= 1'b1;
                     group <= 2'd1;
                 end
@@ -99,6 +110,7 @@ module vote_generator (
                 next_valid <= 1'b1;
                 next_marker <= arriving_marker;
                 next_hit <= fifo_read_data[15:0];
+                next_height <= fifo_height;
             end
 
             if (arriving)

@@ -27,19 +27,28 @@ module vote_lane #(
     // |c(s)| = 2m + 1, and c(s) is negative below s = 8
     wire [2:0] half_magnitude = slope[3] ? slope[2:0] : ~slope[2:0];
 
-    // first multiply stage
-    wire [13:0] low_product = {2'b00, issue_height}
-                            + (half_magnitude[0] ? {1'b0, issue_height, 1'b0} : 14'd0);
-    wire [15:0] high_product = (half_magnitude[1] ? {2'b00, issue_height, 2'b00} : 16'd0)
-                             + (half_magnitude[2] ? {1'b0, issue_height, 3'b000} : 16'd0);
+    // first multiply stage: the four partial products of |c(s)| * height, reduced to a sum and a
+    // carry word by two carry-save levels, so no carry runs the length of the word in this stage
+    wire [15:0] partial0 = {4'b0000, issue_height};
+    wire [15:0] partial1 = half_magnitude[0] ? {3'b000, issue_height, 1'b0} : 16'd0;
+    wire [15:0] partial2 = half_magnitude[1] ? {2'b00, issue_height, 2'b00} : 16'd0;
+    wire [15:0] partial3 = half_magnitude[2] ? {1'b0, issue_height, 3'b000} : 16'd0;
+
+    wire [15:0] level1_sum = partial0 ^ partial1 ^ partial2;
+    wire [15:0] level1_carry = (partial0 & partial1) | (partial0 & partial2) | (partial1 & partial2);
+    wire [15:0] level1_carry_shifted = {level1_carry[14:0], 1'b0};
+
+    wire [15:0] level2_sum = level1_sum ^ level1_carry_shifted ^ partial3;
+    wire [15:0] level2_carry = (level1_sum & level1_carry_shifted) | (level1_sum & partial3)
+                             | (level1_carry_shifted & partial3);
 
     reg        first_valid;
     reg        first_marker;
     reg [3:0]  first_slope;
     reg [4:0]  first_layer;
     reg [10:0] first_strip;
-    reg [13:0] first_low;
-    reg [15:0] first_high;
+    reg [15:0] first_sum;
+    reg [15:0] first_carry;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -48,24 +57,32 @@ module vote_lane #(
             first_slope <= 4'd0;
             first_layer <= 5'd0;
             first_strip <= 11'd0;
-            first_low <= 14'd0;
-            first_high <= 16'd0;
+            first_sum <= 16'd0;
+            first_carry <= 16'd0;
         end else if (!stall) begin
             first_valid <= issue_valid;
             first_marker <= issue_marker;
             first_slope <= slope;
             first_layer <= issue_layer;
             first_strip <= issue_strip;
-            first_low <= low_product;
-            first_high <= high_product;
+            first_sum <= level2_sum;
+            first_carry <= level2_carry;
         end
     end
 
     // last multiply stage, subtraction and range
-    wire [16:0] product = {3'b000, first_low} + {1'b0, first_high};
+    // The product |c| * height is first_sum + 2 * first_carry and stays below 2^16. For a positive
+    // c(s) it is subtracted as the inverted words plus two, one in the free low bit of the carry
+    // word and one as the adder's carry in.
+    wire        subtract = first_slope[3];
     wire [18:0] scaled_strip = {4'b0000, first_strip, 4'b0000};
-    wire [18:0] offset = first_slope[3] ? scaled_strip - {2'b00, product}
-                                        : scaled_strip + {2'b00, product};
+    wire [18:0] term_sum = {3'b000, first_sum} ^ {19{subtract}};
+    wire [18:0] term_carry = {2'b00, first_carry, 1'b0} ^ {19{subtract}};
+
+    wire [18:0] level3_sum = scaled_strip ^ term_sum ^ term_carry;
+    wire [18:0] level3_carry = (scaled_strip & term_sum) | (scaled_strip & term_carry) | (term_sum & term_carry);
+    wire [18:0] offset = level3_sum + {level3_carry[17:0], subtract} + {18'd0, subtract};
+
     wire in_range = offset[18:15] == 4'b0000;
     wire unused_offset_low = ^offset[8:0];
 
