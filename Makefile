@@ -10,7 +10,7 @@ PYTHON ?= python3
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds timing picture check check-fails clean FORCE
+.PHONY: all synth floorplan place cts route gds timing picture check check-fails check-placed ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -92,3 +92,22 @@ check-fails: $(FLOW_DIR)/placed.def
 	sed -E '0,/u_bank.u_sram.u_macro RM_IHPSG13_2P_256x16_c2_bm_bist \+ FIXED \( ([0-9]+) ([0-9]+) \) FS/s//u_bank.u_sram.u_macro RM_IHPSG13_2P_256x16_c2_bm_bist + FIXED ( \1 \2 ) N/' \
 	  $< > $(FLOW_DIR)/rotated_bank.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/rotated_bank.def --config flow/config.mk
+
+# The placed design against each mode's constraints: no unconstrained endpoint,
+# no constraint that matches nothing, legal macros and connected supplies
+MODES := func shift capture bist
+check-placed: $(FLOW_DIR)/placed.def
+	@for mode in $(MODES); do \
+	  ODB=$(RESULTS)/3_place.odb SDC_FILE=constraints/$$mode.sdc CHECK_REPORT=$(FLOW_DIR)/check_setup_$$mode.txt \
+	    LIB_FILES="$$($(ORFS) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
+	    $(PNR_SCRIPT) flow/check_placed.tcl > $(FLOW_DIR)/check_placed_$$mode.log 2>&1; \
+	  status=$$?; \
+	  if sed -n '/CHECK SDC BEGIN/,/CHECK SDC END/p' $(FLOW_DIR)/check_placed_$$mode.log | grep -E 'WARNING|ERROR|Error'; then \
+	    echo "mode $$mode: a constraint matches nothing"; status=1; fi; \
+	  grep 'CHECK' $(FLOW_DIR)/check_placed_$$mode.log | grep -v 'SDC' | sed "s/^/$$mode: /"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh

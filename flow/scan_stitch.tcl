@@ -105,3 +105,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   utl::info FLW 405 "Chain $chain: [llength $band] flops, hit_data\[$chain\] to seed_data\[$chain\]."
 }
+
+# The new muxes take their supplies from the global connections of the floorplan
+global_connect

@@ -120,6 +120,10 @@ module pairing #(
     reg        held_valid;
     reg [31:0] held_seed;
 
+    // Slots are written by a loop over constant indices, because a part-select at a variable
+    // offset reads as a shift with unknown fill, which some simulators of the read netlist assign.
+    integer load_slot;
+
     // X fifo, head at entry 0
     wire [2:0] x_base = x_fifo_count - {2'b00, x_load};
     wire [PEAK_BITS*X_DEPTH-1:0] x_fifo_next;
@@ -176,9 +180,11 @@ module pairing #(
             y_pipe_slot1 <= y_pipe_slot0;
             if (load_issue)
                 y_issue <= y_issue + {{(INDEX_BITS-1){1'b0}}, 1'b1};
-            if (y_pipe_valid[1]) begin
-                y_entries[PEAK_BITS*y_pipe_slot1 +: PEAK_BITS] <= list_y_read_data[PEAK_BITS-1:0];
-                y_valid[y_pipe_slot1] <= 1'b1;
+            for (load_slot = 0; load_slot < PAIR_ENTRIES; load_slot = load_slot + 1) begin
+                if (y_pipe_valid[1] && y_pipe_slot1 == load_slot) begin
+                    y_entries[PEAK_BITS*load_slot +: PEAK_BITS] <= list_y_read_data[PEAK_BITS-1:0];
+                    y_valid[load_slot] <= 1'b1;
+                end
             end
 
             // X stream pipeline

@@ -253,7 +253,7 @@ def main():
                 fail(f"two supply pads abut at {first[0]:.0f} {first[1]:.0f}")
 
     # Scan chains, traced through the scan inputs from each hit_data pad. Repair may have
-    # put buffers on the way, so buffer trees are followed.
+    # put buffers or inverter pairs on the way, so those are followed.
     sinks_of_net = defaultdict(list)
     output_net = {}
     for net, connections in nets.items():
@@ -261,7 +261,7 @@ def main():
             master = components.get(inst, {}).get("master", "")
             if pin in ("SCD", "A", "A1"):
                 sinks_of_net[net].append((inst, pin, master))
-            if pin in ("Q", "X"):
+            if pin in ("Q", "X", "Y"):
                 output_net[inst] = net
 
     def scan_sinks(net):
@@ -278,7 +278,7 @@ def main():
                     found.append(inst)
                 elif master.startswith("sg13g2_mux2") and pin == "A1" and inst.startswith("scan_out_mux"):
                     found.append(inst)
-                elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A" and inst in output_net:
+                elif re.match(r"sg13g2_(buf|dlygate|inv)", master) and pin == "A" and inst in output_net:
                     pending.append(output_net[inst])
         return found
 
