@@ -6,7 +6,7 @@ strip hits of the tower's X and Y views from a 100 MHz link, fills a Hough
 accumulator of 16 slope bins by 64 intercept bins per view, finds the 3x3 local
 maxima after each event, pairs X peaks with Y peaks whose layer ranges overlap,
 and sends the pairs out as seeds with a trigger-accept. It is one flat chip in
-IHP SG13G2 with 68 pads, 12 SRAM macros and about 32,000 cells, clocked at
+IHP SG13G2 with 68 pads, 12 SRAM macros and about 36,000 cells, clocked at
 133.3 MHz.
 
 The chip is one level, ``partridge``. The RTL top ``partridge`` holds the pads
@@ -525,6 +525,102 @@ In test mode ``clock_mux`` cells put ``core_clk`` on the link, SPI and seed
 domains, and ``rst_n`` reaches every flip-flop directly. There are 16 scan
 chains; chain ``i`` enters on ``hit_data[i]`` and leaves on ``seed_data[i]``.
 Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the southwest to the northeast. The
+two FIFOs sit in the south row, flush with the south core edge and flipped so
+that their pins face north, next to the link pads. Above them each view has a
+bank tile: two banks with pins up facing two banks with pins down across a
+channel of about 300 um, which holds that view's crossbar, queues,
+read-modify-write pipelines and peak finder. The X tile is on the west half and
+the Y tile on the east half. The peak lists sit in the north row with pins
+facing south, with pairing between them, the SPI slave, registers and BIST
+near the north pads, and the seed output in the northeast. Every SRAM keeps a
+halo of 40 um, and the narrow strips left between halos are kept free of
+cells.
+
+Sizing
+~~~~~~
+
+The core width is set by the four banks of a row and their halos:
+4 x 420 um plus three gaps of 90 um gives 1,950 um. The height follows from
+53% utilization on the final layout, macros included. Synthesis gives
+0.67 mm2 of cells; scan, the tree and repair bring that to 0.85 mm2 at
+placement (run place-2), and we allow another 17.5% for the clock tree and the
+repairs after it, which gives about 1.0 mm2 at the end. With 0.752 mm2 of SRAMs
+the core needs (1.0 + 0.752) / 0.53 = 3.3 mm2, so it is 1,950 x 1,680 um.
+
+The pad ring starts 140 um inside the die edge (70 um of seal ring and 70 um
+of bond pad), the pads are 180 um deep, and the core ring needs 30 um more, so
+the die is the core plus 350 um on each side: 2,650 x 2,380 um.
+
+Pads
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Supply pads
+   * - West
+     - ``core_clk`` (southwest corner), ``hit_clk``, ``hit_data[17:9]``,
+       ``hit_valid``, ``rst_n``
+     - 1 ``VDD``, 1 ``VSS``, 1 ``IOVDD``, 1 ``IOVSS``
+   * - South
+     - ``hit_busy`` (west end), ``hit_data[8:0]``
+     - 2 ``VDD``, 2 ``VSS``, 1 ``IOVDD``, 1 ``IOVSS``
+   * - East
+     - ``seed_data[15:6]``, ``seed_clk``
+     - 1 ``VDD``, 1 ``VSS``, 1 ``IOVDD``, 1 ``IOVSS``
+   * - North
+     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``test_mode``,
+       ``scan_en``, ``seed_valid``, ``trigger_accept``, ``seed_data[5:0]``
+     - 2 ``VDD``, 2 ``VSS``, 1 ``IOVDD``, 1 ``IOVSS``
+
+The pads of a side are spread evenly, so no two supply pads abut. The order
+within each side is in ``flow/pads.tcl``.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The figures below are at the slow corner with the 5% derate, from run
+place-2.
+
+An SRAM gives read data 5.41 ns after its clock, and the flip-flop at its pins
+needs 0.35 ns of setup, which leaves 1.48 ns of the 7.25 ns left after
+uncertainty. The macro's clock must therefore reach it no later than the
+clock of that flip-flop, and never more than about 1.4 ns later.
+
+The output pads take 3.7 ns to drive 5 pF, and the input pads 1.0 ns. At
+``hit_busy`` the flip-flop, two buffers and the pad take 4.36 ns against
+10 - 4 - 0.25 = 5.75 ns, so the ``hit_clk`` insertion delay to that
+flip-flop must stay under 1.4 ns. That is why it sits beside its pad on a
+short branch. A link input arrives 4.5 + 1.0 = 5.5 ns after the edge and the
+receiver flip-flop needs it by 9.2 ns. The seed port launches from
+``seed_div_clk`` and its data passes the same kind of pad as ``seed_clk``, so
+the data trails the forwarded clock by the flip-flop and mux delay (about
+1.3 ns) against a budget of 15 - 6 - 0.25 = 8.75 ns. ``spi_miso`` has
+55 ns and needs about 5.
+
+The ``core_clk`` pad takes about 1 ns, which leaves 2.5 ns of the 3.5 ns
+insertion budget for a trunk of about 1.8 mm to the core center and the
+branches.
+
+Power
+~~~~~
+
+The static drop limit is 2% (24 mV) at 1.25 times the virus power, fed only
+from the six pads of each rail, which is 1.6% (19.2 mV) at the virus power. A
+first estimate of that power is 110 to 130 mW at the typical corner, so each
+rail carries up to about 108 mA, 18 mA a pad. The core ring is 10 um wide on
+TopMetal1 and TopMetal2, and the mesh has 8 um straps at a 127.5 um pitch on
+TopMetal1 (one pair in every gap between SRAMs) and at a 100 um pitch on
+TopMetal2. A hand estimate gives 4 to 6 mV in the ring, about 3 mV in the
+mesh and under 0.5 mV in the rails and vias, about 8 mV in all. The sign-off
+run measures it.
 
 Unit interfaces
 ---------------

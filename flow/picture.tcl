@@ -10,4 +10,8 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist R
   read_lef $sram/$macro.lef
 }
 read_def $::env(DEF)
-save_image -resolution 2.0 $::env(PNG)
+set resolution 2.0
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(PNG)

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before any design
+work, by reviewers who worked concrete cases through it. A second review of the
+plan added the cases S1 to S4. Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Hits read every 4 cycles with a 9-cycle pipeline give 4n + 9 cycles an
+       event (5.0 at n = 9), the scan waits for the slower view, and a layer
+       near zero height sends all 16 votes of a hit into one bank.
+     - blocking
+     - The figure is defined per view with scans excluded, votes bypass empty
+       queues, the generators prefetch during the scan, and the bank
+       interleave rotates by slope bin. Chosen with the model on the
+       reference event set.
+     - model figure; bench run ``test=reference`` against the goal of 5.0
+   * - R2
+     - The last slope group of a hit was written at cycle 12, against a limit
+       of 10.
+     - serious
+     - 7-cycle pipeline: the first group is written at cycle 7, the last at 10.
+     - bench run ``test=no_conflict`` (vote-cycle counter exactly
+       4(n - 1) + 11)
+   * - R3
+     - An isolated last hit before end-of-event: the scan started while its 16
+       votes were still in the lanes.
+     - serious
+     - The end-of-event marker follows the last vote into every bank queue, and
+       the scan waits until all eight banks stop at their markers.
+     - bench run ``test=directed``
+   * - R4
+     - A seed-heavy event keeps pairing busy while the next short event starts
+       its scan and overwrites the peak list being read.
+     - serious
+     - The scan also waits for pairing to release both peak lists.
+     - bench run ``test=pairing``
+   * - R5
+     - Two X peaks against two overlapping Y peaks make two seeds in one cycle,
+       and the port drains one seed in four cycles.
+     - serious
+     - The X peak is held while a priority encoder issues one match a cycle,
+       and pairing stalls on the nearly full seed FIFO.
+     - bench run ``test=pairing``
+   * - R6
+     - Votes C, D, C in consecutive cycles: the second C missed the first C's
+       update.
+     - serious
+     - Forwarding from every vote ahead that is not yet written (see S1).
+     - bench run ``test=directed``
+   * - R7
+     - Banks cleared only behind a scan, so the first event after power-up,
+       reset or BIST adds to random contents.
+     - blocking
+     - A clear-only scan after every core reset and after BIST.
+     - gate-level runs from random and all-ones starts; bench runs
+       ``test=resets`` and ``test=bist``; four-state simulation
+   * - R8
+     - A reset synchronizer on ``spi_sclk`` dropped the first bits after
+       reset, and resetting the whole SPI domain on ``spi_cs_n`` faked
+       requests.
+     - blocking
+     - ``spi_cs_n`` resets only the bit counter and shift register; toggles,
+       held data and the acknowledge synchronizer reset on ``rst_n``.
+     - bench runs ``test=spi`` and ``test=resets``; crossings check
+   * - R9
+     - BIST with the link running lost writes, fed March patterns to the
+       generators and sent garbage seeds.
+     - serious
+     - BIST only with the readout stopped, ``hit_busy`` high, generators idle
+       and seed outputs low while it runs, reset after it.
+     - bench run ``test=bist``; BIST simulation on the final netlist
+   * - R10
+     - Two bank tiles side by side did not fit a 1,700 um core.
+     - serious
+     - Core about 1,950 x 1,560 um with the tiles side by side.
+     - placed floorplan; floorplan check in CI
+   * - R11
+     - A core sized from the synthesis area ends near 61% utilization after
+       scan, the clock tree and repair.
+     - serious
+     - The core is sized from the expected final cell area.
+     - utilization script on the final layout
+   * - R12
+     - A 300 um margin put the core under the pad ring.
+     - serious
+     - Die is the core plus about 350 um a side.
+     - placed floorplan with the pad ring
+   * - R13
+     - The output pads allow 2.1 pF, and the board load is 5 pF.
+     - minor
+     - The pads' outside pins are listed with the board load as reason; the
+       pad tables reach 15 pF.
+     - sign-off electrical check
+   * - R14
+     - The throughput figure could be read from the wrong run.
+     - minor
+     - Only the reference run prints it.
+     - bench runs' output
+   * - R15
+     - The locked cell count is twice the estimate.
+     - minor
+     - No change. The lock holds a ceiling; the planned count is held by the
+       README and ``PAIR_ENTRIES``.
+     - cell count recorded in runs/
+   * - R16
+     - Insertion delay, skew and utilization have no locked goal.
+     - minor
+     - No change to the limits. The project's own scripts measure them.
+     - ``make signoff``
+   * - S1
+     - A vote that reads a cell three votes after another vote to that cell
+       reads it at the edge where the first one writes it, and nothing is
+       forwarded, so an update is lost.
+     - serious
+     - Forwarding from the three votes ahead (M, W and one stage after W), and
+       no macro read of the address being written.
+     - bench run ``test=directed`` (distances 1, 2 and 3)
+   * - S2
+     - Votes of the next event entered a bank that had passed its marker
+       before the scan, and were counted in the wrong event and cleared.
+     - serious
+     - A bank stops at its marker, with the bypass blocked, until the scan has
+       cleared the view's last cell.
+     - bench runs ``test=directed`` and ``test=pairing``
+   * - S3
+     - Scan capture was in no timing mode, so hold between the link and core
+       trees in capture went unchecked.
+     - serious
+     - A ``capture`` mode (``test_mode`` 1, ``scan_en`` 0, 50 ns) is timed at
+       both corners.
+     - sign-off timing in mode ``capture``
+   * - S4
+     - Whether a word sent while ``hit_busy`` is high is accepted was
+       undefined.
+     - serious
+     - A word transfers only with ``hit_valid`` high and ``hit_busy`` low at
+       the edge; the readout holds a refused word.
+     - bench link driver and every bench run

@@ -1,0 +1,75 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) in mode ``func``, with 0.25 ns setup uncertainty and 5%
+derates. Placed figures use the router's placement estimate of the wires and
+ideal clocks. Cell counts are those of synthesis, and area is standard-cell
+area without pads and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+   * - synth-1
+     - 2bd5405
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 37,264
+     - 0.684
+   * - synth-2
+     - 5f835a8
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35,851
+     - 0.666
+   * - place-1
+     - 5f835a8
+     - detailed placement
+     - -1.69
+     - -172.6
+     - -0.58
+     - not run
+     - not run
+     - 35,851
+     - 0.845
+   * - place-1r
+     - 5f835a8
+     - placement with timing repair
+     - +0.62
+     - 0
+     - +0.03
+     - not run
+     - not run
+     - 35,851
+     - 0.838
+   * - place-2
+     - 58a2ef6
+     - placement with timing repair
+     - +0.74
+     - 0
+     - +0.07
+     - not run
+     - not run
+     - 36,621
+     - 0.850
+
+Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
+``placed_lane_path.rst`` (place-1 to place-2).

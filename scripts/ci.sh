@@ -1,0 +1,35 @@
+#!/bin/bash
+# Landing checks: cases, bench and mutants, the flow through placement and its checks
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -n 40 "$log"
+    fi
+}
+
+step cases python3 model/gen_cases.py --check
+step function signoff run signoff/partridge.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
+step place make place
+step placed-checks make check-placed
+step floorplan make check check-fails
+step equivalence make eqcheck-placed
+step early signoff run signoff/partridge.toml --early build/flow/placed.def -j 8 --out build/ci/early
+
+grep -h "^SIGNOFF\|^PASS\|^FAIL\|^ERROR" build/ci/function.log build/ci/early.log 2>/dev/null
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
