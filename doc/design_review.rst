@@ -64,8 +64,9 @@ requirement was eased.
        reset or BIST adds to random contents.
      - blocking
      - A clear-only scan after every core reset and after BIST.
-     - gate-level runs from random and all-ones starts; bench runs
-       ``test=resets`` and ``test=bist``; four-state simulation
+     - bench runs ``test=resets`` and ``test=bist``; gate-level runs from
+       random and all-ones starts pass on the synthesized netlist. Still open:
+       the same on the final netlist, and the four-state simulation
    * - R8
      - A reset synchronizer on ``spi_sclk`` dropped the first bits after
        reset, and resetting the whole SPI domain on ``spi_cs_n`` faked
@@ -80,29 +81,33 @@ requirement was eased.
      - serious
      - BIST only with the readout stopped, ``hit_busy`` high, generators idle
        and seed outputs low while it runs, reset after it.
-     - bench run ``test=bist``; BIST simulation on the final netlist
+     - bench run ``test=bist``. Still open: BIST simulation on the final
+       netlist
    * - R10
      - Two bank tiles side by side did not fit a 1,700 um core.
      - serious
      - Core about 1,950 x 1,560 um with the tiles side by side.
-     - placed floorplan; floorplan check in CI
+     - placed floorplan (run place-2); floorplan check in CI
    * - R11
      - A core sized from the synthesis area ends near 61% utilization after
        scan, the clock tree and repair.
      - serious
      - The core is sized from the expected final cell area.
-     - utilization script on the final layout
+     - floorplan check at placement: 48.8% placed, 53.3% expected at the
+       end (run place-2). Still open: utilization on the final layout
    * - R12
      - A 300 um margin put the core under the pad ring.
      - serious
      - Die is the core plus about 350 um a side.
-     - placed floorplan with the pad ring
+     - placed floorplan with the pad ring (run place-2); legal placement in
+       CI
    * - R13
      - The output pads allow 2.1 pF, and the board load is 5 pF.
      - minor
      - The pads' outside pins are listed with the board load as reason; the
        pad tables reach 15 pF.
-     - sign-off electrical check
+     - sign-off electrical check. Still open: not run until the layout is
+       routed
    * - R14
      - The throughput figure could be read from the wrong run.
      - minor
@@ -118,7 +123,7 @@ requirement was eased.
      - Insertion delay, skew and utilization have no locked goal.
      - minor
      - No change to the limits. The project's own scripts measure them.
-     - ``make signoff``
+     - ``make signoff``. Still open: the scripts are not written yet
    * - S1
      - A vote that reads a cell three votes after another vote to that cell
        reads it at the edge where the first one writes it, and nothing is
@@ -140,7 +145,8 @@ requirement was eased.
      - serious
      - A ``capture`` mode (``test_mode`` 1, ``scan_en`` 0, 50 ns) is timed at
        both corners.
-     - sign-off timing in mode ``capture``
+     - the early sign-off passes the constraints of mode ``capture``. Still
+       open: slack in ``capture`` after routing
    * - S4
      - Whether a word sent while ``hit_busy`` is high is accepted was
        undefined.
@@ -148,3 +154,24 @@ requirement was eased.
      - A word transfers only with ``hit_valid`` high and ``hit_busy`` low at
        the edge; the readout holds a refused word.
      - bench link driver and every bench run
+
+Weaknesses found since
+----------------------
+
+The mutant run on the RTL leaves seven survivors, all listed here and each
+still waiting for a better test:
+
+- The BIST compare of an SRAM wrapper stuck at "no mismatch". The kit's SRAM
+  models have no fault to find, and the bench sees only the pins, so no run
+  makes BIST fail.
+- Bit 4 of a FIFO's free count stuck at 0, and the FIFO's write gate on a
+  full FIFO stuck open. The bench checks that ``hit_busy`` is high much of the
+  virus run, but not the exact fill level at which it rises.
+- A bit of entry 6 of the peak finder's output buffer stuck at 1. No case
+  puts seven peaks into one row's buffer.
+- The generator's marker count when a marker is issued in the cycle that a
+  bank releases one, and the generator's read rule stuck open. Both change
+  only the vote-cycle counters in runs where events follow back to back, and
+  only the conflict-free run checks those counters exactly.
+- The suppression of a macro read at the address being written. The kit's
+  model returns old data, and forwarding hides it.
