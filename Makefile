@@ -10,7 +10,7 @@ PYTHON ?= python3
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds timing picture check check-fails check-placed ci clean FORCE
+.PHONY: all synth floorplan place cts route gds clock-report timing picture check check-fails check-placed ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -28,8 +28,8 @@ endef
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/flow.mk flow/pads.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
-CTS_INPUTS := $(STAMPS)/place.hash
-ROUTE_INPUTS := $(STAMPS)/cts.hash
+CTS_INPUTS := $(STAMPS)/place.hash flow/layout.mk flow/post_cts.tcl
+ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/fill_cells.tcl
 GDS_INPUTS := $(STAMPS)/route.hash
 
 $(eval $(call inputs_hash,floorplan,$(FLOOR_INPUTS)))
@@ -54,15 +54,30 @@ $(FLOW_DIR)/placed.def: $(STAMPS)/place.hash $(FLOW_DIR)/floorplan.def
 	ODB=$(RESULTS)/3_3_place_gp.odb DEF=$(FLOW_DIR)/global_placed.def $(PNR_SCRIPT) flow/write_def.tcl
 	ODB=$(RESULTS)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
 
+# Clock tree onward. flow/config.mk is an input of the floorplan, so these
+# stages take their settings from flow/layout.mk, which includes it.
+LAYOUT_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/layout.mk
+
 cts: $(FLOW_DIR)/cts.def
 $(FLOW_DIR)/cts.def: $(STAMPS)/cts.hash $(FLOW_DIR)/placed.def
-	$(ORFS) do-cts
+	$(LAYOUT_ORFS) do-cts
 	ODB=$(RESULTS)/4_cts.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
 
 route: $(FLOW_DIR)/routed.def
 $(FLOW_DIR)/routed.def: $(STAMPS)/route.hash $(FLOW_DIR)/cts.def
-	$(ORFS) do-route
+	$(LAYOUT_ORFS) do-route
 	ODB=$(RESULTS)/5_route.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
+
+# core_clk insertion delay and skew, from the tree's database and, once routed,
+# from the routed one; fails over the specification's limits
+SLOW_LIBS = $$($(ORFS) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')
+CLOCK_REPORT = LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  $(PNR_SCRIPT) flow/clock_report.tcl
+clock-report: $(FLOW_DIR)/cts.def
+	ODB=$(RESULTS)/4_cts.odb PARASITICS=estimated $(CLOCK_REPORT) | tee $(FLOW_DIR)/clock_cts.rpt
+	if [ -f $(FLOW_DIR)/routed.def ]; then \
+	  ODB=$(RESULTS)/5_route.odb PARASITICS=extracted $(CLOCK_REPORT) | tee $(FLOW_DIR)/clock_routed.rpt; \
+	fi
 
 gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash $(FLOW_DIR)/routed.def
@@ -111,3 +126,7 @@ check-placed: $(FLOW_DIR)/placed.def
 # Landing checks, as CI runs them
 ci:
 	bash scripts/ci.sh
+
+# Sign-off scripts of the project's own
+-include tools/sim.mk
+-include flow/measure.mk
