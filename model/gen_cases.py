@@ -294,6 +294,15 @@ def build_directed():
     assert set(targets) | {(0, 39), (0, 41), (0, 0)} <= peaks and (1, 40) not in peaks, peaks
     case.event(lines, partner())
 
+    # a peak in every other bin of row 0, which fills the peak finder's
+    # output buffer, since peaks come two a step and leave one a cycle
+    full_row = []
+    for intercept in range(0, 64, 2):
+        full_row += column(flat[:6], intercept)
+    assert len(peak_cells(full_row, heights[X], 6)) == 32
+    case.event(full_row, partner())
+    case.event(partner(), full_row)
+
     # empty in one view, then in both
     case.event(column(flat, 44), [])
     case.event([], column(flat, 45))
