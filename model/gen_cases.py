@@ -298,7 +298,8 @@ def build_directed():
     # output buffer, since peaks come two a step and leave one a cycle
     full_row = []
     for intercept in range(0, 64, 2):
-        full_row += column(flat[:6], intercept)
+        last_layer = flat[5] if intercept % 4 == 0 else flat[6]
+        full_row += column(flat[:5] + [last_layer], intercept)
     assert len(peak_cells(full_row, heights[X], 6)) == 32
     case.event(full_row, partner())
     case.event(partner(), full_row)
