@@ -158,8 +158,9 @@ requirement was eased.
 Weaknesses found since
 ----------------------
 
-The mutant run on the RTL leaves seven survivors, all listed here and each
-still waiting for a better test:
+The mutant run on the RTL left seven survivors. A full row of peaks in the
+directed case now catches the one in the peak finder's output buffer. The
+other six are listed here, each still waiting for a better test:
 
 - The BIST compare of an SRAM wrapper stuck at "no mismatch". The kit's SRAM
   models have no fault to find, and the bench sees only the pins, so no run
@@ -167,8 +168,6 @@ still waiting for a better test:
 - Bit 4 of a FIFO's free count stuck at 0, and the FIFO's write gate on a
   full FIFO stuck open. The bench checks that ``hit_busy`` is high much of the
   virus run, but not the exact fill level at which it rises.
-- A bit of entry 6 of the peak finder's output buffer stuck at 1. No case
-  puts seven peaks into one row's buffer.
 - The generator's marker count when a marker is issued in the cycle that a
   bank releases one, and the generator's read rule stuck open. Both change
   only the vote-cycle counters in runs where events follow back to back, and
