@@ -369,7 +369,7 @@ def build_virus():
         case.height(view, 10, 0)
     high = (0b10101, 0b10101010101)
     low = (0b01010, 0b01010101010)
-    for _ in range(24):
+    for _ in range(96):
         for _ in range(62):
             case.hit(X, *high)
             case.hit(Y, *low)
