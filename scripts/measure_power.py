@@ -1,0 +1,351 @@
+#!/usr/bin/env python3
+"""Power of every bench run on a gate netlist, at the typical corner, from the
+switching activity that the simulator writes for dut."""
+
+import argparse
+import concurrent.futures
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+CELL_LIBERTY = [
+    f"{FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
+    f"{FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
+]
+SRAM_DIR = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram"
+SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+WORKLOAD = "test=virus"
+DUT = "dut"
+
+
+# Liberty functions to Verilog
+
+def liberty_groups(text, kind):
+    for match in re.finditer(rf"\b{kind}\s*\(\s*\"?([^\")]*)\"?\s*\)\s*{{", text):
+        depth = 1
+        index = match.end()
+        while depth:
+            brace = re.compile(r"[{}]").search(text, index)
+            depth += 1 if brace.group() == "{" else -1
+            index = brace.end()
+        yield match.group(1), text[match.end():index - 1]
+
+
+def attribute(body, name):
+    match = re.search(rf"\b{name}\s*:\s*\"?([^\";]*)\"?\s*;", body)
+    return match.group(1).strip() if match else None
+
+
+def own_part(body):
+    # A group's own attributes, without those of the groups inside it
+    depth = 0
+    kept = []
+    for character in body:
+        if character == "{":
+            depth += 1
+        elif character == "}":
+            depth -= 1
+        elif depth == 0:
+            kept.append(character)
+    return "".join(kept)
+
+
+def verilog_expression(function):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'()*&+|^]", function)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"~{primary()}"
+        if token == "(":
+            inner = either()
+            take()
+            value = f"({inner})"
+        elif token in ("0", "1"):
+            value = f"1'b{token}"
+        else:
+            value = token
+        while peek() == "'":
+            take()
+            value = f"~{value}"
+        return value
+
+    # Liberty binds ^ tighter than AND, and AND tighter than OR
+    def exclusive():
+        terms = [primary()]
+        while peek() == "^":
+            take()
+            terms.append(primary())
+        return "(" + " ^ ".join(terms) + ")" if len(terms) > 1 else terms[0]
+
+    def conjunction():
+        terms = [exclusive()]
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            terms.append(exclusive())
+        return " & ".join(terms)
+
+    def either():
+        terms = [conjunction()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(conjunction())
+        return " | ".join(f"({term})" for term in terms) if len(terms) > 1 else terms[0]
+
+    return either()
+
+
+def edge_of(expression):
+    # Liberty states clear and preset as the level that acts, Verilog wants the edge that starts it
+    text = expression.replace(" ", "")
+    match = re.fullmatch(r"(?:!([A-Za-z_]\w*)|([A-Za-z_]\w*)')", text)
+    if match:
+        return f"negedge {match.group(1) or match.group(2)}"
+    if re.fullmatch(r"[A-Za-z_]\w*", text):
+        return f"posedge {text}"
+    raise ValueError(f"clear or preset '{expression}' is not a single pin")
+
+
+def cell_model(name, body):
+    if re.search(r"\b(statetable|clock_gating_integrated_cell)\b", body):
+        return None
+    pins = []
+    states = []
+    outputs = []
+    for pin, pin_body in liberty_groups(body, "pin"):
+        direction = attribute(own_part(pin_body), "direction")
+        function = attribute(own_part(pin_body), "function")
+        pins.append((pin, direction))
+        if direction == "output" and function:
+            outputs.append(f"    assign {pin} = {verilog_expression(function)};")
+    if any(direction not in ("input", "output") for _, direction in pins):
+        return None
+    for kind in ("ff", "latch"):
+        for names, state_body in liberty_groups(body, kind):
+            state, state_not = [n.strip() for n in names.split(",")]
+            clear = attribute(state_body, "clear")
+            preset = attribute(state_body, "preset")
+            states.append(f"    reg {state};")
+            states.append(f"    wire {state_not} = ~{state};")
+            if kind == "ff":
+                events = [f"posedge {attribute(state_body, 'clocked_on')}"]
+                events += [edge_of(v) for v in (clear, preset) if v]
+                states.append(f"    always @({' or '.join(events)})")
+                data = verilog_expression(attribute(state_body, "next_state"))
+            else:
+                states.append("    always_latch")
+                enable = verilog_expression(attribute(state_body, "enable"))
+                data = f"{enable} ? {verilog_expression(attribute(state_body, 'data_in'))} : {state}"
+            branches = []
+            if clear:
+                branches.append(f"if ({verilog_expression(clear)}) {state} <= 1'b0;")
+            if preset:
+                branches.append(f"if ({verilog_expression(preset)}) {state} <= 1'b1;")
+            branches.append(f"{state} <= {data};")
+            states.append("        " + "\n        else ".join(branches))
+    ports = ", ".join(f"{direction} wire {pin}" for pin, direction in pins)
+    return f"module {name}({ports});\n" + "\n".join(states + outputs) + "\nendmodule\n"
+
+
+def write_models(netlist, path):
+    used = set(re.findall(r"^\s*(sg13g2_\w+)\s+\S+\s*\(", open(netlist).read(), re.M))
+    models = {}
+    for liberty in CELL_LIBERTY:
+        text = open(liberty).read()
+        for name, body in liberty_groups(text, "cell"):
+            if name in used and name not in models:
+                models[name] = cell_model(name, body)
+    missing = sorted(name for name in used if not models.get(name))
+    if missing:
+        raise SystemExit(f"FAIL no model from Liberty for {', '.join(missing)}")
+    with open(path, "w") as out:
+        out.write("`timescale 1ns/1ps\n")
+        for name in sorted(models):
+            out.write(models[name])
+    return len(models)
+
+
+# Bench with the activity trace
+
+def write_trace_module(path, bench_top):
+    # Bound into the bench, so the bench files stay as they are
+    with open(path, "w") as out:
+        out.write("`timescale 1ns/1ps\n"
+                  "module power_trace;\n"
+                  "    string file;\n"
+                  "    initial begin\n"
+                  "        if (!$value$plusargs(\"saif=%s\", file))\n"
+                  "            file = \"activity.saif\";\n"
+                  "        $dumpfile(file);\n"
+                  "        $dumpvars;\n"
+                  "    end\n"
+                  "endmodule\n"
+                  f"bind {bench_top} power_trace power_trace_0();\n")
+
+
+def build_bench(design, netlist, folder, jobs):
+    models = os.path.join(folder, "cells.v")
+    count = write_models(netlist, models)
+    trace = os.path.join(folder, "trace.sv")
+    write_trace_module(trace, design["bench"]["top"])
+    macros = [f"{SRAM_DIR}/verilog/{name}.v" for name in design["macros"]]
+    macros += [f"{SRAM_DIR}/verilog/{name}" for name in SRAM_CORES]
+    bench = design["bench"]["files"]
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
+               "--trace-saif", "--trace-underscore",
+               "--x-initial", "unique", "--x-assign", "unique", "-DFUNCTIONAL",
+               "--top-module", design["bench"]["top"], "--Mdir", os.path.join(folder, "obj"), "-o", "bench",
+               "--build-jobs", str(jobs), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
+    command += [f"-I{path}" for path in ["tb"] + design["bench"]["inc"]]
+    command += [models, netlist] + macros + bench + [trace]
+    print(f"cell models: {count}, from {', '.join(os.path.basename(p) for p in CELL_LIBERTY)}")
+
+    # Built again only when the command or a file it reads has changed
+    digest = hashlib.sha256(" ".join(command).encode())
+    for path in command:
+        if os.path.isfile(path):
+            digest.update(open(path, "rb").read())
+    stamp = os.path.join(folder, "obj", "inputs.sha256")
+    binary = os.path.join(folder, "obj", "bench")
+    if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
+        print(f"bench unchanged: {binary}")
+        return binary
+    shutil.rmtree(os.path.join(folder, "obj"), ignore_errors=True)
+    log = os.path.join(folder, "build.log")
+    started = time.time()
+    with open(log, "w") as out:
+        out.write(" ".join(command) + "\n")
+        out.flush()
+        status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+    print(f"bench built in {time.time() - started:.0f} s ({log})")
+    if status:
+        raise SystemExit(f"FAIL bench build, see {log}")
+    with open(stamp, "w") as out:
+        out.write(digest.hexdigest())
+    return binary
+
+
+def run_name(plusargs):
+    return ",".join(arg.lstrip("+") for arg in plusargs.split())
+
+
+def simulate(binary, plusargs, period_ns, folder):
+    name = run_name(plusargs)
+    saif = os.path.join(folder, f"{name}.saif")
+    log = os.path.join(folder, f"{name}.log")
+    command = [binary] + plusargs.split() + [f"+period_ns={period_ns:g}", "+verilator+rand+reset+2",
+                                              "+verilator+seed+1", f"+saif={saif}"]
+    started = time.time()
+    with open(log, "w") as out:
+        status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+    text = open(log).read()
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+    passed = status == 0 and "BENCH PASS" in text and "BENCH FAIL" not in text
+    finished = re.search(r"\$finish at ([\d.]+)(\w+)", text)
+    return name, saif, passed, finished.group(0) if finished else (lines[-1] if lines else "no output"), \
+        time.time() - started
+
+
+# Power from the activity
+
+def power_of(saif, netlist, sdc, spef, design, folder):
+    name = os.path.basename(saif)[:-5]
+    libraries = CELL_LIBERTY + [f"{SRAM_DIR}/lib/{macro}_typ_1p20V_25C.lib" for macro in design["macros"]]
+    environment = dict(os.environ, LIBERTY=" ".join(libraries), NETLIST=netlist, TOP=design["top"],
+                       SDC=sdc, SPEF=spef or "", SAIF=saif,
+                       SCOPE=f"{design['bench']['top']}/{DUT}")
+    log = os.path.join(folder, f"{name}.power.rpt")
+    with open(log, "w") as out:
+        status = subprocess.run(["sta", "-no_splash", "-exit", "scripts/measure_power.tcl"], env=environment,
+                                stdout=out, stderr=subprocess.STDOUT).returncode
+    text = open(log).read()
+    rows = {match.group(1): float(match.group(2)) * 1e3 for match in
+            re.finditer(r"^(Total|Pad|Macro)\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)}
+    annotated = re.search(r"^saif\s+(\d+)", text, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    with open(saif) as handle:
+        duration = re.search(r"\(DURATION (\d+)\)", handle.read(4096))
+    if status or "Total" not in rows or not annotated:
+        return {"name": name, "total": None, "log": log}
+    pins = int(annotated.group(1)) + (int(unannotated.group(1)) if unannotated else 0)
+    return {"name": name, "total": rows["Total"], "pads": rows.get("Pad", 0.0), "srams": rows.get("Macro", 0.0),
+            "annotated": 100.0 * int(annotated.group(1)) / pins,
+            "duration": int(duration.group(1)) * 1e-6 if duration else 0.0, "log": log}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", default="build/synth/partridge.v")
+    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--spef", help="parasitics of a layout's netlist")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--out", default="build/measure/power")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--power-only", action="store_true", help="reuse the activity of an earlier run")
+    args = parser.parse_args()
+
+    design = json.load(open(args.design))
+    period_ns = design["clocks"][0]["period_ns"]
+    os.makedirs(args.out, exist_ok=True)
+    runs = design["bench"]["plusargs"]
+    netlist = os.path.abspath(args.netlist)
+
+    # Simulation, one run a job
+    if not args.power_only:
+        binary = build_bench(design, netlist, args.out, args.jobs)
+        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+            results = list(pool.map(lambda plusargs: simulate(binary, plusargs, period_ns, args.out), runs))
+        failed = False
+        for name, saif, passed, last, seconds in results:
+            size = os.path.getsize(saif) / 1e6 if os.path.exists(saif) else 0
+            print(f"run {name}: {'pass' if passed else 'FAIL'}, {last}, {seconds:.0f} s, activity {size:.1f} MB")
+            failed |= not passed
+        if failed:
+            print("FAILED: a bench run failed on the netlist, so its activity is not a workload")
+            return 1
+
+    # Power, one analysis a run
+    saifs = [os.path.join(args.out, f"{run_name(plusargs)}.saif") for plusargs in runs]
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        powers = list(pool.map(lambda saif: power_of(saif, netlist, args.sdc, args.spef, design, args.out), saifs))
+    print(f"\n{'run':<18} {'us':>7} {'total mW':>9} {'pads':>7} {'SRAMs':>7} {'annotated':>10}")
+    for power in sorted(powers, key=lambda p: -(p["total"] or 0)):
+        if power["total"] is None:
+            print(f"{power['name']:<18} {'none':>17}")
+            continue
+        print(f"{power['name']:<18} {power['duration']:7.0f} {power['total']:9.2f} {power['pads']:7.2f} "
+              f"{power['srams']:7.2f} {power['annotated']:9.1f}%")
+    broken = [power["log"] for power in powers if power["total"] is None]
+    if broken:
+        print(f"FAILED: no power reported, see {', '.join(broken)}")
+        return 1
+    workload = next(power for power in powers if power["name"] == run_name(WORKLOAD))
+    highest = max(powers, key=lambda power: power["total"])
+    if highest is not workload:
+        print(f"FAILED: {highest['name']} draws {highest['total']:.2f} mW, more than the {workload['name']} "
+              f"run's {workload['total']:.2f} mW")
+        return 1
+    print(f"PASSED: the {workload['name']} run draws the most power, {workload['total']:.2f} mW")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
