@@ -10,7 +10,7 @@ PYTHON ?= python3
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds clock-report timing picture check check-fails check-placed ci clean FORCE
+.PHONY: all synth floorplan place cts route gds clock-report layout-timing timing picture routed-picture check check-fails check-placed ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -29,8 +29,8 @@ FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/flow.mk flow/pads.tcl flo
   flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place.hash flow/layout.mk flow/post_cts.tcl
-ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/fill_cells.tcl
-GDS_INPUTS := $(STAMPS)/route.hash
+ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/fill_cells.tcl flow/bond_pads.tcl
+GDS_INPUTS := $(STAMPS)/route.hash flow/fill_rules.json flow/fill.py
 
 $(eval $(call inputs_hash,floorplan,$(FLOOR_INPUTS)))
 $(eval $(call inputs_hash,place,$(PLACE_INPUTS)))
@@ -66,22 +66,57 @@ $(FLOW_DIR)/cts.def: $(STAMPS)/cts.hash $(FLOW_DIR)/placed.def
 route: $(FLOW_DIR)/routed.def
 $(FLOW_DIR)/routed.def: $(STAMPS)/route.hash $(FLOW_DIR)/cts.def
 	$(LAYOUT_ORFS) do-route
+	ODB=$(RESULTS)/5_1_grt.odb DEF=$(FLOW_DIR)/global_routed.def $(PNR_SCRIPT) flow/write_def.tcl
 	ODB=$(RESULTS)/5_route.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
 
 # core_clk insertion delay and skew, from the tree's database and, once routed,
-# from the routed one; fails over the specification's limits
+# from the routed DEF in OpenROAD; fails over the specification's limits
 SLOW_LIBS = $$($(ORFS) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')
-CLOCK_REPORT = LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-  $(PNR_SCRIPT) flow/clock_report.tcl
+CLOCK_REPORT = LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+CLOCK_LINES = '^core_clk\|^sram\|^clock source\|^CLOCK'
 clock-report: $(FLOW_DIR)/cts.def
-	ODB=$(RESULTS)/4_cts.odb PARASITICS=estimated $(CLOCK_REPORT) | tee $(FLOW_DIR)/clock_cts.rpt
+	ODB=$(RESULTS)/4_cts.odb PARASITICS=estimated $(CLOCK_REPORT) $(PNR_SCRIPT) flow/clock_report.tcl \
+	  > $(FLOW_DIR)/clock_cts.rpt; status=$$?; grep $(CLOCK_LINES) $(FLOW_DIR)/clock_cts.rpt; exit $$status
 	if [ -f $(FLOW_DIR)/routed.def ]; then \
-	  ODB=$(RESULTS)/5_route.odb PARASITICS=extracted $(CLOCK_REPORT) | tee $(FLOW_DIR)/clock_routed.rpt; \
+	  DEF=$(FLOW_DIR)/routed.def PARASITICS=extracted SPEF=$(FLOW_DIR)/clock_routed.spef $(CLOCK_REPORT) \
+	    openroad -no_splash -threads $(THREADS) -exit flow/clock_report.tcl > $(FLOW_DIR)/clock_routed.rpt; \
+	  status=$$?; grep $(CLOCK_LINES) $(FLOW_DIR)/clock_routed.rpt; exit $$status; \
 	fi
+
+# Setup and hold of the tree's database and of the routed DEF, one corner a session
+FAST_LIBS = $$($(ORFS) -s print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')
+LAYOUT_TIMING = SDC_FILE=$(SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+TIMING_LINES = '^corner\|^worst\|^tns'
+layout-timing: $(FLOW_DIR)/cts.def
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  ODB=$(RESULTS)/4_cts.odb PARASITICS=estimated CORNER=$$corner LIB_FILES="$$libs" $(LAYOUT_TIMING) \
+	    $(PNR_SCRIPT) flow/layout_timing.tcl > $(FLOW_DIR)/timing_cts_$$corner.rpt || exit 1; \
+	  grep $(TIMING_LINES) $(FLOW_DIR)/timing_cts_$$corner.rpt | sed 's/^/cts: /'; \
+	  if [ -f $(FLOW_DIR)/routed.def ]; then \
+	    DEF=$(FLOW_DIR)/routed.def PARASITICS=extracted SPEF=$(FLOW_DIR)/timing_routed.spef CORNER=$$corner \
+	      LIB_FILES="$$libs" $(LAYOUT_TIMING) openroad -no_splash -threads $(THREADS) -exit flow/layout_timing.tcl \
+	      > $(FLOW_DIR)/timing_routed_$$corner.rpt || exit 1; \
+	    grep $(TIMING_LINES) $(FLOW_DIR)/timing_routed_$$corner.rpt | sed 's/^/routed: /'; \
+	  fi; \
+	done
+
+# Finishing: metal fill and final report, then the seal ring, the GDS with
+# pads, bond pads and SRAMs, and Activ and GatPoly fill
+IHP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+IHP_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+SEAL_RING = $(CURDIR)/$(FLOW_DIR)/objects/sealring.gds
+# The seal ring cell's width runs along y, so the die's height is given as width.
+DIE_SIZE := $(shell awk '$$2 == "DIE_AREA" { print $$6, $$7 }' flow/config.mk)
 
 gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash $(FLOW_DIR)/routed.def
-	$(ORFS) do-finish
+	$(LAYOUT_ORFS) do-finish
+	cp $(RESULTS)/6_final.def $(FLOW_DIR)/final.def
+	$(IHP_KLAYOUT) -r $(IHP_SCRIPTS)/sealring.py -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) \
+	  -rd output=$(SEAL_RING)
+	$(LAYOUT_ORFS) SEAL_GDS=$(SEAL_RING) do-gds
+	klayout -zz -r flow/fill.py -rd input=$(RESULTS)/6_1_merged.gds -rd output=$@
 
 # Reports on the placed design
 timing: $(FLOW_DIR)/placed_timing.rpt
@@ -94,6 +129,10 @@ $(FLOW_DIR)/placed_timing.rpt: $(FLOW_DIR)/placed.def
 
 picture: $(FLOW_DIR)/placed.png
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def
+	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+routed-picture: $(FLOW_DIR)/routed.png
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/routed.def
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 check: $(FLOW_DIR)/placed.def
