@@ -70,6 +70,18 @@ area without pads and SRAMs.
      - not run
      - 36,621
      - 0.850
+   * - route-1
+     - 431df89
+     - GDS; timing sign-off in every mode
+     - +0.37
+     - 0
+     - -1.96 (scan-in, shift and capture); +0.036 func
+     - 796 tracks over the reserves, none over physical tracks
+     - 0 router; density rules and Pad.fR open
+     - 36,621
+     - 0.877
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
-``placed_lane_path.rst`` (place-1 to place-2).
+``placed_lane_path.rst`` (place-1 to place-2) and
+``route_timing_signoff.rst`` (route-1). Timing of route-1 is the sign-off
+command's, with its own extraction.

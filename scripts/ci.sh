@@ -27,8 +27,9 @@ step function signoff run signoff/partridge.toml --only lock,design,bench,mutant
 step place make place
 step placed-checks make check-placed
 step floorplan make check check-fails
-step equivalence-rtl make eqcheck
-step equivalence-placed make eqcheck-placed
+step equivalence-rtl make equivalence
+step equivalence-placed make equivalence-placed
+step netlist-sims make scan-sim bist-sim xsim
 step early signoff run signoff/partridge.toml --early build/flow/placed.def -j 8 --out build/ci/early
 
 grep -h "^SIGNOFF\|^PASS\|^FAIL\|^ERROR" build/ci/function.log build/ci/early.log 2>/dev/null
