@@ -56,6 +56,15 @@ foreach sram [get_cells -filter "is_memory"] {
 # Timing repair
 estimate_parasitics -placement
 repair_timing_helper
+
+# Scan-in hold
+# The functional constraints hold scan_en at 0, so the paths from the scan
+# inputs get no hold repair there. Hold is repaired once more under the shift
+# constraints, and the functional ones are then read back.
+source constraints/shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.1
+source $::env(LAYOUT_SDC)
 detailed_placement
 check_placement -verbose
 
