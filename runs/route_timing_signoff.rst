@@ -65,6 +65,15 @@ limit of 0.5 ns. The fix is to bring the input registers of the link closer
 to it on the tree, not to move it later, because its output path has only
 about 1.4 ns of insertion to spare.
 
+Run route-2 repaired hold a second time after the tree, under the shift
+constraints. That added 200 hold buffers on the chains and halved the
+failing endpoints (38 to 19), but the worst ones did not move (-2.02 ns slow,
+-0.93 ns fast, from ``hit_data[0]``): the first flip-flop of each chain sits on
+the pad's own net, which the repair does not buffer. Functional timing stayed
+met (setup +0.357 ns, hold +0.023 ns fast). The next fix is a buffer of its
+own in front of each chain's first scan input, placed by the stitching script,
+so that hold repair can pad that net.
+
 Both misses stand in ``signoff/pending``. Not run yet on this layout: the whole
 sign-off (function on the final netlist, equivalence, crossings, placement,
 routing, grid, power, IR drop, DRC and LVS).

@@ -80,8 +80,18 @@ area without pads and SRAMs.
      - 0 router; density rules and Pad.fR open
      - 36,621
      - 0.877
+   * - route-2
+     - c65a8f0
+     - GDS; timing sign-off in every mode
+     - +0.36
+     - 0
+     - -2.02 (scan-in, shift and capture); +0.023 func
+     - as route-1
+     - as route-1
+     - 36,621
+     - 0.88
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
-``route_timing_signoff.rst`` (route-1). Timing of route-1 is the sign-off
+``route_timing_signoff.rst`` (route-1, route-2). Timing of route-1 is the sign-off
 command's, with its own extraction.
