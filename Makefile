@@ -29,7 +29,7 @@ FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/flow.mk flow/pads.tcl flo
   flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place.hash flow/layout.mk flow/post_cts.tcl
-ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/fill_cells.tcl flow/bond_pads.tcl
+ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/post_global_route.tcl flow/fill_cells.tcl flow/bond_pads.tcl
 GDS_INPUTS := $(STAMPS)/route.hash flow/fill_rules.json flow/fill.py
 
 $(eval $(call inputs_hash,floorplan,$(FLOOR_INPUTS)))
@@ -169,3 +169,7 @@ ci:
 # Sign-off scripts of the project's own
 -include tools/sim.mk
 -include flow/measure.mk
+# Whole sign-off from the committed sources: fails on any miss
+signoff:
+	bash scripts/signoff.sh
+

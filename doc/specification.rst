@@ -547,14 +547,35 @@ Sizing
 The core width is set by the four banks of a row and their halos:
 4 x 420 um plus three gaps of 90 um gives 1,950 um. The height follows from
 53% utilization on the final layout, macros included. Synthesis gives
-0.67 mm2 of cells; scan, the tree and repair bring that to 0.85 mm2 at
-placement (run place-2), and we allow another 17.5% for the clock tree and the
-repairs after it, which gives about 1.0 mm2 at the end. With 0.752 mm2 of SRAMs
-the core needs (1.0 + 0.752) / 0.53 = 3.3 mm2, so it is 1,950 x 1,680 um.
+0.67 mm2 of cells and scan, the tree and repair bring that to 0.85 mm2 at
+placement (run place-2). We first allowed another 17.5% for the clock tree and
+the repairs after it and sized the core at 1,950 x 1,680 um, but the routed
+layout of that core held only 0.88 mm2 of cells, 3.6% more than at placement,
+and reached 49.8% (run route-1). The final core is sized from the routed cell
+area, with fill and decap cells left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm2)
+   * - Standard cells, routed (run route-3)
+     - 0.884
+   * - SRAMs, 12 macros
+     - 0.752
+   * - Total
+     - 1.636
+   * - Core at 53%: 1.636 / 0.53
+     - 3.086
+
+With the width fixed at 1,950 um the height is 1,583 um, so the core is
+1,950 x 1,580 um. The 100 um came out of the two rows of logic that have room
+to spare, 50 um between the FIFOs and the lower banks and 50 um between the
+upper banks and the peak lists, and the bank channels keep their 300 um.
 
 The pad ring starts 140 um inside the die edge (70 um of seal ring and 70 um
 of bond pad), the pads are 180 um deep, and the core ring needs 30 um more, so
-the die is the core plus 350 um on each side: 2,650 x 2,380 um.
+the die is the core plus 350 um on each side: 2,650 x 2,280 um.
 
 Pads
 ~~~~

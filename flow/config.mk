@@ -35,8 +35,8 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 export DONT_BUFFER_PORTS = 1
 
 # Floorplan
-export DIE_AREA = 0 0 2650 2380
-export CORE_AREA = 350 350 2300 2030
+export DIE_AREA = 0 0 2650 2280
+export CORE_AREA = 350 350 2300 1930
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pads.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl

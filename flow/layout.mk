@@ -20,6 +20,7 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.45
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/fill_cells.tcl

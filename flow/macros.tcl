@@ -23,7 +23,7 @@ for {set column 0} {$column < 4} {incr column} {
 
 # Channel of each tile between the bank row with pins up and the one with pins down
 set bank_channel 300.0
-set lower_bank_y [expr { $core_bottom + 517.0 }]
+set lower_bank_y [expr { $core_bottom + 467.0 }]
 set upper_bank_y [expr { $lower_bank_y + $bank_height + $bank_channel }]
 
 # FIFOs end where the X tile ends, so the gap between them lines up with the tile gap.

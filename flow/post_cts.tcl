@@ -7,6 +7,18 @@ cd $::env(PROJECT_ROOT)
 source $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 
+# Test clock of the link domain
+# In the test modes the link registers take core_clk through the link clock
+# mux. The tree builder hangs the mux's test input on a leaf of the core_clk
+# tree, so that the link tree started 2.5 ns late and the link inputs, which
+# the tester may change right at the edge, missed hold. The test input is
+# taken from the core_clk pad itself, which the mux lies beside.
+set test_input [get_pins u_core.u_link_clock_mux.u_mux/A1]
+set clock_root [get_pins u_pad_core_clk/p2c]
+disconnect_pin [get_nets -of_objects $test_input] $test_input
+connect_pin [get_nets -of_objects $clock_root] $test_input
+puts "link clock mux test input on [get_full_name [get_nets -of_objects $clock_root]]"
+
 # hit_busy branch
 # The busy output leaves about 1.4 ns for the hit_clk tree, and the balanced
 # tree takes all of it. The busy flop is hung straight on the link clock mux,
@@ -21,6 +33,31 @@ while { [get_property [get_cells -of_objects $driver] is_buffer] ||
 disconnect_pin [get_nets -of_objects $busy_clock] $busy_clock
 connect_pin [get_nets -of_objects $driver] $busy_clock
 puts "hit_busy flop clocked from [get_full_name $driver]"
+
+# The hit_busy flop must still be clocked within the port skew limit (0.5 ns)
+# of the mean of the link's port registers, and no later than about 1.4 ns,
+# which its output budget allows at the slow corner. Buffers of about 0.1 ns
+# go ahead of its clock pin until it lies 0.45 ns or less ahead of the others'
+# mean, or reaches 1.3 ns. The placement estimate reads the link tree up to
+# 0.3 ns later than extraction, and the busy branch within 0.03 ns of it.
+estimate_parasitics -placement
+set port_registers [get_cells {u_core.u_receiver.link_data* u_core.u_receiver.link_valid*}]
+set total 0.0
+foreach pin [get_pins -of_objects $port_registers -filter "is_register_clock"] {
+  set total [expr { $total + [get_property $pin arrival_max_rise] }]
+}
+set port_mean [expr { $total / [llength $port_registers] }]
+for {set count 0} {$count < 8} {incr count} {
+  set busy_arrival [get_property $busy_clock arrival_max_rise]
+  if { $port_mean - $busy_arrival <= 0.45 || $busy_arrival >= 1.3 } {
+    break
+  }
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $busy_clock -buffer_name busy_clock_delay \
+    -net_name busy_clock_delay
+  estimate_parasitics -placement
+}
+puts [format "hit_busy clock at %.3f ns after %d buffers, link port registers at %.3f ns" \
+  [get_property $busy_clock arrival_max_rise] $count $port_mean]
 
 # SRAM clocks
 # An SRAM's read path has about 1.4 ns of slack, so an SRAM clocked after the

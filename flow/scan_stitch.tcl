@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+set scan_in_delay_cells 4
 
 proc pad_of_port { block port_name } {
   set port [$block findBTerm $port_name]
@@ -63,6 +64,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set band [lreverse $band]
   }
 
+  # The seed clock divider's register and the hit_busy flop are clocked on
+  # branches of their own, early, and their outputs carry a clock and a
+  # critical output, which repair rebuffers. Nothing may follow them in a
+  # chain, so each goes last and drives only the scan output.
+  set last_flops {}
+  foreach entry $band {
+    if { [string match *u_divider.divided* [[lindex $entry 0] getName]] ||
+         [string match *u_receiver.busy_q* [[lindex $entry 0] getName]] } {
+      lappend last_flops $entry
+    }
+  }
+  if { [llength $last_flops] > 1 } {
+    utl::error FLW 406 "Chain $chain holds both the divider and the hit_busy flop."
+  }
+  foreach entry $last_flops {
+    set band [concat [lsearch -all -inline -not -exact $band $entry] [list $entry]]
+  }
+
   # A chain must not end on the first stage of a synchronizer, so a plain flop is moved to its end.
   for {set index [expr { [llength $band] - 1 }]} {$index >= 0} {incr index -1} {
     if { ![string match -nocase *sync* [[lindex $band $index 0] getName]] } {
@@ -74,8 +93,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set band [concat [lreplace $band $index $index] [list [lindex $band $index]]]
 
+  # Scan input: the pad's data passes an AND with test_mode, so that in the
+  # functional modes the path to the first scan input is constant and no repair
+  # there sees it, then delay cells. The tester may change a scan input right
+  # at the clock edge at the pad (minimum input delay 0), while the tree
+  # reaches the flops about 2.6 ns later at the slow corner and 1.2 ns at the
+  # fast one; four cells of about 0.66 ns (slow) and 0.29 ns (fast) each cover
+  # that, and the hold repair under the shift constraints adds what is left.
+  set pad_net [net_on_pin $block $in_pad p2c "scan_in_$chain"]
+  lassign [center_of [lindex $band 0 0]] head_x head_y
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_in_gate_$chain"]
+  [$gate findITerm A] connect $pad_net
+  [$gate findITerm B] connect $test_mode_net
+  set previous_net [odb::dbNet_create $block "scan_in_gated_$chain"]
+  [$gate findITerm X] connect $previous_net
+  $gate setLocation $head_x $head_y
+  $gate setPlacementStatus PLACED
+  for {set stage 0} {$stage < $scan_in_delay_cells} {incr stage} {
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] "scan_in_delay_${chain}_$stage"]
+    [$delay findITerm A] connect $previous_net
+    set previous_net [odb::dbNet_create $block "scan_in_delayed_${chain}_$stage"]
+    [$delay findITerm X] connect $previous_net
+    $delay setLocation $head_x $head_y
+    $delay setPlacementStatus PLACED
+  }
+
   # Stitch
-  set previous_net [net_on_pin $block $in_pad p2c "scan_in_$chain"]
   foreach entry $band {
     set flop [lindex $entry 0]
     [$flop findITerm SCD] connect $previous_net
