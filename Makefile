@@ -10,7 +10,7 @@ PYTHON ?= python3
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds clock-report layout-timing timing picture routed-picture check check-fails check-placed ci clean FORCE
+.PHONY: all synth floorplan place cts route gds clock-report layout-timing timing picture routed-picture check check-fails check-placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -69,19 +69,67 @@ $(FLOW_DIR)/routed.def: $(STAMPS)/route.hash $(FLOW_DIR)/cts.def
 	ODB=$(RESULTS)/5_1_grt.odb DEF=$(FLOW_DIR)/global_routed.def $(PNR_SCRIPT) flow/write_def.tcl
 	ODB=$(RESULTS)/5_route.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
 
-# core_clk insertion delay and skew, from the tree's database and, once routed,
-# from the routed DEF in OpenROAD; fails over the specification's limits
+# core_clk insertion delay and skew against the specification's limits, from
+# the tree's database at the slow corner in mode func and, once routed, from the
+# routed DEF in OpenROAD at every mode and corner. Every run is a session of its
+# own, because figures mix when one session holds several corners.
 SLOW_LIBS = $$($(ORFS) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')
-CLOCK_REPORT = LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
-CLOCK_LINES = '^core_clk\|^sram\|^clock source\|^CLOCK'
+TYPICAL_LIBS = $$($(ORFS) -s print-SLOW_LIB_FILES | \
+  sed 's/^SLOW_LIB_FILES: //; s/_slow_1p08V_3p0V_125C/_typ_1p2V_3p3V_25C/g; s/_slow_1p08V_125C/_typ_1p20V_25C/g')
+CLOCK_REPORT = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 OMP_NUM_THREADS=2
+# The extraction rules hold one process corner and extraction reads no Liberty
+# data, so the slow func session extracts once and the other routed sessions
+# read its SPEF.
+CLOCK_ROUTED = DEF=$(FLOW_DIR)/routed.def SPEF=$(FLOW_DIR)/clock_routed.spef SINK_LIST=$(FLOW_DIR)/clock_sinks.txt \
+  $(CLOCK_REPORT) openroad -no_splash -threads 2 -exit flow/clock_report.tcl
+CLOCK_RUNS = func:fast func:typical shift:slow shift:fast capture:slow capture:fast bist:slow bist:fast
 clock-report: $(FLOW_DIR)/cts.def
-	ODB=$(RESULTS)/4_cts.odb PARASITICS=estimated $(CLOCK_REPORT) $(PNR_SCRIPT) flow/clock_report.tcl \
-	  > $(FLOW_DIR)/clock_cts.rpt; status=$$?; grep $(CLOCK_LINES) $(FLOW_DIR)/clock_cts.rpt; exit $$status
+	@slow="$(SLOW_LIBS)"; fast="$(FAST_LIBS)"; typical="$(TYPICAL_LIBS)"; \
+	measure() { \
+	  case $$3 in slow) libs=$$slow ;; fast) libs=$$fast ;; typical) libs=$$typical ;; esac; \
+	  report=$(FLOW_DIR)/clock_$$1_$$2_$$3.rpt; mode=$$2; corner=$$3; shift 3; \
+	  env MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" SDC_FILE=constraints/$$mode.sdc "$$@" > $$report 2>&1; \
+	  echo "exit $$?" >> $$report; \
+	}; \
+	rm -f $(FLOW_DIR)/clock_cts_*.rpt $(FLOW_DIR)/clock_routed_*.rpt $(FLOW_DIR)/clock_routed.spef $(FLOW_DIR)/clock_sinks.txt \
+	  $(FLOW_DIR)/clock_cts_sinks.txt; \
+	runs=cts:func:slow; \
+	measure cts func slow ODB=$(RESULTS)/4_cts.odb PARASITICS=estimated FIND_SINKS=1 \
+	  SINK_LIST=$(FLOW_DIR)/clock_cts_sinks.txt $(CLOCK_REPORT) $(PNR_EXE) -threads 2 -exit flow/clock_report.tcl & \
 	if [ -f $(FLOW_DIR)/routed.def ]; then \
-	  DEF=$(FLOW_DIR)/routed.def PARASITICS=extracted SPEF=$(FLOW_DIR)/clock_routed.spef $(CLOCK_REPORT) \
-	    openroad -no_splash -threads $(THREADS) -exit flow/clock_report.tcl > $(FLOW_DIR)/clock_routed.rpt; \
-	  status=$$?; grep $(CLOCK_LINES) $(FLOW_DIR)/clock_routed.rpt; exit $$status; \
-	fi
+	  runs="$$runs routed:func:slow"; \
+	  measure routed func slow PARASITICS=extracted FIND_SINKS=1 $(CLOCK_ROUTED); \
+	  wait; count=0; \
+	  for run in $(CLOCK_RUNS); do \
+	    runs="$$runs routed:$$run"; \
+	    measure routed $${run%:*} $${run#*:} PARASITICS=spef $(CLOCK_ROUTED) & \
+	    count=$$((count + 1)); [ $$((count % 4)) -ne 0 ] || wait; \
+	  done; \
+	fi; \
+	wait; failed=0; total=0; table=$(FLOW_DIR)/clock_report.rpt; : > $$table; \
+	for run in $$runs; do \
+	  view=$${run%%:*}; report=$(FLOW_DIR)/clock_$$(echo $$run | tr : _).rpt; total=$$((total + 1)); \
+	  case $$run in *:func:slow) grep '^sram\|^clock source' $$report | sed "s/^/$$view: /" ;; esac; \
+	  grep '^CLOCK' $$report | sed "s/^/$$view: /"; \
+	  grep -q '^core_clk .*, pass$$' $$report && grep -qx 'exit 0' $$report || failed=$$((failed + 1)); \
+	  { grep '^core_clk ' $$report || echo "core_clk $$(echo $${run#*:} | tr : ' ') not measured, see $$report"; } \
+	    | sed "s/^/$$view: /" >> $$table; \
+	done; \
+	awk -v failed=$$failed -v total=$$total ' \
+	  $$5 == "insertion" { \
+	    run = $$1 " " $$3 " " $$4; sub(":", "", run); \
+	    if ($$7 > insertion) { insertion = $$7; insertion_run = run } \
+	    if ($$14 > skew) { skew = $$14; skew_run = run } \
+	  } \
+	  { print } \
+	  END { \
+	    printf "CLOCK %s %d of %d runs within the limits", failed ? "FAIL" : "PASS", total - failed, total; \
+	    if (insertion_run != "") \
+	      printf ", worst insertion %.3f ns (%s), worst skew %.3f ns (%s)", insertion, insertion_run, skew, skew_run; \
+	    printf "\n" \
+	  }' $$table | tee $$table.new; \
+	mv $$table.new $$table; \
+	[ $$failed -eq 0 ]
 
 # Setup and hold of the tree's database and of the routed DEF, one corner a session
 FAST_LIBS = $$($(ORFS) -s print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')
@@ -166,10 +214,10 @@ check-placed: $(FLOW_DIR)/placed.def
 ci:
 	bash scripts/ci.sh
 
-# Sign-off scripts of the project's own
--include tools/sim.mk
--include flow/measure.mk
 # Whole sign-off from the committed sources: fails on any miss
 signoff:
 	bash scripts/signoff.sh
 
+# Sign-off scripts of the project's own
+-include tools/sim.mk
+-include flow/measure.mk

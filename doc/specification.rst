@@ -560,22 +560,31 @@ area, with fill and decap cells left out:
    * - Item
      - Area (mm2)
    * - Standard cells, routed (run route-3)
-     - 0.884
+     - 0.888
    * - SRAMs, 12 macros
      - 0.752
    * - Total
-     - 1.636
-   * - Core at 53%: 1.636 / 0.53
-     - 3.086
+     - 1.640
+   * - Core at 53%: 1.640 / 0.53
+     - 3.094
 
-With the width fixed at 1,950 um the height is 1,583 um, so the core is
-1,950 x 1,580 um. The 100 um came out of the two rows of logic that have room
+With the width fixed at 1,950 um the height is 1,587 um. The core is
+1,950 x 1,580 um, a whole number of 10 um, which gives 53.2% (run route-3,
+``make utilization``). The 100 um came out of the two rows of logic that have room
 to spare, 50 um between the FIFOs and the lower banks and 50 um between the
 upper banks and the peak lists, and the bank channels keep their 300 um.
 
 The pad ring starts 140 um inside the die edge (70 um of seal ring and 70 um
 of bond pad), the pads are 180 um deep, and the core ring needs 30 um more, so
 the die is the core plus 350 um on each side: 2,650 x 2,280 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6627ce9, the last change to ``rtl/``, with the
+bench covering 98.8% of its lines and 98.0% of its branches. The routed
+layouts since then needed no RTL change. A change to ``rtl/`` after the freeze
+needs a reason from a report, a review or a failing test, named in its commit.
 
 Pads
 ~~~~
@@ -629,6 +638,8 @@ the data trails the forwarded clock by the flip-flop and mux delay (about
 The ``core_clk`` pad takes about 1 ns, which leaves 2.5 ns of the 3.5 ns
 insertion budget for a trunk of about 1.8 mm to the core center and the
 branches.
+The skew among the tree's register and SRAM clock pins must stay at or under
+0.6 ns. Both figures hold at every corner and in every mode.
 
 Power
 ~~~~~

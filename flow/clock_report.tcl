@@ -1,6 +1,19 @@
-# core_clk insertion delay and skew at the slow corner, mode func
+# core_clk insertion delay and skew, one mode and one corner a session
 
+set mode $::env(MODE)
+set corner $::env(CORNER)
+
+# Libraries of one corner
+set corner_tags {slow _slow_ fast _fast_ typical _typ_}
+if { ![dict exists $corner_tags $corner] } {
+  puts "CLOCK FAIL $mode $corner, unknown corner"
+  exit 1
+}
 foreach lib $::env(LIB_FILES) {
+  if { ![string match "*[dict get $corner_tags $corner]*" [file tail $lib]] } {
+    puts "CLOCK FAIL $mode $corner, library [file tail $lib] is of another corner"
+    exit 1
+  }
   read_liberty $lib
 }
 
@@ -22,13 +35,25 @@ if { [info exists ::env(DEF)] } {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# Parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { $::env(PARASITICS) == "extracted" } {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(SPEF)
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
+switch $::env(PARASITICS) {
+  estimated {
+    estimate_parasitics -placement
+  }
+  extracted {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(SPEF)
+    read_spef $::env(SPEF)
+  }
+  spef {
+    read_spef $::env(SPEF)
+  }
+  default {
+    puts "CLOCK FAIL $mode $corner, unknown parasitics $::env(PARASITICS)"
+    exit 1
+  }
 }
 
 set max_insertion 3.5
@@ -45,33 +70,6 @@ foreach register [all_registers -cells] {
   dict set registers [get_full_name $register] 1
 }
 
-# Registers that make a generated clock are part of the clock network: the
-# tree clocks them early on purpose, so that the divided domain lines up with
-# core_clk. They are listed, and kept out of the figures.
-set clock_sources {}
-foreach clock [all_clocks] {
-  if { ![get_property $clock is_generated] } {
-    continue
-  }
-  foreach source [get_property $clock sources] {
-    if { [get_property $source is_port] } {
-      continue
-    }
-    set cell [get_cells -of_objects $source]
-    while { [get_property $cell is_buffer] || [get_property $cell is_inverter] } {
-      set input [get_pins -of_objects $cell -filter "direction == input"]
-      set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-      set cell [get_cells -of_objects $driver]
-    }
-    if { [dict exists $registers [get_full_name $cell]] } {
-      lappend clock_sources [get_full_name $cell]
-    }
-  }
-}
-
-# Register and SRAM clock pins of core_clk. Registers of the link, SPI and
-# seed domains share its clock muxes, so each pin is kept only if core_clk is
-# among the clocks that reach it in this mode.
 proc core_clk_reaches { pin } {
   foreach clock [get_property $pin clocks] {
     if { [get_name $clock] == "core_clk" } {
@@ -81,22 +79,125 @@ proc core_clk_reaches { pin } {
   return 0
 }
 
-set arrivals {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if { ![core_clk_reaches $pin] } {
-    continue
+# Clock pins of the tree
+# The link, SPI and seed registers share the clock muxes of core_clk, and in the
+# test modes the muxes pass core_clk to them through their own trees. So the
+# tree's pins are found in mode func, written to the sink list, and the other
+# modes measure exactly the pins of that list.
+set sink_list $::env(SINK_LIST)
+if { [info exists ::env(FIND_SINKS)] } {
+  if { $mode != "func" } {
+    puts "CLOCK FAIL $mode $corner, the sink list is found in mode func only"
+    exit 1
   }
-  set instance [get_full_name [get_cells -of_objects $pin]]
-  set arrival [get_property $pin arrival_max_rise]
-  if { $instance in $clock_sources } {
-    puts [format "clock source %s at %.3f ns, left out" [get_full_name $pin] $arrival]
-    continue
+
+  # Registers that make a generated clock are part of the clock network: the
+  # tree clocks them early on purpose, so that the divided domain lines up
+  # with core_clk. They are listed as sources, and kept out of the figures.
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    if { ![get_property $clock is_generated] } {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      if { [get_property $source is_port] } {
+        continue
+      }
+      set cell [get_cells -of_objects $source]
+      while { [get_property $cell is_buffer] || [get_property $cell is_inverter] } {
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+      }
+      if { [dict exists $registers [get_full_name $cell]] } {
+        lappend clock_sources [get_full_name $cell]
+      }
+    }
   }
-  lappend arrivals [list $arrival [get_full_name $pin]]
+
+  set lines {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if { ![core_clk_reaches $pin] } {
+      continue
+    }
+    if { [get_full_name [get_cells -of_objects $pin]] in $clock_sources } {
+      lappend lines "source [get_full_name $pin]"
+    } else {
+      lappend lines "sink [get_full_name $pin]"
+    }
+  }
+  set stream [open $sink_list w]
+  puts $stream [join [lsort $lines] \n]
+  close $stream
 }
 
-if { [llength $arrivals] == 0 } {
-  puts "CLOCK FAIL no register clock pin of core_clk"
+set listed [dict create]
+set stream [open $sink_list r]
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^(sink|source) (\S+)$} $line -> kind name] } {
+    dict set listed $name $kind
+  }
+}
+close $stream
+
+# Arrivals
+# Pins are looked up by name among the clock pins, because a pattern search
+# takes the brackets of bus and generate names as wildcards. A listed pin
+# counts only when core_clk alone reaches it, because the pin's arrival is the
+# latest over every clock at it.
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] $pin
+}
+
+proc core_clk_arrival { name } {
+  if { ![dict exists $::clock_pins $name] } {
+    return "missing"
+  }
+  set pin [dict get $::clock_pins $name]
+  set clocks [get_property $pin clocks]
+  if { [llength $clocks] != 1 || [get_name [lindex $clocks 0]] != "core_clk" } {
+    return "no core_clk arrival"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+    return "no arrival"
+  }
+  return $arrival
+}
+
+set arrivals {}
+set unmeasured {}
+dict for {name kind} $listed {
+  set arrival [core_clk_arrival $name]
+  if { ![string is double -strict $arrival] } {
+    lappend unmeasured "$name ($arrival)"
+  } elseif { $kind == "source" } {
+    puts [format "clock source %s at %.3f ns, left out" $name $arrival]
+  } else {
+    lappend arrivals [list $arrival $name]
+  }
+}
+
+set others 0
+dict for {name pin} $clock_pins {
+  if { ![dict exists $listed $name] && [core_clk_reaches $pin] } {
+    incr others
+  }
+}
+if { $others > 0 } {
+  puts "other clock pins reached by core_clk $others, not measured"
+}
+
+if { [llength $unmeasured] > 0 || [llength $arrivals] == 0 } {
+  puts [format "core_clk %s %s not measured, %d of %d listed pins without an arrival" \
+    $mode $corner [llength $unmeasured] [dict size $listed]]
+  foreach entry [lrange $unmeasured 0 19] {
+    puts "CLOCK FAIL $mode $corner, $entry"
+  }
+  if { [dict size $listed] == 0 } {
+    puts "CLOCK FAIL $mode $corner, empty sink list"
+  }
   exit 1
 }
 
@@ -113,56 +214,59 @@ lassign [lindex $arrivals end] latest latest_pin
 set mean [expr { $sum / $count }]
 set skew [expr { $latest - $earliest }]
 
-puts [format "core_clk sinks %d" $count]
-puts [format "core_clk insertion max %.3f ns at %s" $latest $latest_pin]
-puts [format "core_clk insertion min %.3f ns at %s" $earliest $earliest_pin]
-puts [format "core_clk insertion mean %.3f ns" $mean]
-puts [format "core_clk skew %.3f ns" $skew]
+puts [format "sinks %d" $count]
+puts [format "latest %.3f ns at %s" $latest $latest_pin]
+puts [format "earliest %.3f ns at %s" $earliest $earliest_pin]
 
 # SRAM clock against its read-data registers
-foreach sram [get_cells -filter "is_memory"] {
-  set sram_arrival ""
-  foreach pin [get_pins -of_objects $sram -filter "is_register_clock"] {
-    if { [core_clk_reaches $pin] } {
-      set arrival [get_property $pin arrival_max_rise]
-      if { $sram_arrival == "" || $arrival > $sram_arrival } {
-        set sram_arrival $arrival
-      }
-    }
-  }
-  set register_arrival ""
-  foreach output [get_pins -of_objects $sram -filter "direction == output"] {
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-      set cell [get_cells -of_objects $load]
-      if { ![dict exists $registers [get_full_name $cell]] } {
-        continue
-      }
-      foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
-        set arrival [get_property $clock_pin arrival_max_rise]
-        if { $register_arrival == "" || $arrival < $register_arrival } {
-          set register_arrival $arrival
+if { $mode == "func" } {
+  foreach sram [get_cells -filter "is_memory"] {
+    set sram_arrival ""
+    foreach pin [get_pins -of_objects $sram -filter "is_register_clock"] {
+      if { [core_clk_reaches $pin] } {
+        set arrival [get_property $pin arrival_max_rise]
+        if { $sram_arrival == "" || $arrival > $sram_arrival } {
+          set sram_arrival $arrival
         }
       }
     }
+    set register_arrival ""
+    foreach output [get_pins -of_objects $sram -filter "direction == output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if { ![dict exists $registers [get_full_name $cell]] } {
+          continue
+        }
+        foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+          set arrival [get_property $clock_pin arrival_max_rise]
+          if { $register_arrival == "" || $arrival < $register_arrival } {
+            set register_arrival $arrival
+          }
+        }
+      }
+    }
+    if { $sram_arrival == "" || $register_arrival == "" } {
+      continue
+    }
+    puts [format "sram %s clock %.3f ns, earliest read register %.3f ns, lead %+.3f ns" \
+      [get_full_name $sram] $sram_arrival $register_arrival [expr { $register_arrival - $sram_arrival }]]
   }
-  if { $sram_arrival == "" || $register_arrival == "" } {
-    continue
-  }
-  puts [format "sram %s clock %.3f ns, earliest read register %.3f ns, lead %+.3f ns" \
-    [get_full_name $sram] $sram_arrival $register_arrival [expr { $register_arrival - $sram_arrival }]]
 }
 
-set failures 0
+# Limits
+set failures {}
 if { $latest > $max_insertion } {
-  puts [format "CLOCK FAIL insertion %.3f ns over %.3f ns" $latest $max_insertion]
-  incr failures
+  lappend failures [format "insertion %.3f ns over %.3f ns" $latest $max_insertion]
 }
 if { $skew > $max_skew } {
-  puts [format "CLOCK FAIL skew %.3f ns over %.3f ns" $skew $max_skew]
-  incr failures
+  lappend failures [format "skew %.3f ns over %.3f ns" $skew $max_skew]
 }
-if { $failures > 0 } {
+set verdict [expr { [llength $failures] > 0 ? "fail" : "pass" }]
+puts [format "core_clk %s %s insertion max %.3f min %.3f mean %.3f ns, skew %.3f ns, %s" \
+  $mode $corner $latest $earliest $mean $skew $verdict]
+foreach failure $failures {
+  puts "CLOCK FAIL $mode $corner, $failure"
+}
+if { [llength $failures] > 0 } {
   exit 1
 }
-puts [format "CLOCK PASS insertion %.3f ns (limit %.3f), skew %.3f ns (limit %.3f)" \
-  $latest $max_insertion $skew $max_skew]
