@@ -126,6 +126,9 @@ def edge_of(expression):
 def cell_model(name, body):
     if re.search(r"\b(statetable|clock_gating_integrated_cell)\b", body):
         return None
+    # A scan flop's test_cell group repeats its pins and register without the scan mux.
+    for _, test_body in list(liberty_groups(body, "test_cell")):
+        body = body.replace(test_body, "")
     pins = []
     states = []
     outputs = []
