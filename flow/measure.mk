@@ -8,8 +8,8 @@ POWER_NETLIST ?= build/synth/partridge.v
 POWER_SPEF ?=
 MEASURE_JOBS ?= 3
 
-.PHONY: topmetal-spacing utilization ir-maps power-table measure-fails \
-  topmetal-spacing-fails utilization-fails ir-maps-fails power-table-fails
+.PHONY: topmetal-spacing utilization ir-maps power-table signal-layers measure-fails \
+  topmetal-spacing-fails utilization-fails ir-maps-fails power-table-fails signal-layers-fails
 
 # TopMetal2 wide-line spacing, rule TM2.bR
 topmetal-spacing:
@@ -23,13 +23,17 @@ utilization:
 ir-maps:
 	$(PYTHON) scripts/measure_ir.py --ir $(IR_DIR) --out $(MEASURE_DIR)/ir
 
+# Signal wires and vias up to Metal5, signal ports above it only on bond pads
+signal-layers:
+	$(PYTHON) scripts/check_signal_layers.py $(UTILIZATION_DEF)
+
 # Power of each bench run
 power-table:
 	$(PYTHON) scripts/measure_power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  --out $(MEASURE_DIR)/power --jobs $(MEASURE_JOBS)
 
 # Bad inputs
-measure-fails: topmetal-spacing-fails utilization-fails ir-maps-fails power-table-fails
+measure-fails: topmetal-spacing-fails utilization-fails ir-maps-fails power-table-fails signal-layers-fails
 
 # The placed grid with the inner VSS ring moved 1 um towards the VDD ring, as DEF and as GDS
 topmetal-spacing-fails: build/flow/placed.def
@@ -72,3 +76,10 @@ power-table-fails:
 	ln -sf $(CURDIR)/$(MEASURE_DIR)/power/test=spi.saif $(MEASURE_DIR)/bad/power/test=virus.saif
 	! $(PYTHON) scripts/measure_power.py --netlist $(POWER_NETLIST) --out $(MEASURE_DIR)/bad/power \
 	  --jobs $(MEASURE_JOBS) --power-only
+
+# The final DEF with the first routed signal wire on TopMetal1
+signal-layers-fails: $(UTILIZATION_DEF)
+	@mkdir -p $(MEASURE_DIR)/bad
+	awk '/^NETS /{nets=1} nets && !done && sub(/ROUTED Metal2/, "ROUTED TopMetal1") {done=1} {print}' $< \
+	  > $(MEASURE_DIR)/bad/wire_on_topmetal1.def
+	! $(PYTHON) scripts/check_signal_layers.py $(MEASURE_DIR)/bad/wire_on_topmetal1.def

@@ -40,6 +40,7 @@ step command bash -c "signoff run signoff/partridge.toml -j $jobs --out $out ${S
 # Own checks on the final layout and netlist
 step clock-report make clock-report
 step utilization make utilization UTILIZATION_DEF=$final/6_final.def
+step signal-layers make signal-layers UTILIZATION_DEF=$final/6_final.def
 step topmetal-spacing make topmetal-spacing TOPMETAL_LAYOUT=$final/6_final.gds
 step scan-sim make scan-sim NETLIST_SIM=$netlist
 step bist-sim make bist-sim NETLIST_SIM=$netlist
