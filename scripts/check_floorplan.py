@@ -9,8 +9,9 @@ from collections import defaultdict
 
 UTILIZATION_TARGET = 0.53
 UTILIZATION_TOLERANCE = 0.03
-# Clock tree and repair still to come after placement
-GROWTH_AFTER_PLACEMENT = 1.175
+# Clock tree and repair still to come after placement: 0.848 mm2 placed and
+# 0.888 mm2 routed in run route-3
+GROWTH_AFTER_PLACEMENT = 1.047
 MIN_HALO_UM = 20.0
 CHAIN_COUNT = 16
 CHAIN_SPREAD = 4
@@ -252,8 +253,8 @@ def main():
             if touching:
                 fail(f"two supply pads abut at {first[0]:.0f} {first[1]:.0f}")
 
-    # Scan chains, traced through the scan inputs from each hit_data pad. Repair may have
-    # put buffers or inverter pairs on the way, so those are followed.
+    # Scan chains, traced through the scan inputs from each hit_data pad. The scan-in
+    # gate and delay cells, and buffers or inverter pairs of repair, are followed.
     sinks_of_net = defaultdict(list)
     output_net = {}
     for net, connections in nets.items():
@@ -278,7 +279,7 @@ def main():
                     found.append(inst)
                 elif master.startswith("sg13g2_mux2") and pin == "A1" and inst.startswith("scan_out_mux"):
                     found.append(inst)
-                elif re.match(r"sg13g2_(buf|dlygate|inv)", master) and pin == "A" and inst in output_net:
+                elif re.match(r"sg13g2_(buf|dlygate|inv|and2)", master) and pin == "A" and inst in output_net:
                     pending.append(output_net[inst])
         return found
 
