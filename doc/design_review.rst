@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the customer's requirements before any design
-work, by reviewers who worked concrete cases through it. A second review of the
-plan added the cases S1 to S4. Each row gives the failing case, its severity,
+work, with concrete cases worked through it. A second review of the plan added
+the cases S1 to S4. Each row gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. No
 requirement was eased.
 
@@ -64,9 +64,10 @@ requirement was eased.
        reset or BIST adds to random contents.
      - blocking
      - A clear-only scan after every core reset and after BIST.
-     - bench runs ``test=resets`` and ``test=bist``; gate-level runs from
-       random and all-ones starts pass on the synthesized netlist. Still open:
-       the same on the final netlist, and the four-state simulation
+     - bench runs ``test=resets`` and ``test=bist``; sign-off ``gatesim``
+       from random and all-ones starts on the synthesized and the final
+       netlist (run signoff-1); four-state power-up simulation on the final
+       netlist, ``make xsim`` (run route-3)
    * - R8
      - A reset synchronizer on ``spi_sclk`` dropped the first bits after
        reset, and resetting the whole SPI domain on ``spi_cs_n`` faked
@@ -81,33 +82,35 @@ requirement was eased.
      - serious
      - BIST only with the readout stopped, ``hit_busy`` high, generators idle
        and seed outputs low while it runs, reset after it.
-     - bench run ``test=bist``. Still open: BIST simulation on the final
-       netlist
+     - bench run ``test=bist``; BIST simulation of all 12 macros on the final
+       netlist, ``make bist-sim`` (run route-3)
    * - R10
      - Two bank tiles side by side did not fit a 1,700 um core.
      - serious
-     - Core about 1,950 x 1,560 um with the tiles side by side.
-     - placed floorplan (run place-2); floorplan check in CI
+     - Core 1,950 x 1,580 um with the tiles side by side.
+     - routed layout (run route-3) and its sign-off placement and macro
+       checks (run signoff-1); floorplan check in CI
    * - R11
      - A core sized from the synthesis area ends near 61% utilization after
        scan, the clock tree and repair.
      - serious
      - The core is sized from the expected final cell area.
-     - floorplan check at placement: 48.8% placed, 53.3% expected at the
-       end (run place-2). Still open: utilization on the final layout
+     - ``make utilization`` on the final layout: 53.2% (run route-3). The
+       first core, sized for 17.5% growth after placement, reached only 49.8%
+       (run route-1), and was made 100 um lower
    * - R12
      - A 300 um margin put the core under the pad ring.
      - serious
      - Die is the core plus about 350 um a side.
-     - placed floorplan with the pad ring (run place-2); legal placement in
-       CI
+     - sign-off placement, macros, grid and LVS checks on the routed chip
+       with its pad ring (run signoff-1); legal placement in CI
    * - R13
      - The output pads allow 2.1 pF, and the board load is 5 pF.
      - minor
      - The pads' outside pins are listed with the board load as reason; the
        pad tables reach 15 pF.
-     - sign-off electrical check. Still open: not run until the layout is
-       routed
+     - sign-off electrical check, 28 of 28 items on the routed layout (run
+       signoff-1)
    * - R14
      - The throughput figure could be read from the wrong run.
      - minor
@@ -123,7 +126,8 @@ requirement was eased.
      - Insertion delay, skew and utilization have no locked goal.
      - minor
      - No change to the limits. The project's own scripts measure them.
-     - ``make signoff``. Still open: the scripts are not written yet
+     - ``make clock-report`` and ``make utilization``, both run by
+       ``make signoff`` (run route-3)
    * - S1
      - A vote that reads a cell three votes after another vote to that cell
        reads it at the edge where the first one writes it, and nothing is
@@ -145,8 +149,8 @@ requirement was eased.
      - serious
      - A ``capture`` mode (``test_mode`` 1, ``scan_en`` 0, 50 ns) is timed at
        both corners.
-     - the early sign-off passes the constraints of mode ``capture``. Still
-       open: slack in ``capture`` after routing
+     - sign-off slack in mode ``capture`` at both corners on the routed
+       layout (run signoff-1)
    * - S4
      - Whether a word sent while ``hit_busy`` is high is accepted was
        undefined.
@@ -174,3 +178,16 @@ other six are listed here, each still waiting for a better test:
   only the conflict-free run checks those counters exactly.
 - The suppression of a macro read at the address being written. The kit's
   model returns old data, and forwarding hides it.
+
+The routed layouts showed three more weaknesses, each still open:
+
+- The ``hit_busy`` output has 0.144 ns of setup slack at the slow corner
+  (run route-3). Its flip-flop must stay within 0.5 ns of the link's input
+  registers, which the shared tree clocks about 1.6 ns after the edge, and no
+  later than about 1.4 ns. A shallower tree for the link domain would widen
+  that window, and was not tried.
+- The busy branch's buffers are counted from the placement estimate of the
+  tree, which reads the link tree up to 0.3 ns later than extraction. A
+  placement that moves the link registers may need another setting.
+- Global routing ends one track over the Metal2 reserve under a TopMetal1
+  strap (run route-3), with free physical tracks.

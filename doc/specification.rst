@@ -627,8 +627,12 @@ clock of that flip-flop, and never more than about 1.4 ns later.
 The output pads take 3.7 ns to drive 5 pF, and the input pads 1.0 ns. At
 ``hit_busy`` the flip-flop, two buffers and the pad take 4.36 ns against
 10 - 4 - 0.25 = 5.75 ns, so the ``hit_clk`` insertion delay to that
-flip-flop must stay under 1.4 ns. That is why it sits beside its pad on a
-short branch. A link input arrives 4.5 + 1.0 = 5.5 ns after the edge and the
+flip-flop must stay under 1.4 ns. It therefore sits beside its pad on a
+branch of its own, taken at the link clock mux. The sign-off limit on port
+skew (0.5 ns) then holds it no earlier than 0.5 ns before the mean of the
+link's input registers, which the link tree reaches about 1.6 ns after the
+edge, so buffers on its branch put it near 1.25 ns (run route-3: 1.256 ns,
+mean 1.642 ns, output slack 0.144 ns). A link input arrives 4.5 + 1.0 = 5.5 ns after the edge and the
 receiver flip-flop needs it by 9.2 ns. The seed port launches from
 ``seed_div_clk`` and its data passes the same kind of pad as ``seed_clk``, so
 the data trails the forwarded clock by the flip-flop and mux delay (about
