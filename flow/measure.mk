@@ -38,8 +38,7 @@ measure-fails: topmetal-spacing-fails utilization-fails ir-maps-fails power-tabl
 # The placed grid with the inner VSS ring moved 1 um towards the VDD ring, as DEF and as GDS
 topmetal-spacing-fails: build/flow/placed.def
 	@mkdir -p $(MEASURE_DIR)/bad
-	sed 's/NEW TopMetal2 10000 + SHAPE RING ( 337900 2037360 ) ( 2312180 2037360 )/NEW TopMetal2 10000 + SHAPE RING ( 337900 2038360 ) ( 2312180 2038360 )/' \
-	  $< > $(MEASURE_DIR)/bad/ring_4um.def
+	$(PYTHON) scripts/move_ring.py $< $(MEASURE_DIR)/bad/ring_4um.def
 	! $(PYTHON) scripts/measure_topmetal.py $(MEASURE_DIR)/bad/ring_4um.def
 	$(PYTHON) scripts/measure_topmetal.py $(MEASURE_DIR)/bad/ring_4um.def --write-gds $(MEASURE_DIR)/bad/ring_4um.gds
 	! $(PYTHON) scripts/measure_topmetal.py $(MEASURE_DIR)/bad/ring_4um.gds

@@ -91,7 +91,45 @@ area without pads and SRAMs.
      - 36,621
      - 0.88
 
+   * - route-3
+     - 5b7e0f7
+     - GDS; core 1,950 x 1,580 um; timing sign-off in every mode
+     - +0.72
+     - 0
+     - +0.042 (fast, every mode)
+     - 1 track over the Metal2 reserve, none over physical tracks
+     - 0 router; see signoff-1
+     - 36,621
+     - 0.888
+   * - signoff-1
+     - 5b7e0f7
+     - whole sign-off run on route-3, every check, mode and corner
+     - +0.72
+     - 0
+     - +0.042
+     - 
+     - 0 markers, main, extra and density rules; LVS 25 of 25
+     - 36,621
+     - 0.888
+
+   * - signoff-2
+     - 0192346
+     - ``make signoff`` in a clean checkout: same layout as route-3, final
+       fill, whole sign-off run with ``--record``
+     - +0.72
+     - 0
+     - +0.042
+     - 1 track, as route-3
+     - 0 markers; SIGNOFF OPEN (routing:top_layer, a tool row)
+     - 36,621
+     - 0.888
+
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
-``route_timing_signoff.rst`` (route-1, route-2). Timing of route-1 is the sign-off
+``route_timing_signoff.rst`` (route-1, route-2), ``route3_closure.rst``
+(route-3) and ``signoff_run.rst`` (signoff-1). ``routed.png`` is the routed
+picture of ``make routed-picture``, reduced with ImageMagick
+(``convert -resize 700x -colors 128``); ``ir_vdd.png`` and ``ir_vss.png`` are
+the maps of ``make ir-maps`` on signoff-1's drop data. ``signoff.csv`` is
+written by the sign-off command's ``--record`` (run signoff-2). Timing of route-1 is the sign-off
 command's, with its own extraction.

@@ -79,3 +79,56 @@ the worst register-to-register path has +0.720 ns. The static drop under the
 virus workload (105.75 mW at the typical corner) is 8.25 mV on VDD (0.69%) and
 6.13 mV on VSS (0.51%), against 19.2 mV (``make ir-maps``, maps in
 ``ir_vdd.png`` and ``ir_vss.png``).
+
+Second run, from a clean checkout
+---------------------------------
+
+Run signoff-2 is ``make signoff`` in a fresh clone of commit 0192346, with
+``SIGNOFF_ARGS=--record``. It rebuilt synthesis and the layout from the
+committed sources; the final DEF equals route-3's byte for byte, and the GDS
+carries the final fill. The sign-off command then ran every check, in 78
+minutes at 8 cores.
+
+.. code-block:: text
+
+   PASS  design, size, structure, bench, placement, crossings, antenna,
+         parasitics, equiv, electrical, slack (59 of 59), coverage, corners,
+         grid, exceptions, constrained, clocks (24 of 24), sdc, rtl,
+         gatesim, power, macros, ir, lvs (25 of 25), mutants, drc (3 of 3), goals
+   OPEN  routing      5 of 6 items passed
+         fail top_layer: 48 nets above Metal5: core_clk on TopMetal2 at 105.000 368.000 um, ...
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   N/A   frozen, rebuilt, levels, faults
+   figures: power_mw=105.75 setup_slack_ns=0.14433 hold_slack_ns=0.042321
+   SIGNOFF OPEN partridge (not signed off): 27 passed; open: routing
+
+The verdict is SIGNOFF OPEN: everything that fails stands in
+``signoff/pending``, and the only such item is the tool row for the bond pad
+ports. The clean checkout has no copy of the specification's locked limits
+beside it, so ``lock`` was not compared there; it passed in signoff-1.
+``runs/signoff.csv`` is the file that this run wrote with ``--record``.
+
+The project's own checks in the same ``make signoff`` run, on the final
+layout and netlist of the clean checkout:
+
+.. code-block:: text
+
+   PASS layout (186 s)            PASS scan-sim (10 s)
+   PASS netlist (1 s)             PASS bist-sim (6 s)
+   FAIL command (4698 s)          PASS xsim (3 s)
+   PASS clock-report (107 s)      PASS power-table (423 s)
+   PASS utilization (9 s)         PASS ir-maps (3 s)
+   PASS signal-layers (5 s)       PASS clock-report-fails (87 s)
+   PASS topmetal-spacing (4 s)    PASS floorplan-fails (2 s)
+   PASS sim-fails (13 s)          FAIL measure-fails (2 s)
+   signoff: 14 passed, 2 failed (command measure-fails)
+
+``command`` fails because the verdict is OPEN, not PASS, as ``make signoff``
+requires. ``measure-fails`` failed because the bad input of the TopMetal2
+spacing check moved the inner ring's north side by its coordinates on the
+first, taller core, so on this core it changed nothing and the check rightly
+passed it. The bad input is now made by ``scripts/move_ring.py``, which finds
+the ring side in the DEF; ``make measure-fails`` then passes on route-3 (each
+of its five checks fails on its bad input). The whole ``make signoff`` was not
+run again after that fix.
