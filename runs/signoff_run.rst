@@ -97,7 +97,7 @@ minutes at 8 cores.
          gatesim, power, macros, ir, lvs (25 of 25), mutants, drc (3 of 3), goals
    OPEN  routing      5 of 6 items passed
          fail top_layer: 48 nets above Metal5: core_clk on TopMetal2 at 105.000 368.000 um, ...
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the clean checkout)
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    N/A   frozen, rebuilt, levels, faults
    figures: power_mw=105.75 setup_slack_ns=0.14433 hold_slack_ns=0.042321
