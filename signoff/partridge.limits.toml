@@ -1,5 +1,6 @@
 # partridge: Hough track-seed trigger chip, IHP SG13G2, flat chip with pad ring.
-# The specification's limits. Modes: func, shift (scan shift), bist (memory BIST).
+# The specification's limits. Modes: func, shift (scan shift), capture (scan
+# capture), bist (memory BIST).
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -67,7 +68,7 @@ uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
 
@@ -91,7 +92,7 @@ output_ns = [0.0, 45.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
@@ -104,3 +105,9 @@ load_ff = 5000
 [[goal]]
 figure = "bench_vote_cycles_per_hit"
 max = 5.0
+
+# Outline at RTL freeze: 53% core utilization gives a 1,950 x 1,580 um core and
+# a 2,650 x 2,280 um die with the pad ring.
+[[goal]]
+figure = "die_area_um2"
+max = 6042000

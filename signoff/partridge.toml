@@ -63,19 +63,6 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Capture has the shift mode's clock and port limits.
-[[timing.clock]]
-name = ["*"]
-modes = ["capture"]
-period_ns = 50.0
-uncertainty_ns = [0.05, 0.25]
-
-[[timing.port]]
-name = ["*"]
-modes = ["capture"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
 [[timing.macro_pin]]
 name = [
     "u_pad_hit_busy/pad",
