@@ -8,7 +8,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # bank columns, where the upright routes of a tile pass between its SRAMs. At
 # 0.55, 3 tracks were left over, on single gcells under the TopMetal1 straps,
 # whose via stacks down to the rails take Metal2 tracks. Every edge had free
-# physical tracks both times.
+# physical tracks both times. With the stacks narrowed in the power grid, no
+# edge is left over.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15

@@ -29,7 +29,10 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width 8.0 -spacing 10.0 -pitch 
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 8.0 -spacing 10.0 -pitch 100.0 -offset 40.0 \
   -extend_to_core_ring
 
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Each rail's via stack to a TopMetal1 strap is kept to 6 cuts across. At the
+# strap's full width the stacks closed every upright Metal2 and Metal4 track
+# under the strap, and global routing ran short there.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 6
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM grids: Metal5 stripes across the upright Metal4 supply pins

@@ -19,6 +19,78 @@ disconnect_pin [get_nets -of_objects $test_input] $test_input
 connect_pin [get_nets -of_objects $clock_root] $test_input
 puts "link clock mux test input on [get_full_name [get_nets -of_objects $clock_root]]"
 
+# Link port registers
+# The balanced link tree also reaches the FIFOs' SRAMs, and clocks the 19 port
+# registers along the south edge about 1.7 ns after the edge, which leaves the
+# busy flop, held within 0.5 ns of them, little output margin. The port
+# registers get a shallow tree of their own from the link clock mux: a buffer
+# beside the mux and one leaf buffer for each group of up to 7 registers.
+set block [ord::get_db_block]
+set link_mux [$block findInst u_core.u_link_clock_mux.u_mux]
+set link_root [get_nets -of_objects [get_pins u_core.u_link_clock_mux.u_mux/X]]
+set port_registers [get_cells {u_core.u_receiver.link_data* u_core.u_receiver.link_valid*}]
+set old_leaves {}
+set entries {}
+foreach cell $port_registers {
+  set pin [get_pins -of_objects $cell -filter "is_register_clock"]
+  set net [get_nets -of_objects $pin]
+  lappend old_leaves [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  disconnect_pin $net $pin
+  connect_pin $link_root $pin
+  lappend entries [list {*}[[$block findInst [get_full_name $cell]] getLocation] $pin]
+}
+set entries [lsort -integer -index 0 $entries]
+set group_count [expr { ([llength $entries] + 6) / 7 }]
+set group_size [expr { ([llength $entries] + $group_count - 1) / $group_count }]
+set leaf_inputs {}
+for {set first 0} {$first < [llength $entries]} {incr first $group_size} {
+  set group [lrange $entries $first [expr { $first + $group_size - 1 }]]
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach entry $group {
+    set x [expr { $x + [lindex $entry 0] }]
+    set y [expr { $y + [lindex $entry 1] }]
+    lappend pins [lindex $entry 2]
+  }
+  set location [list [expr { $x / [llength $group] / 1000.0 }] [expr { $y / [llength $group] / 1000.0 }]]
+  set leaf [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    -buffer_name link_port_clock -net_name link_port_clock]
+  lappend leaf_inputs [get_pins -of_objects [get_cells [$leaf getName]] -filter "direction == input"]
+}
+set mux_location [$link_mux getLocation]
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $leaf_inputs \
+  -location [list [expr { [lindex $mux_location 0] / 1000.0 }] [expr { [lindex $mux_location 1] / 1000.0 }]] \
+  -buffer_name link_port_root -net_name link_port_root
+
+# Tree buffers left without loads go, up to the first one still in use.
+foreach leaf [lsort -unique $old_leaves] {
+  set inst [$block findInst [get_full_name $leaf]]
+  while { $inst != "NULL" && [get_property [get_cells [$inst getName]] is_buffer] } {
+    set output [$inst getFirstOutput]
+    if { [llength [[$output getNet] getITerms]] > 1 } {
+      break
+    }
+    set input_net {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input_net [$iterm getNet]
+      }
+    }
+    set output_net [$output getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    set inst NULL
+    if { $input_net != "" } {
+      set driver [$input_net getFirstOutput]
+      if { $driver != "NULL" } {
+        set inst [$driver getInst]
+      }
+    }
+  }
+}
+puts "link port registers on [llength $leaf_inputs] leaf buffers from the link clock mux"
+
 # hit_busy branch
 # The busy output leaves about 1.4 ns for the hit_clk tree, and the balanced
 # tree takes all of it. The busy flop is hung straight on the link clock mux,
