@@ -12,8 +12,8 @@ Ports
 -----
 
 Every signal port has its own pad: inputs use ``sg13g2_IOPadIn`` and outputs
-``sg13g2_IOPadOut16mA``. The board is taken as a 5 pF load on every output and
-a 0.5 ns edge on every input.
+``sg13g2_IOPadOut16mA``. The board is taken as a 5 pF load on every output, and
+every input is taken as driven by a kit ``sg13g2_buf_4`` cell.
 
 .. list-table::
    :header-rows: 1
