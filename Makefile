@@ -10,7 +10,7 @@ PYTHON ?= python3
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds clock-report layout-timing timing picture routed-picture check check-fails check-placed ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route gds clock-report layout-timing timing picture routed-picture check check-fails check-placed ci signoff clean views views-fails FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -221,3 +221,4 @@ signoff:
 # Sign-off scripts of the project's own
 -include tools/sim.mk
 -include flow/measure.mk
+-include flow/views.mk

@@ -37,6 +37,9 @@ step netlist make "$netlist"
 step command bash -c "signoff run signoff/partridge.toml -j $jobs --out $out ${SIGNOFF_ARGS:-} | tee $log_dir/command.out; \
     grep -q '^SIGNOFF PASS' $log_dir/command.out"
 
+# Hand-off views, read back against the sign-off figures
+step views make views
+
 # Own checks on the final layout and netlist
 step clock-report make clock-report
 step utilization make utilization UTILIZATION_DEF=$final/6_final.def
@@ -53,6 +56,7 @@ step clock-report-fails bash -c "! CLOCK_MAX_SKEW=0.1 make clock-report"
 step floorplan-fails make check-fails
 step sim-fails make sim-fails NETLIST_SIM=$netlist
 step measure-fails make measure-fails
+step views-fails make views-fails
 
 grep -h '^SIGNOFF' $log_dir/command.out 2>/dev/null
 echo "signoff: $passed passed, $failed failed${missed[*]:+ (${missed[*]})}"
