@@ -4,12 +4,16 @@ MEASURE_DIR := build/measure
 TOPMETAL_LAYOUT ?= $(RESULTS)/6_final.gds
 UTILIZATION_DEF ?= $(RESULTS)/6_final.def
 IR_DIR ?= build/signoff/partridge/ir
+IR_DEF ?= $(RESULTS)/6_final.def
+IR_SCALE := 1.25
+MEASURE_THREADS ?= 4
+IR_SOLVE ?= openroad -no_splash -threads $(MEASURE_THREADS) -exit
 POWER_NETLIST ?= build/synth/partridge.v
 POWER_SPEF ?=
 MEASURE_JOBS ?= 3
 
-.PHONY: topmetal-spacing utilization ir-maps power-table signal-layers measure-fails \
-  topmetal-spacing-fails utilization-fails ir-maps-fails power-table-fails signal-layers-fails
+.PHONY: topmetal-spacing utilization ir-maps ir-record power-table signal-layers measure-fails \
+  topmetal-spacing-fails utilization-fails ir-maps-fails ir-record-fails power-table-fails signal-layers-fails
 
 # TopMetal2 wide-line spacing, rule TM2.bR
 topmetal-spacing:
@@ -21,7 +25,18 @@ utilization:
 
 # IR drop maps of VDD and VSS
 ir-maps:
-	$(PYTHON) scripts/measure_ir.py --ir $(IR_DIR) --out $(MEASURE_DIR)/ir
+	$(PYTHON) scripts/measure_ir.py --ir $(IR_DIR) --def $(IR_DEF) --out $(MEASURE_DIR)/ir
+
+# IR drop record: the sign-off figures, and the grid solved again at 1.25 times the sign-off loads
+ir-record: $(MEASURE_DIR)/ir_scaled/VDD.voltage.csv $(MEASURE_DIR)/ir_scaled/VSS.voltage.csv
+	$(PYTHON) scripts/ir_record.py --ir $(IR_DIR) --def $(IR_DEF) --scale $(IR_SCALE) \
+	  --solved $(MEASURE_DIR)/ir_scaled --rst $(MEASURE_DIR)/ir_record.rst
+
+$(MEASURE_DIR)/ir_scaled/%.voltage.csv: $(IR_DIR)/%.tcl $(IR_DEF) flow/ir_solve.tcl
+	$(PYTHON) scripts/ir_record.py --ir $(IR_DIR) --nets $* --scale $(IR_SCALE) --write-loads $(@D)
+	DEF=$(IR_DEF) NET=$* SUPPLY=1.2 POWER=$(@D)/$*.power.tsv OUT=$(@D)/$* \
+	  $(IR_SOLVE) flow/ir_solve.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	grep -E '^(Total power|Worstcase IR drop)' $(@D)/$*.log
 
 # Signal wires and vias up to Metal5, signal ports above it only on bond pads
 signal-layers:
@@ -33,7 +48,13 @@ power-table:
 	  --out $(MEASURE_DIR)/power --jobs $(MEASURE_JOBS)
 
 # Bad inputs
-measure-fails: topmetal-spacing-fails utilization-fails ir-maps-fails power-table-fails signal-layers-fails
+measure-fails: topmetal-spacing-fails utilization-fails ir-maps-fails ir-record-fails power-table-fails \
+  signal-layers-fails
+
+# Runs a check that must fail, and looks for the reason in its output
+define expect_failure
+	$(1) > $(2) 2>&1; status=$$?; cat $(2); test $$status -ne 0 && grep -q '$(3)' $(2)
+endef
 
 # The placed grid with the inner VSS ring moved 1 um towards the VDD ring, as DEF and as GDS
 topmetal-spacing-fails: build/flow/placed.def
@@ -62,19 +83,63 @@ endef
 ir-maps-fails:
 	$(call synthetic_ir,$(MEASURE_DIR)/ir_good,8,0,VDD)
 	$(call synthetic_ir,$(MEASURE_DIR)/ir_good,8,1,VSS)
-	$(PYTHON) scripts/measure_ir.py --ir $(MEASURE_DIR)/ir_good --out $(MEASURE_DIR)/ir_good/maps
+	$(PYTHON) scripts/measure_ir.py --ir $(MEASURE_DIR)/ir_good --def $(IR_DEF) --out $(MEASURE_DIR)/ir_good/maps
 	$(call synthetic_ir,$(MEASURE_DIR)/ir_bad,8,0,VDD)
 	$(call synthetic_ir,$(MEASURE_DIR)/ir_bad,25,1,VSS)
-	! $(PYTHON) scripts/measure_ir.py --ir $(MEASURE_DIR)/ir_bad --out $(MEASURE_DIR)/ir_bad/maps
+	! $(PYTHON) scripts/measure_ir.py --ir $(MEASURE_DIR)/ir_bad --def $(IR_DEF) --out $(MEASURE_DIR)/ir_bad/maps
 
-# The spi run's activity given as the virus run's, so that other runs draw more
+# Copies of the sign-off IR folder, each with one fault: a VDD source moved onto an IOVDD bond pad, VSS
+# drop 3.5 times as high (its log too), the same without the log, VDD power doubled in the log; and the
+# sign-off folder itself given as the run at 1.25 times the power
+IR_BAD = $(MEASURE_DIR)/bad/ir
+BAD_RECORD = $(PYTHON) scripts/ir_record.py --def $(IR_DEF)
+FIRST_SOURCE = \[list \"TopMetal2\" \[list [^]]*\]\]
+IR_FILES = VDD.voltage.csv VDD.current.csv VDD.log VDD.tcl VSS.voltage.csv VSS.current.csv VSS.log VSS.tcl
+ir-record-fails: $(IR_DEF)
+	rm -rf $(IR_BAD)
+	for case in feed drop drop_log power; do \
+	  mkdir -p $(IR_BAD)/$$case; \
+	  for file in $(IR_FILES); do ln -s $(abspath $(IR_DIR))/$$file $(IR_BAD)/$$case/; done; \
+	done
+	box=$$(awk '$$2 ~ /^IO_BOND_.*iovdd/ { \
+	    printf "\"%d\" \"%d\" \"%d\" \"%d\"", $$7, $$8, $$7 + 70000, $$8 + 70000; exit }' $(IR_DEF)); \
+	  test -n "$$box" || exit 1; \
+	  rm $(IR_BAD)/feed/VDD.tcl; \
+	  sed "/^set ::so::sources/ s/$(FIRST_SOURCE)/[list \"TopMetal2\" [list $$box]]/" $(IR_DIR)/VDD.tcl \
+	    > $(IR_BAD)/feed/VDD.tcl
+	rm $(IR_BAD)/drop/VSS.voltage.csv $(IR_BAD)/drop/VSS.log $(IR_BAD)/drop_log/VSS.voltage.csv
+	awk -F, -v OFS=, 'NR > 1 { $$6 = sprintf("%.6f", $$6 * 3.5) } 1' $(IR_DIR)/VSS.voltage.csv \
+	  > $(IR_BAD)/drop/VSS.voltage.csv
+	cp $(IR_BAD)/drop/VSS.voltage.csv $(IR_BAD)/drop_log/
+	worst=$$(awk -F, 'NR > 1 && $$6 > worst { worst = $$6 } END { printf "%.2e", worst }' \
+	    $(IR_BAD)/drop/VSS.voltage.csv); \
+	  sed "s/^Worstcase IR drop: .*/Worstcase IR drop: $$worst V/" $(IR_DIR)/VSS.log > $(IR_BAD)/drop/VSS.log
+	rm $(IR_BAD)/power/VDD.log
+	awk '/^Total power/ { $$4 = sprintf("%.2e", $$4 * 2) } 1' $(IR_DIR)/VDD.log > $(IR_BAD)/power/VDD.log
+	$(call expect_failure,$(BAD_RECORD) --ir $(IR_BAD)/feed,$(IR_BAD)/feed.log,FAIL VDD: 6 sources on 5)
+	$(call expect_failure,$(BAD_RECORD) --ir $(IR_BAD)/drop,$(IR_BAD)/drop.log,FAIL VSS: .* is over 24.0 mV)
+	grep -q 'keeps less than 25%' $(IR_BAD)/drop.log
+	$(call expect_failure,$(BAD_RECORD) --ir $(IR_BAD)/drop_log,$(IR_BAD)/drop_log.log,FAIL VSS: the node voltages give)
+	$(call expect_failure,$(BAD_RECORD) --ir $(IR_BAD)/power,$(IR_BAD)/power.log,FAIL VDD: the sources carry)
+	$(call expect_failure,$(BAD_RECORD) --ir $(IR_DIR) --solved $(IR_DIR),$(IR_BAD)/solved.log,FAIL VDD: the solver gives)
+	grep -q 'other sources than the sign-off run' $(IR_BAD)/solved.log
+
+# The spi run's activity given as the virus run's, so that other runs draw more; and the virus
+# report without its SRAM row, so that the parts miss the total
+BAD_POWER = $(PYTHON) scripts/measure_power.py --netlist $(POWER_NETLIST) --jobs $(MEASURE_JOBS)
+BAD_TABLE = $(MEASURE_DIR)/bad/power
+BAD_GROUPS = $(MEASURE_DIR)/bad/power_groups
 power-table-fails:
 	@test -f $(MEASURE_DIR)/power/test=virus.saif || { echo "run make power-table first"; exit 1; }
-	@mkdir -p $(MEASURE_DIR)/bad/power
-	for saif in $(CURDIR)/$(MEASURE_DIR)/power/*.saif; do ln -sf $$saif $(MEASURE_DIR)/bad/power/; done
-	ln -sf $(CURDIR)/$(MEASURE_DIR)/power/test=spi.saif $(MEASURE_DIR)/bad/power/test=virus.saif
-	! $(PYTHON) scripts/measure_power.py --netlist $(POWER_NETLIST) --out $(MEASURE_DIR)/bad/power \
-	  --jobs $(MEASURE_JOBS) --power-only
+	@mkdir -p $(BAD_TABLE) $(BAD_GROUPS)
+	for saif in $(abspath $(MEASURE_DIR))/power/*.saif; do ln -sf $$saif $(BAD_TABLE)/; done
+	ln -sf $(abspath $(MEASURE_DIR))/power/test=spi.saif $(BAD_TABLE)/test=virus.saif
+	$(call expect_failure,$(BAD_POWER) --out $(BAD_TABLE) --power-only,$(BAD_TABLE)/check.log,more than the test=virus run)
+	for file in $(abspath $(MEASURE_DIR))/power/*.saif $(abspath $(MEASURE_DIR))/power/*.power.rpt; do \
+	  ln -sf $$file $(BAD_GROUPS)/; done
+	rm $(BAD_GROUPS)/test=virus.power.rpt
+	grep -v '^Macro ' $(MEASURE_DIR)/power/test=virus.power.rpt > $(BAD_GROUPS)/test=virus.power.rpt
+	$(call expect_failure,$(BAD_POWER) --out $(BAD_GROUPS) --reuse-reports,$(BAD_GROUPS)/check.log,parts add to)
 
 # The final DEF with the first routed signal wire on TopMetal1
 signal-layers-fails: $(UTILIZATION_DEF)

@@ -269,29 +269,101 @@ def simulate(binary, plusargs, period_ns, folder):
 
 # Power from the activity
 
-def power_of(saif, netlist, sdc, spef, design, folder):
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
+COLUMNS = ("internal", "switching", "leakage", "total")
+PARTS = ("internal", "switching", "leakage", "clock", "srams", "pads")
+
+
+def saif_window_us(saif):
+    with open(saif) as handle:
+        head = handle.read(4096)
+    duration = re.search(r"\(DURATION\s+(\d+)\)", head)
+    timescale = re.search(r"\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\)", head)
+    if not duration or not timescale:
+        return None
+    unit_us = {"fs": 1e-9, "ps": 1e-6, "ns": 1e-3, "us": 1.0}[timescale.group(2)]
+    return int(duration.group(1)) * int(timescale.group(1)) * unit_us
+
+
+def power_of(saif, netlist, sdc, spef, design, folder, reuse=False):
     name = os.path.basename(saif)[:-5]
     libraries = CELL_LIBERTY + [f"{SRAM_DIR}/lib/{macro}_typ_1p20V_25C.lib" for macro in design["macros"]]
     environment = dict(os.environ, LIBERTY=" ".join(libraries), NETLIST=netlist, TOP=design["top"],
                        SDC=sdc, SPEF=spef or "", SAIF=saif,
                        SCOPE=f"{design['bench']['top']}/{DUT}")
     log = os.path.join(folder, f"{name}.power.rpt")
-    with open(log, "w") as out:
-        status = subprocess.run(["sta", "-no_splash", "-exit", "scripts/measure_power.tcl"], env=environment,
-                                stdout=out, stderr=subprocess.STDOUT).returncode
+    status = 0
+    if not reuse:
+        with open(log, "w") as out:
+            status = subprocess.run(["sta", "-no_splash", "-exit", "scripts/measure_power.tcl"], env=environment,
+                                    stdout=out, stderr=subprocess.STDOUT).returncode
+    elif not os.path.exists(log):
+        return {"name": name, "total": None, "log": log, "why": "no report"}
     text = open(log).read()
-    rows = {match.group(1): float(match.group(2)) * 1e3 for match in
-            re.finditer(r"^(Total|Pad|Macro)\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)}
+    broken = {"name": name, "total": None, "log": log}
+
+    # Group rows of the report, in mW
+    table = text[text.find("Group"):]
+    groups = {}
+    for match in re.finditer(r"^(\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%$", table, re.M):
+        try:
+            groups[match.group(1)] = dict(zip(COLUMNS, (float(v) * 1e3 for v in match.groups()[1:])))
+        except ValueError:
+            broken["why"] = f"unread row '{match.group(0)}'"
+            return broken
+    unknown = sorted(set(groups) - set(GROUPS) - {"Total"})
     annotated = re.search(r"^saif\s+(\d+)", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
-    with open(saif) as handle:
-        duration = re.search(r"\(DURATION (\d+)\)", handle.read(4096))
-    if status or "Total" not in rows or not annotated:
-        return {"name": name, "total": None, "log": log}
+    window_us = saif_window_us(saif)
+    if status or "Total" not in groups or not annotated or window_us is None:
+        broken["why"] = "report or activity incomplete"
+        return broken
+    if unknown:
+        broken["why"] = f"groups {', '.join(unknown)} have no column"
+        return broken
+
+    # Logic is every cell outside the clock network, the SRAMs and the pads
+    zero = dict.fromkeys(COLUMNS, 0.0)
+    logic = [groups.get(group, zero) for group in ("Sequential", "Combinational")]
+    power = {part: sum(group[part] for group in logic) for part in ("internal", "switching", "leakage")}
+    power["clock"] = groups.get("Clock", zero)["total"]
+    power["srams"] = groups.get("Macro", zero)["total"]
+    power["pads"] = groups.get("Pad", zero)["total"]
+    power["total"] = groups["Total"]["total"]
+    parts = sum(power[part] for part in PARTS)
+    # The report prints six digits, so the parts may miss the total by a few of the last one.
+    if abs(parts - power["total"]) > 1e-4 * power["total"] + 1e-3:
+        broken["why"] = f"parts add to {parts:.4f} mW, total {power['total']:.4f} mW"
+        return broken
     pins = int(annotated.group(1)) + (int(unannotated.group(1)) if unannotated else 0)
-    return {"name": name, "total": rows["Total"], "pads": rows.get("Pad", 0.0), "srams": rows.get("Macro", 0.0),
-            "annotated": 100.0 * int(annotated.group(1)) / pins,
-            "duration": int(duration.group(1)) * 1e-6 if duration else 0.0, "log": log}
+    power.update(name=name, annotated=100.0 * int(annotated.group(1)) / pins, window_us=window_us, log=log)
+    return power
+
+
+HEADINGS = [("Workload", None), ("Window (us)", "window_us"), ("Core cycles", "cycles"),
+            ("Total (mW, estimate)", "total"), ("Internal (mW)", "internal"), ("Switching (mW)", "switching"),
+            ("Leakage (mW)", "leakage"), ("Clock (mW)", "clock"), ("SRAMs (mW, estimate)", "srams"),
+            ("Pads (mW)", "pads")]
+
+
+def cell(power, key):
+    if key is None:
+        return power["name"].replace("test=", "")
+    if key == "cycles":
+        return f"{power['cycles']:,}"
+    if key == "window_us":
+        return f"{power[key]:.1f}"
+    return f"{power[key]:.3f}" if key == "leakage" else f"{power[key]:.2f}"
+
+
+def write_table(powers, path):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [None] + powers:
+        for index, (heading, key) in enumerate(HEADINGS):
+            text = heading if row is None else cell(row, key)
+            lines.append(f"   {'* -' if index == 0 else '  -'} {text}")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
 
 
 def main():
@@ -303,6 +375,8 @@ def main():
     parser.add_argument("--out", default="build/measure/power")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--power-only", action="store_true", help="reuse the activity of an earlier run")
+    parser.add_argument("--reuse-reports", action="store_true",
+                        help="reuse the activity and power reports of an earlier run")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -312,7 +386,7 @@ def main():
     netlist = os.path.abspath(args.netlist)
 
     # Simulation, one run a job
-    if not args.power_only:
+    if not args.power_only and not args.reuse_reports:
         binary = build_bench(design, netlist, args.out, args.jobs)
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
             results = list(pool.map(lambda plusargs: simulate(binary, plusargs, period_ns, args.out), runs))
@@ -328,18 +402,28 @@ def main():
     # Power, one analysis a run
     saifs = [os.path.join(args.out, f"{run_name(plusargs)}.saif") for plusargs in runs]
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        powers = list(pool.map(lambda saif: power_of(saif, netlist, args.sdc, args.spef, design, args.out), saifs))
-    print(f"\n{'run':<18} {'us':>7} {'total mW':>9} {'pads':>7} {'SRAMs':>7} {'annotated':>10}")
-    for power in sorted(powers, key=lambda p: -(p["total"] or 0)):
+        powers = list(pool.map(lambda saif: power_of(saif, netlist, args.sdc, args.spef, design, args.out,
+                                                          args.reuse_reports), saifs))
+    for power in powers:
+        if power["total"] is not None:
+            power["cycles"] = round(power["window_us"] * 1e3 / period_ns)
+    ordered = sorted(powers, key=lambda p: -(p["total"] or 0))
+    print(f"\n{'run':<18} {'us':>7} {'cycles':>8} {'total mW':>9} {'internal':>9} {'switching':>9} {'leakage':>8} "
+          f"{'clock':>7} {'SRAMs':>7} {'pads':>6} {'annotated':>10}")
+    for power in ordered:
         if power["total"] is None:
-            print(f"{power['name']:<18} {'none':>17}")
+            print(f"{power['name']:<18} none: {power['why']}")
             continue
-        print(f"{power['name']:<18} {power['duration']:7.0f} {power['total']:9.2f} {power['pads']:7.2f} "
-              f"{power['srams']:7.2f} {power['annotated']:9.1f}%")
+        print(f"{power['name']:<18} {power['window_us']:7.1f} {power['cycles']:8d} {power['total']:9.2f} "
+              f"{power['internal']:9.2f} {power['switching']:9.2f} {power['leakage']:8.3f} {power['clock']:7.2f} "
+              f"{power['srams']:7.2f} {power['pads']:6.2f} {power['annotated']:9.1f}%")
     broken = [power["log"] for power in powers if power["total"] is None]
     if broken:
         print(f"FAILED: no power reported, see {', '.join(broken)}")
         return 1
+    table = os.path.join(args.out, "power_table.rst")
+    write_table(ordered, table)
+    print(f"table: {table}")
     workload = next(power for power in powers if power["name"] == run_name(WORKLOAD))
     highest = max(powers, key=lambda power: power["total"])
     if highest is not workload:

@@ -50,6 +50,7 @@ step bist-sim make bist-sim NETLIST_SIM=$netlist
 step xsim make xsim NETLIST_SIM=$netlist
 step power-table make power-table POWER_NETLIST=$netlist POWER_SPEF=$out/parasitics/typ_1p20V_25C.spef
 step ir-maps make ir-maps IR_DIR=$out/ir
+step ir-record make ir-record IR_DIR=$out/ir IR_DEF=$final/6_final.def
 
 # Each own check once on a bad input
 step clock-report-fails bash -c "! CLOCK_MAX_SKEW=0.1 make clock-report"

@@ -1,0 +1,60 @@
+# Static IR drop of one rail, with the power of each instance given in a file
+
+# The layout is read from DEF with the technology LEF, because the flow's database holds the
+# per-length resistances of its parasitic estimate in place of the layers' sheet resistances.
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_lef $sram/$macro.lef
+}
+read_def $env(DEF)
+set block [ord::get_db_block]
+
+# Rail voltages
+foreach net [$block getNets] {
+  switch [$net getSigType] {
+    POWER { set_pdnsim_net_voltage -net [$net getName] -voltage $env(SUPPLY) }
+    GROUND { set_pdnsim_net_voltage -net [$net getName] -voltage 0 }
+  }
+}
+
+# Instance power, with names as the netlist writes them, without escapes
+set watts [dict create]
+set file [open $env(POWER)]
+while { [gets $file line] >= 0 } {
+  lassign [split $line \t] name value
+  dict set watts $name $value
+}
+close $file
+
+set loaded 0
+set total 0.0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if { [dict exists $watts $name] } {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $watts $name]
+    set total [expr { $total + [dict get $watts $name] }]
+    incr loaded
+  }
+}
+puts "IR-LOAD instances [dict size $watts] loaded $loaded watts $total"
+if { $loaded != [dict size $watts] } {
+  utl::error FLW 201 "[expr { [dict size $watts] - $loaded }] instances of $env(POWER) are not in the layout."
+}
+
+# The net's ports sit on the bond pads of its supply pads and are the only sources.
+set net [$block findNet $env(NET)]
+foreach port [$net getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      puts "IR-SOURCE [[$box getTechLayer] getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]\
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+    }
+  }
+}
+
+analyze_power_grid -net $env(NET) -voltage_file $env(OUT).voltage.csv -enable_em -em_outfile $env(OUT).current.csv
