@@ -19,117 +19,125 @@ disconnect_pin [get_nets -of_objects $test_input] $test_input
 connect_pin [get_nets -of_objects $clock_root] $test_input
 puts "link clock mux test input on [get_full_name [get_nets -of_objects $clock_root]]"
 
-# Link port registers
-# The balanced link tree also reaches the FIFOs' SRAMs, and clocks the 19 port
-# registers along the south edge about 1.7 ns after the edge, which leaves the
-# busy flop, held within 0.5 ns of them, little output margin. The port
-# registers get a shallow tree of their own from the link clock mux: a buffer
-# beside the mux and one leaf buffer for each group of up to 7 registers.
+# Link clock tree
+# The balanced tree for the link domain spans the core, up to its reset
+# synchronizer in the north, and reaches its registers about 1.8 ns after the
+# edge. Sign-off holds the link's port registers, the busy flop among them,
+# within 0.5 ns of the mean arrival over every link register, and the
+# hit_busy output has about 1.4 ns for the tree. The link domain gets a
+# shallow tree of its own from the link clock mux: a root buffer beside the
+# mux, a buffer for every eight leaves, and a leaf buffer for every eight
+# registers in each 200 um square.
 set block [ord::get_db_block]
-set link_mux [$block findInst u_core.u_link_clock_mux.u_mux]
 set link_root [get_nets -of_objects [get_pins u_core.u_link_clock_mux.u_mux/X]]
-set port_registers [get_cells {u_core.u_receiver.link_data* u_core.u_receiver.link_valid*}]
-set old_leaves {}
-set entries {}
-foreach cell $port_registers {
-  set pin [get_pins -of_objects $cell -filter "is_register_clock"]
-  set net [get_nets -of_objects $pin]
-  lappend old_leaves [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-  disconnect_pin $net $pin
-  connect_pin $link_root $pin
-  lappend entries [list {*}[[$block findInst [get_full_name $cell]] getLocation] $pin]
+set busy_register [get_cells u_core.u_receiver.busy_q*]
+set link_sinks {}
+set tree_buffers {}
+set pending [list $link_root]
+while { [llength $pending] } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if { [get_property $cell is_buffer] || [get_property $cell is_inverter] } {
+      lappend tree_buffers [get_full_name $cell]
+      lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } else {
+      lappend link_sinks $load
+    }
+  }
 }
-set entries [lsort -integer -index 0 $entries]
-set group_count [expr { ([llength $entries] + 6) / 7 }]
-set group_size [expr { ([llength $entries] + $group_count - 1) / $group_count }]
-set leaf_inputs {}
-for {set first 0} {$first < [llength $entries]} {incr first $group_size} {
-  set group [lrange $entries $first [expr { $first + $group_size - 1 }]]
+foreach pin $link_sinks {
+  disconnect_pin [get_nets -of_objects $pin] $pin
+}
+foreach name $tree_buffers {
+  set inst [$block findInst $name]
+  set output_net [[$inst getFirstOutput] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+foreach pin $link_sinks {
+  connect_pin $link_root $pin
+}
+puts "link tree: [llength $tree_buffers] buffers removed, [llength $link_sinks] sinks"
+
+# Sinks by 200 um square, as {x y pin} in microns
+set squares [dict create]
+foreach pin $link_sinks {
+  if { [get_full_name [get_cells -of_objects $pin]] == [get_full_name $busy_register] } {
+    continue
+  }
+  set box [[$block findITerm [get_full_name $pin]] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2000.0 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]
+  dict lappend squares "[expr { int($x / 200) }] [expr { int($y / 200) }]" [list $x $y $pin]
+}
+
+proc centroid { entries } {
   set x 0.0
   set y 0.0
-  set pins {}
-  foreach entry $group {
+  foreach entry $entries {
     set x [expr { $x + [lindex $entry 0] }]
     set y [expr { $y + [lindex $entry 1] }]
-    lappend pins [lindex $entry 2]
   }
-  set location [list [expr { $x / [llength $group] / 1000.0 }] [expr { $y / [llength $group] / 1000.0 }]]
-  set leaf [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-    -buffer_name link_port_clock -net_name link_port_clock]
-  lappend leaf_inputs [get_pins -of_objects [get_cells [$leaf getName]] -filter "direction == input"]
+  list [expr { $x / [llength $entries] }] [expr { $y / [llength $entries] }]
 }
-set mux_location [$link_mux getLocation]
-insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $leaf_inputs \
-  -location [list [expr { [lindex $mux_location 0] / 1000.0 }] [expr { [lindex $mux_location 1] / 1000.0 }]] \
-  -buffer_name link_port_root -net_name link_port_root
 
-# Tree buffers left without loads go, up to the first one still in use.
-foreach leaf [lsort -unique $old_leaves] {
-  set inst [$block findInst [get_full_name $leaf]]
-  while { $inst != "NULL" && [get_property [get_cells [$inst getName]] is_buffer] } {
-    set output [$inst getFirstOutput]
-    if { [llength [[$output getNet] getITerms]] > 1 } {
-      break
-    }
-    set input_net {}
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] } {
-        set input_net [$iterm getNet]
-      }
-    }
-    set output_net [$output getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    set inst NULL
-    if { $input_net != "" } {
-      set driver [$input_net getFirstOutput]
-      if { $driver != "NULL" } {
-        set inst [$driver getInst]
-      }
-    }
+# Buffers before groups of up to eight loads, in order of x, as {x y input_pin}
+proc buffer_groups { entries cell name } {
+  set entries [lsort -real -index 0 $entries]
+  set count [expr { ([llength $entries] + 7) / 8 }]
+  set size [expr { ([llength $entries] + $count - 1) / $count }]
+  set buffers {}
+  for {set first 0} {$first < [llength $entries]} {incr first $size} {
+    set group [lrange $entries $first [expr { $first + $size - 1 }]]
+    set location [centroid $group]
+    set pins [lmap entry $group { lindex $entry 2 }]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+      -buffer_name $name -net_name $name]
+    lappend buffers [list {*}$location [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]]
   }
+  return $buffers
 }
-puts "link port registers on [llength $leaf_inputs] leaf buffers from the link clock mux"
+
+set leaves {}
+dict for {square entries} $squares {
+  lappend leaves {*}[buffer_groups $entries sg13g2_buf_8 link_leaf]
+}
+set branches [buffer_groups $leaves sg13g2_buf_16 link_branch]
+set mux_location [[$block findInst u_core.u_link_clock_mux.u_mux] getLocation]
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap entry $branches { lindex $entry 2 }] \
+  -location [list [expr { [lindex $mux_location 0] / 1000.0 }] [expr { [lindex $mux_location 1] / 1000.0 }]] \
+  -buffer_name link_root -net_name link_root
+puts "link tree: [llength $leaves] leaf and [llength $branches] branch buffers"
 
 # hit_busy branch
-# The busy output leaves about 1.4 ns for the hit_clk tree, and the balanced
-# tree takes all of it. The busy flop is hung straight on the link clock mux,
-# above the tree's buffers and inverter pairs.
-set busy_clock [get_pins -of_objects [get_cells u_core.u_receiver.busy_q*] -filter "is_register_clock"]
-set driver [get_pins -of_objects [get_nets -of_objects $busy_clock] -filter "direction == output"]
-while { [get_property [get_cells -of_objects $driver] is_buffer] ||
-        [get_property [get_cells -of_objects $driver] is_inverter] } {
-  set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-  set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-}
-disconnect_pin [get_nets -of_objects $busy_clock] $busy_clock
-connect_pin [get_nets -of_objects $driver] $busy_clock
-puts "hit_busy flop clocked from [get_full_name $driver]"
-
-# The hit_busy flop must still be clocked within the port skew limit (0.5 ns)
-# of the mean of the link's port registers, and no later than about 1.4 ns,
-# which its output budget allows at the slow corner. Buffers of about 0.1 ns
-# go ahead of its clock pin until it lies 0.45 ns or less ahead of the others'
-# mean, or reaches 1.3 ns. The placement estimate reads the link tree up to
-# 0.3 ns later than extraction, and the busy branch within 0.03 ns of it.
+# The busy flop stays on the link clock mux, ahead of the tree. Buffers of
+# about 0.1 ns go ahead of its clock pin until it lies 0.5 ns or less ahead
+# of the mean over the other link registers. Extraction puts the tree's
+# registers about 0.2 ns earlier than the placement estimate and the busy flop
+# 0.1 ns earlier, so the routed gap is about 0.1 ns under the port skew limit.
 estimate_parasitics -placement
-set port_registers [get_cells {u_core.u_receiver.link_data* u_core.u_receiver.link_valid*}]
+set busy_clock [get_pins -of_objects $busy_register -filter "is_register_clock"]
 set total 0.0
-foreach pin [get_pins -of_objects $port_registers -filter "is_register_clock"] {
-  set total [expr { $total + [get_property $pin arrival_max_rise] }]
+set count 0
+foreach pin $link_sinks {
+  if { $pin != $busy_clock } {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
 }
-set port_mean [expr { $total / [llength $port_registers] }]
+set link_mean [expr { $total / $count }]
 for {set count 0} {$count < 8} {incr count} {
-  set busy_arrival [get_property $busy_clock arrival_max_rise]
-  if { $port_mean - $busy_arrival <= 0.45 || $busy_arrival >= 1.3 } {
+  if { $link_mean - [get_property $busy_clock arrival_max_rise] <= 0.5 } {
     break
   }
   insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $busy_clock -buffer_name busy_clock_delay \
     -net_name busy_clock_delay
   estimate_parasitics -placement
 }
-puts [format "hit_busy clock at %.3f ns after %d buffers, link port registers at %.3f ns" \
-  [get_property $busy_clock arrival_max_rise] $count $port_mean]
+puts [format "hit_busy clock at %.3f ns after %d buffers, link registers at %.3f ns on average" \
+  [get_property $busy_clock arrival_max_rise] $count $link_mean]
 
 # SRAM clocks
 # An SRAM's read path has about 1.4 ns of slack, so an SRAM clocked after the
