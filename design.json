@@ -72,6 +72,8 @@
       "+test=reference",
       "+test=virus",
       "+test=no_conflict",
+      "+test=back_to_back",
+      "+test=fifo_full",
       "+test=directed",
       "+test=pairing",
       "+test=random",

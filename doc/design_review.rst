@@ -163,21 +163,42 @@ Weaknesses found since
 ----------------------
 
 The mutant run on the RTL left seven survivors. A full row of peaks in the
-directed case now catches the one in the peak finder's output buffer. The
-other six are listed here, each still waiting for a better test:
+directed case now catches the one in the peak finder's output buffer, and two
+new bench runs catch three more (mutant run tb-mut: 29 of 30 caught, and 18
+of 20 in control logic):
 
-- The BIST compare of an SRAM wrapper stuck at "no mismatch". The kit's SRAM
-  models have no fault to find, and the bench sees only the pins, so no run
-  makes BIST fail.
-- Bit 4 of a FIFO's free count stuck at 0, and the FIFO's write gate on a
-  full FIFO stuck open. The bench checks that ``hit_busy`` is high much of the
-  virus run, but not the exact fill level at which it rises.
+- Bit 4 of a FIFO's free count stuck at 0. In ``test=fifo_full`` a long
+  pairing holds the reads of the next event, which fills a FIFO from empty.
+  With a busy margin of 4, exactly 254 words must go in before ``hit_busy`` is
+  seen high, and the mutant lets in 238. While ``hit_busy`` is high the link
+  offers other words, and none may be taken.
 - The generator's marker count when a marker is issued in the cycle that a
-  bank releases one, and the generator's read rule stuck open. Both change
-  only the vote-cycle counters in runs where events follow back to back, and
-  only the conflict-free run checks those counters exactly.
-- The suppression of a macro read at the address being written. The kit's
-  model returns old data, and forwarding hides it.
+  bank releases one, and the generator's read rule stuck open.
+  ``test=back_to_back`` sends events back to back, empty ones among them, and
+  compares the vote-cycle counters with the cycle model, run with the RTL's
+  scan of 257 cycles. A sweep of empty events puts a marker into the release
+  cycle, where the first mutant stops the generator for good, and the second
+  counts the cycles in which a view waits for the other view's scan.
+
+Three survivors remain:
+
+- The FIFO's write gate on a full FIFO stuck open. No input sequence tells it
+  apart. The receiver writes a word only in the cycle after it took the word
+  with ``hit_busy`` low, so at least 4 entries were free one edge before and at
+  most one write came between, and the free count is at least 3 at every
+  write. The free count lags the reads, so the true count is higher still.
+  The sign-off proof does not settle it.
+- The BIST compare of an SRAM wrapper stuck at "no mismatch", and the
+  suppression of a macro read at the address being written. The kit's models
+  have no fault, and forwarding hides a read that returns old data, so only a
+  fault in a macro's read data or a monitor at its pins shows them. The
+  sign-off bench must not reach inside the design, and the mutant check and
+  the netlist runs use flattened netlists, where the RTL hierarchy is gone.
+  ``tb/run_internal.sh`` runs ``tb/partridge_internal_tb.sv`` on the RTL
+  instead. It holds bit 5 of the read data of bank X0, FIFO X and peak list Y
+  at 1 during the first march and expects ``BIST_FAIL`` to name exactly these
+  macros, and it fails on a read and a write of one address in one cycle at
+  any bank macro. Both mutants, applied by hand, make it fail.
 
 The routed layouts showed three more weaknesses, each still open:
 

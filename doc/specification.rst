@@ -658,6 +658,48 @@ TopMetal2. A hand estimate gives 4 to 6 mV in the ring, about 3 mV in the
 mesh and under 0.5 mV in the rails and vias, about 8 mV in all. The sign-off
 run measures it.
 
+The virus power is that of the bench run ``test=virus``, whose case keeps
+both FIFOs near full while every bank takes a vote each cycle with alternating
+data. It sends 96 events of 124 hits a view on layers of height zero, so each
+hit puts one vote a cycle into each bank of its view, and the hits of a view
+alternate between two complementary strip and layer patterns. The run
+measures the definition over its traffic window, which runs from the first
+link edge with ``hit_busy`` high to the last word transferred, and fails when
+a figure is below its threshold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Threshold
+     - Reached (run tb-bench)
+   * - ``virus_busy_fraction``
+     - share of the ``hit_clk`` edges with a word offered at which
+       ``hit_busy`` is high
+     - 0.50
+     - 0.563
+   * - ``virus_fifo_fill_min``
+     - lowest fill of either FIFO, in words
+     - 240
+     - 251
+   * - ``virus_vote_fraction_x0`` to ``_y3``
+     - share of the core cycles in which each bank writes a vote
+     - 0.60
+     - 0.652 to 0.653
+
+Near full is taken as at least 240 of the 256 words. The bench sees only the
+pins, so it reads ``HIT_COUNT_X`` and ``HIT_COUNT_Y`` in turn over SPI while
+the traffic runs, which samples each FIFO every 6.6 us. The fill at a sample
+is the words sent to the FIFO less the hits read and every end-of-event word
+up to the next unread hit, so it errs low. Between samples the fill is not
+seen. The votes of each bank follow from the hits read between the first and
+the last sample of its view, by the voting rule and bank mapping. A scan holds
+the banks for 258 of the 754 cycles of an event, so a bank votes in at most
+0.66 of the cycles. The thresholds sit 4 to 11% below what the run reaches.
+The reference case, for comparison, keeps ``hit_busy`` high at 0.83 of its
+edges but lets a FIFO fall to 194 words and votes in 0.17 of the cycles.
+
 Unit interfaces
 ---------------
 

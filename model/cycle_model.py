@@ -15,6 +15,10 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 QUEUE_DEPTH = 8
 SCAN_CYCLES = 262
+# The RTL's scan holds the banks for 257 cycles, and a bank reads again 258 cycles after the
+# scan starts. Cases whose vote-cycle counters are checked exactly use these.
+SCAN_OWNED_CYCLES = 257
+SCAN_RESUME_CYCLES = 258
 STALL_FREE = 4
 SEED_FIFO_DEPTH = 16
 LIST_LATENCY = 2
@@ -240,8 +244,10 @@ class View:
 
 def simulate(words, heights, events, min_overlap, rotate=pm.rotation, depth=QUEUE_DEPTH,
              stall_rule="free", scan_cycles=SCAN_CYCLES, pair_entries=pm.PAIR_ENTRIES,
-             link=False, eoe_slot=4, hold=True):
-    """Runs the words of one case and returns the counters and statistics."""
+             link=False, eoe_slot=4, hold=True, owned_cycles=None):
+    """Runs the words of one case and returns the counters and statistics.
+
+    owned_cycles is the part of each scan left out of the counters, all of it by default."""
     views = [View(heights[view], rotate) for view in (0, 1)]
     event_total = sum(1 for word in words if not word & (1 << 19) and word & pm.END_OF_EVENT)
 
@@ -290,7 +296,7 @@ def simulate(words, heights, events, min_overlap, rotate=pm.rotation, depth=QUEU
                 and all(bank.stopped for view in views for bank in view.banks)):
             scanning = True
             scan_end = cycle + 1 + scan_cycles
-            scans.append((cycle + 1, scan_end))
+            scans.append((cycle + 1, cycle + 1 + (scan_cycles if owned_cycles is None else owned_cycles)))
 
         cycle += 1
         if cycle > limit:

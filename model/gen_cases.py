@@ -33,6 +33,7 @@ class Case:
         self.registers = []
         self.words = []
         self.exact_vote_cycles = False
+        self.modelled_vote_cycles = False
         self.chip = None
 
     def write(self, address, value):
@@ -379,6 +380,82 @@ def build_virus():
     return case
 
 
+# FIFO filled to its busy level
+def build_fifo_full():
+    case = Case("fifo_full")
+    for view in (X, Y):
+        for layer in range(pm.REFERENCE_LAYERS):
+            case.height(view, layer, 1024)
+
+    # Two stacks of lines at height 1024 in each view, as in the pairing case. Every cell of a
+    # line is a peak, and the stacks pair with themselves only, which gives a long pairing.
+    stacks = [(16, range(0, 6)), (1040, range(8, 14))]
+    heavy = [(layer, strip) for strip, layers in stacks for layer in layers]
+    short = column([18, 19, 20], 30)
+    burst = [(20, 40 * 32 + 5)] * 300
+
+    # The pairing of the heavy event holds the scan of the short one, and with it every read of
+    # the next event, so the burst fills its FIFO. The first gap lets the short event be read,
+    # so that the burst starts on an empty FIFO, and the second lets the burst drain.
+    for view in (X, Y):
+        case.event(heavy, heavy)
+        case.event(short, short)
+        case.gap(150)
+        case.event(burst if view == X else [], burst if view == Y else [])
+        case.gap(2000)
+
+    chip = case.run()
+    assert len(chip.events[0].seeds) >= 250, len(chip.events[0].seeds)
+    return case
+
+
+# back-to-back events
+def build_back_to_back():
+    case = Case("back_to_back")
+    case.modelled_vote_cycles = True
+    flat_layers = list(range(0, 8))
+    for view in (X, Y):
+        for layer in flat_layers:
+            case.height(view, layer, 0)
+    layers = flat_layers + [20, 21, 22, 23]
+    rng = random.Random(11)
+
+    def hits(view, size):
+        intercept = rng.randint(0, 63)
+        for index in range(size):
+            if index % 4 == 3:
+                strip = rng.randint(0, pm.STRIPS - 1)
+            else:
+                strip = intercept * 32 + rng.randint(0, 31)
+            case.hit(view, layers[index % len(layers)], strip)
+
+    # Every hit puts one vote a cycle into each bank of its view. The views differ in size, so
+    # one view waits for the other's scan with the next event's hits in its FIFO.
+    sizes = [(1, 1), (6, 6), (9, 7), (0, 0), (16, 12), (0, 8), (7, 0), (24, 30), (0, 0), (0, 0),
+             (40, 33), (2, 3), (12, 12), (3, 40), (40, 3), (1, 0), (0, 1), (20, 20)]
+    case.gap(400)
+    for x_size, y_size in sizes:
+        hits(X, x_size)
+        hits(Y, y_size)
+        case.end_event()
+
+    # An empty event whose end-of-event word arrives one link cycle later each time, so that in
+    # some of them the marker is issued in the cycle that the scan before releases its own. The
+    # link and core clocks meet in three phases only, so one size of the event before reaches
+    # three of every four cycles around the release. Longer X events move its scan against the
+    # link and reach the fourth. The first gap lets the chip catch up with the link.
+    case.gap(6000)
+    for x_size in (4, 5, 6):
+        for gap in range(200, 212):
+            hits(X, x_size)
+            hits(Y, 4)
+            case.end_event()
+            case.gap(gap)
+            case.end_event()
+            case.gap(400)
+    return case
+
+
 # random mix
 def build_random():
     case = Case("random")
@@ -428,7 +505,7 @@ def build_random():
 
 
 BUILDERS = [build_reference, build_no_conflict, build_directed, build_pairing, build_virus,
-            build_random]
+            build_random, build_fifo_full, build_back_to_back]
 
 
 # expected values
@@ -438,6 +515,9 @@ def expected_registers(case):
                  pm.HIT_COUNT_X, pm.HIT_COUNT_Y, pm.SEED_COUNT, pm.PEAK_COUNT_X, pm.PEAK_COUNT_Y]
     if case.exact_vote_cycles:
         chip.vote_cycles = exact_vote_cycles(case, chip)
+    elif case.modelled_vote_cycles:
+        chip.vote_cycles = modelled_vote_cycles(case, chip)
+    if case.exact_vote_cycles or case.modelled_vote_cycles:
         addresses += [pm.VOTE_CYCLES_X_LO, pm.VOTE_CYCLES_X_HI, pm.VOTE_CYCLES_Y_LO, pm.VOTE_CYCLES_Y_HI]
     return [(address, chip.read(address)) for address in addresses]
 
@@ -454,6 +534,13 @@ def exact_vote_cycles(case, chip):
                                f"expected {expected}")
         counters.append(sum(expected))
     return counters
+
+
+def modelled_vote_cycles(case, chip):
+    """The counters of the cycle model with the RTL's scan timing."""
+    result = cm.simulate(case.words, chip.heights, chip.events, chip.min_overlap, link=True,
+                         scan_cycles=cm.SCAN_RESUME_CYCLES, owned_cycles=cm.SCAN_OWNED_CYCLES)
+    return result.counter_union
 
 
 def write_lines(path, lines):

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: cases, bench, coverage and mutants, the flow through placement and its checks
+# Landing checks: cases, the RTL-only bench, bench, coverage and mutants, the flow through placement and its checks
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -23,6 +23,7 @@ step() {
 }
 
 step cases python3 model/gen_cases.py --check
+step internal-bench bash tb/run_internal.sh build/ci/internal
 step function signoff run signoff/partridge.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 step place make place
 step placed-checks make check-placed

@@ -24,8 +24,26 @@ module hit_link #(
     int unsigned transfers_x;
     int unsigned transfers_y;
     int unsigned transfers_end;
-    int unsigned offered_edges;
-    int unsigned busy_edges;
+    realtime last_transfer_time;
+
+    // A held word is swapped for its complement at edges where hit_busy is high, so a word taken
+    // while busy would show up as an extra hit or event
+    bit decoy;
+    logic [17:0] current_word;
+    int unsigned decoys;
+
+    // Words taken after each gap until hit_busy is first seen high
+    bit after_gap;
+    bit burst_open;
+    int unsigned burst_start;
+    int burst_words[$];
+
+    // Edges with a word offered, from the first one with hit_busy high on
+    bit measuring;
+    bit filled;
+    realtime filled_time;
+    int unsigned window_edges;
+    int unsigned window_busy_edges;
 
     // Clock. The pins are sampled in the same step as the rising edge but before it, which gives
     // the pre-edge value of hit_busy even though the chip updates it on this very edge.
@@ -47,14 +65,36 @@ module hit_link #(
         end
     end
 
+    task automatic fail(input string reason);
+        $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
+        $fatal(1);
+    endtask
+
+    function automatic int unsigned transfers();
+        return transfers_x + transfers_y + transfers_end;
+    endfunction
+
     // Monitor
     always @(posedge hit_clk) begin
         if (valid_seen === 1'b1) begin
-            offered_edges++;
-            if (busy_seen !== 1'b0)
-                busy_edges++;
+            if (measuring && busy_seen === 1'b1 && !filled) begin
+                filled = 1;
+                filled_time = $realtime;
+            end
+            if (measuring && filled) begin
+                window_edges++;
+                if (busy_seen !== 1'b0)
+                    window_busy_edges++;
+            end
+        end
+        if (burst_open && busy_seen === 1'b1) begin
+            burst_words.push_back(transfers() - burst_start);
+            burst_open = 0;
         end
         if (valid_seen === 1'b1 && busy_seen === 1'b0) begin
+            if (decoy && data_seen !== current_word)
+                fail($sformatf("bench error: link word %h transferred in place of %h", data_seen, current_word));
+            last_transfer_time = $realtime;
             if (data_seen[16]) begin
                 if (transfers_end == 0)
                     first_end_time = $realtime;
@@ -73,6 +113,11 @@ module hit_link #(
         logic held;
         held = valid_seen === 1'b1 && busy_seen !== 1'b0;
         #(DRIVE_NS);
+        if (held && hit_valid && decoy) begin
+            hit_data = hit_busy === 1'b1 ? ~current_word : current_word;
+            if (hit_busy === 1'b1)
+                decoys++;
+        end
         if (!(held && hit_valid)) begin
             hit_valid = 0;
             if (idle_left > 0)
@@ -87,11 +132,21 @@ module hit_link #(
             logic [19:0] entry;
             entry = queue.pop_front();
             if (entry[19]) begin
+                if (burst_open)
+                    burst_words.push_back(-1);
+                burst_open = 0;
+                after_gap = 1;
                 if (entry[15:0] != 0) begin
                     idle_left = entry[15:0] - 1;
                     return;
                 end
             end else begin
+                if (after_gap) begin
+                    burst_start = transfers();
+                    burst_open = 1;
+                    after_gap = 0;
+                end
+                current_word = entry[17:0];
                 hit_data = entry[17:0];
                 hit_valid = 1;
                 return;
@@ -113,9 +168,20 @@ module hit_link #(
         transfers_x = 0;
         transfers_y = 0;
         transfers_end = 0;
-        offered_edges = 0;
-        busy_edges = 0;
+        decoys = 0;
+        after_gap = 0;
+        burst_open = 0;
+        burst_start = 0;
+        burst_words.delete();
+        measuring = 0;
+        filled = 0;
+        window_edges = 0;
+        window_busy_edges = 0;
     endtask
+
+    function automatic bit sending();
+        return queue.size() != 0 || idle_left != 0 || hit_valid;
+    endfunction
 
     task automatic wait_sent();
         do

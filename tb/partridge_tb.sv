@@ -424,25 +424,33 @@ module partridge_tb;
     realtime traffic_from;
     realtime traffic_to;
 
-    task automatic play_case(input string name);
-        logic [15:0] events_target;
-        load_case(name);
+    task automatic start_case();
         arm_seeds(seed_total);
         apply_registers();
-        if (!expected_register(EVENT_COUNT, events_target))
-            events_target = written_value(EVENT_COUNT) + 16'(event_total);
         link.clear_counts();
         #200;
         traffic_from = $realtime;
         send_hits(0, hit_total);
-        link.wait_sent();
-        traffic_to = $realtime;
-        note($sformatf("%s sent: %0d X hits, %0d Y hits, %0d events", name,
+    endtask
+
+    task automatic finish_case();
+        logic [15:0] events_target;
+        if (!expected_register(EVENT_COUNT, events_target))
+            events_target = written_value(EVENT_COUNT) + 16'(event_total);
+        note($sformatf("%s sent: %0d X hits, %0d Y hits, %0d events", case_name,
                        link.transfers_x, link.transfers_y, link.transfers_end));
         drain(events_target, seed_total);
         check_registers();
         check_hit_counts(written_value(HIT_COUNT_X), written_value(HIT_COUNT_Y));
-        note($sformatf("%s: %0d seeds and %0d registers as expected", name, seed_total / 2, expect_total));
+        note($sformatf("%s: %0d seeds and %0d registers as expected", case_name, seed_total / 2, expect_total));
+    endtask
+
+    task automatic play_case(input string name);
+        load_case(name);
+        start_case();
+        link.wait_sent();
+        traffic_to = $realtime;
+        finish_case();
     endtask
 
     // Replay of the leading events, with the seed monitor armed by the caller
@@ -511,17 +519,234 @@ module partridge_tb;
         $display("FIGURE vote_cycles_per_hit %s", text);
     endtask
 
+    // Power virus
+
+    localparam real VIRUS_BUSY_MIN = 0.50;
+    localparam int VIRUS_FILL_MIN = 240;
+    localparam real VIRUS_VOTE_MIN = 0.60;
+
+    function automatic logic [11:0] layer_height(input bit view_y, input logic [4:0] layer);
+        logic [6:0] address;
+        logic [15:0] value;
+        address = (view_y ? HEIGHT_Y : HEIGHT_X) + 7'(layer);
+        value = reset_value(address);
+        for (int i = 0; i < write_total; i++)
+            if (reg_writes[i][22:16] == address)
+                value = reg_writes[i][15:0];
+        return value[11:0];
+    endfunction
+
+    // Valid votes of a hit word, added to the counts of the four banks of its view
+    task automatic add_bank_votes(input logic [17:0] word, inout longint votes[4]);
+        int height;
+        int position;
+        int bin;
+        int rotation;
+        height = int'(layer_height(word[17], word[15:11]));
+        for (int slope = 0; slope < 16; slope++) begin
+            position = 16 * int'(word[10:0]) - (2 * slope - 15) * height;
+            if (position >= 0 && position < 32768) begin
+                bin = (position >> 9) & 63;
+                rotation = ((slope & 3) + 2 * (slope >> 2)) & 3;
+                votes[(bin + rotation) & 3]++;
+            end
+        end
+    endtask
+
+    // The FIFO fill is sampled by reading HIT_COUNT_X and HIT_COUNT_Y in turn while the traffic
+    // runs. The words sent to a FIFO are counted a few core cycles after the address of the read
+    // is complete, when the register file takes the request. The end-of-event words already read
+    // are not counted by the chip, so every end word up to the next unread hit is taken as read,
+    // which gives the lower bound of the fill.
     task automatic run_virus();
-        real busy_share;
-        play_case("virus");
-        busy_share = real'(link.busy_edges) / real'(link.offered_edges);
-        note($sformatf("hit_busy high at %0.1f%% of the %0d edges with a word offered",
-                       100.0 * busy_share, link.offered_edges));
-        if (busy_share < 0.2)
-            fail($sformatf("virus did not fill the FIFOs: hit_busy high at only %0.1f%% of offered edges",
-                           100.0 * busy_share));
+        string name;
+        real busy_min;
+        int fill_min;
+        real vote_min;
+        logic [17:0] view_hits[2][$];
+        int ends_before[2][$];
+        realtime sample_time[2][$];
+        int sample_hits[2][$];
+        int sample_fill[2][$];
+        int lowest[2];
+        int ends;
+        bit view_y;
+        bit sent;
+        real busy_fraction;
+        real vote_fraction[8];
+        bit failed;
+
+        if (!$value$plusargs("virus_case=%s", name))
+            name = "virus";
+        if (!$value$plusargs("virus_busy_min=%f", busy_min))
+            busy_min = VIRUS_BUSY_MIN;
+        if (!$value$plusargs("virus_fill_min=%d", fill_min))
+            fill_min = VIRUS_FILL_MIN;
+        if (!$value$plusargs("virus_vote_min=%f", vote_min))
+            vote_min = VIRUS_VOTE_MIN;
+
+        load_case(name);
+        ends = 0;
+        for (int i = 0; i < hit_total; i++) begin
+            if (hit_words[i][19])
+                continue;
+            if (hit_words[i][16]) begin
+                ends++;
+            end else begin
+                view_hits[hit_words[i][17]].push_back(hit_words[i][17:0]);
+                ends_before[hit_words[i][17]].push_back(ends);
+            end
+        end
+
+        start_case();
+        link.measuring = 1;
+        sent = 0;
+        fork
+            begin
+                link.wait_sent();
+                traffic_to = $realtime;
+                sent = 1;
+            end
+        join_none
+
+        view_y = 0;
+        while (!sent) begin
+            logic [15:0] count;
+            realtime taken;
+            int words;
+            int hits;
+            fork
+                begin
+                    @(spi.address_sent);
+                    #(3.0 * core_period);
+                    taken = $realtime;
+                    words = int'(view_y ? link.transfers_y : link.transfers_x) + int'(link.transfers_end);
+                end
+                spi.read(view_y ? HIT_COUNT_Y : HIT_COUNT_X, count);
+            join
+            hits = int'(16'(count - written_value(view_y ? HIT_COUNT_Y : HIT_COUNT_X)));
+            if (hits > view_hits[view_y].size())
+                fail($sformatf("HIT_COUNT_%s gives %0d hits read, more than the %0d sent",
+                               view_y ? "Y" : "X", hits, view_hits[view_y].size()));
+            sample_time[view_y].push_back(taken);
+            sample_hits[view_y].push_back(hits);
+            sample_fill[view_y].push_back(words - hits -
+                                          (hits < view_hits[view_y].size() ? ends_before[view_y][hits] : ends));
+            view_y = !view_y;
+        end
+        link.measuring = 0;
+        finish_case();
+
+        // Measures over the window from the first edge with hit_busy high to the last transfer
+        if (!link.filled)
+            fail($sformatf("%s never raised hit_busy", name));
+        busy_fraction = real'(link.window_busy_edges) / real'(link.window_edges);
+        for (int view = 0; view < 2; view++) begin
+            int first;
+            int last;
+            longint votes[4];
+            real cycles;
+            first = -1;
+            last = -1;
+            lowest[view] = 256;
+            foreach (sample_time[view][i])
+                if (sample_time[view][i] >= link.filled_time && sample_time[view][i] <= link.last_transfer_time) begin
+                    if (first < 0)
+                        first = i;
+                    last = i;
+                    if (sample_fill[view][i] < lowest[view])
+                        lowest[view] = sample_fill[view][i];
+                end
+            if (first < 0 || last <= first)
+                fail($sformatf("fewer than two HIT_COUNT_%s samples in the traffic window of %s",
+                               view ? "Y" : "X", name));
+            votes = '{0, 0, 0, 0};
+            for (int k = sample_hits[view][first]; k < sample_hits[view][last]; k++)
+                add_bank_votes(view_hits[view][k], votes);
+            cycles = (sample_time[view][last] - sample_time[view][first]) / core_period;
+            for (int bank = 0; bank < 4; bank++)
+                vote_fraction[4 * view + bank] = real'(votes[bank]) / cycles;
+            note($sformatf("%s view %s: %0d samples, fill %0d to %0d words, %0.0f core cycles between the first and last",
+                           name, view ? "Y" : "X", last - first + 1, lowest[view],
+                           sample_fill[view].max()[0], cycles));
+        end
+
+        $display("FIGURE virus_busy_fraction %0.3f", busy_fraction);
+        $display("FIGURE virus_fifo_fill_min %0d", lowest[0] < lowest[1] ? lowest[0] : lowest[1]);
+        for (int bank = 0; bank < 8; bank++)
+            $display("FIGURE virus_vote_fraction_%s%0d %0.3f", bank < 4 ? "x" : "y", bank % 4, vote_fraction[bank]);
         $display("FIGURE virus_from_ns %0.0f", traffic_from);
         $display("FIGURE virus_to_ns %0.0f", traffic_to);
+
+        failed = 0;
+        if (busy_fraction < busy_min) begin
+            note($sformatf("hit_busy high at %0.3f of the link edges, below %0.3f", busy_fraction, busy_min));
+            failed = 1;
+        end
+        for (int view = 0; view < 2; view++)
+            if (lowest[view] < fill_min) begin
+                note($sformatf("FIFO %s down to %0d words, below %0d", view ? "Y" : "X", lowest[view], fill_min));
+                failed = 1;
+            end
+        for (int bank = 0; bank < 8; bank++)
+            if (vote_fraction[bank] < vote_min) begin
+                note($sformatf("bank %s%0d writes a vote in %0.3f of the core cycles, below %0.3f",
+                               bank < 4 ? "X" : "Y", bank % 4, vote_fraction[bank], vote_min));
+                failed = 1;
+            end
+        if (failed)
+            fail($sformatf("%s does not meet the power virus definition", name));
+        note($sformatf("%s meets the virus definition: busy at least %0.2f, fill at least %0d, votes at least %0.2f",
+                       name, busy_min, fill_min, vote_min));
+    endtask
+
+    // FIFO fill level
+    // hit_busy rises at the edge after the receiver takes the word that leaves fewer than
+    // BUSY_MARGIN entries free, and the word offered at that edge still transfers, so a FIFO that
+    // is not read takes FIFO_WORDS - BUSY_MARGIN + 2 words. The case stalls the reads with a long
+    // pairing and starts every burst of that many words or more on an empty FIFO after a gap.
+    // A shorter burst must end with hit_busy low.
+    localparam int FIFO_WORDS = 256;
+    localparam int BUSY_MARGIN = 4;
+
+    task automatic run_fifo_full();
+        int level;
+        int expected[$];
+        int words;
+        int filled;
+        level = FIFO_WORDS - BUSY_MARGIN + 2;
+        load_case("fifo_full");
+        words = -1;
+        for (int i = 0; i <= hit_total; i++)
+            if (i == hit_total || hit_words[i][19]) begin
+                if (words > 0)
+                    expected.push_back(words >= level ? level : -1);
+                words = 0;
+            end else if (words >= 0) begin
+                words++;
+            end
+
+        link.decoy = 1;
+        start_case();
+        link.wait_sent();
+        traffic_to = $realtime;
+        link.decoy = 0;
+        finish_case();
+
+        if (link.burst_words.size() != expected.size())
+            fail($sformatf("%0d bursts after the %0d gaps of %s", link.burst_words.size(), expected.size(), case_name));
+        filled = 0;
+        foreach (expected[i]) begin
+            if (link.burst_words[i] != expected[i])
+                fail($sformatf("burst %0d of %s: %0d words taken before hit_busy was high, expected %0d",
+                               i, case_name, link.burst_words[i], expected[i]));
+            if (expected[i] == level)
+                filled++;
+        end
+        if (filled == 0 || link.decoys == 0)
+            fail($sformatf("%s filled %0d FIFOs and offered %0d words while busy", case_name, filled, link.decoys));
+        note($sformatf("%0d bursts filled a FIFO with exactly %0d words, and none of %0d words offered while busy was taken",
+                       filled, level, link.decoys));
     endtask
 
     task automatic run_no_conflict();
@@ -800,7 +1025,7 @@ module partridge_tb;
         if (bist_watch && (seed_valid !== 1'b0 || trigger_accept !== 1'b0))
             seed_active_times.push_back($realtime);
 
-    task automatic run_bist_once(input bit link_offers);
+    task automatic run_bist_once(input bit link_offers, input logic [11:0] failing);
         logic [15:0] status;
         realtime busy_from;
         realtime busy_until;
@@ -839,16 +1064,18 @@ module partridge_tb;
 
         if (busy_from < 0)
             fail($sformatf("STATUS never showed bist_busy (first read %h)", status));
-        if (status[0] || !status[2])
-            fail($sformatf("STATUS %h at the end of BIST, expected done and pass", status));
+        if (status[0] || status[2] !== (failing == 0))
+            fail($sformatf("STATUS %h at the end of BIST, expected done and %s", status, failing == 0 ? "pass" : "no pass"));
         foreach (busy_low_times[i])
             if (busy_low_times[i] >= busy_from && busy_low_times[i] <= busy_until)
                 fail($sformatf("hit_busy low at the link edge at %0.3f ns, during BIST", busy_low_times[i]));
         foreach (seed_active_times[i])
             if (seed_active_times[i] >= busy_from && seed_active_times[i] <= busy_until)
                 fail($sformatf("seed_valid or trigger_accept high at %0.3f ns, during BIST", seed_active_times[i]));
-        expect_register(BIST_FAIL, 16'h0000, "after BIST");
-        if (link_offers)
+        expect_register(BIST_FAIL, {4'h0, failing}, "after BIST");
+        if (failing != 0)
+            note($sformatf("BIST named the failing macros, BIST_FAIL %h", failing));
+        else if (link_offers)
             note($sformatf("BIST passed with the link offering words, %0d STATUS polls", polls));
         else
             note($sformatf("BIST passed, %0d STATUS polls", polls));
@@ -860,11 +1087,15 @@ module partridge_tb;
         recover("BIST");
     endtask
 
+    // A bench that plants faults in macros gives their BIST_FAIL bits for the first march
     task automatic run_bist();
+        logic [11:0] failing;
+        if (!$value$plusargs("bist_fail=%h", failing))
+            failing = '0;
         load_case(REPLAY_CASE);
         choose_prefix();
-        run_bist_once(0);
-        run_bist_once(1);
+        run_bist_once(0, failing);
+        run_bist_once(1, '0);
     endtask
 
     // Main
@@ -922,6 +1153,8 @@ module partridge_tb;
             "reference":   run_reference();
             "virus":       run_virus();
             "no_conflict": run_no_conflict();
+            "fifo_full":   run_fifo_full();
+            "back_to_back": play_case("back_to_back");
             "directed":    play_case("directed");
             "pairing":     play_case("pairing");
             "random":      play_case("random");

@@ -14,6 +14,7 @@ module spi_master (
 
     logic [31:0] received;
     realtime address_time;
+    event address_sent;
 
     // spi_cs_n starts low for 1 ns, so that the slave's asynchronous reset on spi_cs_n sees
     // an edge in two-state simulation
@@ -46,8 +47,10 @@ module spi_master (
             #(half_period);
             received = {received[30:0], spi_miso};
             spi_sclk = 1;
-            if (i == 7)
+            if (i == 7) begin
                 address_time = $realtime;
+                -> address_sent;
+            end
             #(mosi_delay);
             if (i < 31)
                 spi_mosi = word[30 - i];
