@@ -200,15 +200,23 @@ Three survivors remain:
   macros, and it fails on a read and a write of one address in one cycle at
   any bank macro. Both mutants, applied by hand, make it fail.
 
-The routed layouts showed three more weaknesses, each still open:
+The routed layouts showed three more weaknesses. Runs route-4 to route-6
+(``runs/link_tree_closure.rst``) closed two and left one:
 
-- The ``hit_busy`` output has 0.144 ns of setup slack at the slow corner
-  (run route-3). Its flip-flop must stay within 0.5 ns of the link's input
-  registers, which the shared tree clocks about 1.6 ns after the edge, and no
-  later than about 1.4 ns. A shallower tree for the link domain would widen
-  that window, and was not tried.
-- The busy branch's buffers are counted from the placement estimate of the
-  tree, which reads the link tree up to 0.3 ns later than extraction. A
-  placement that moves the link registers may need another setting.
-- Global routing ends one track over the Metal2 reserve under a TopMetal1
-  strap (run route-3), with free physical tracks.
+- The ``hit_busy`` output had 0.144 ns of setup slack at the slow corner (run
+  route-3), because the shared tree clocked the link registers about 1.8 ns
+  after the edge and sign-off holds the busy flop within 0.5 ns of their mean.
+  The link domain now has a shallow tree of its own from the link clock mux,
+  the mean is 1.361 ns, and the output keeps 0.352 ns with 0.353 ns of port
+  skew (route-6).
+- Global routing ended two tracks over the reserve under a TopMetal1 strap
+  (route-3), where each rail's via stack spanned the strap and closed the
+  upright tracks beneath. With the stacks kept to 6 cuts across, no edge is
+  over its reserve (route-4 to route-6).
+- The busy flop's delay buffers are still counted from the placement
+  estimate, which puts the link registers about 0.2 ns later than extraction,
+  and the busy flop about 0.1 ns later. A placement that moves the link
+  registers may need another setting. Hold at the fast corner fell to
+  +0.014 ns on the ``hit_data[10]`` input (route-6), because the port
+  registers are clocked earlier and repair sees a shorter wire from the west
+  pad than extraction does.

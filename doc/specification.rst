@@ -627,12 +627,13 @@ clock of that flip-flop, and never more than about 1.4 ns later.
 The output pads take 3.7 ns to drive 5 pF, and the input pads 1.0 ns. At
 ``hit_busy`` the flip-flop, two buffers and the pad take 4.36 ns against
 10 - 4 - 0.25 = 5.75 ns, so the ``hit_clk`` insertion delay to that
-flip-flop must stay under 1.4 ns. It therefore sits beside its pad on a
-branch of its own, taken at the link clock mux. The sign-off limit on port
-skew (0.5 ns) then holds it no earlier than 0.5 ns before the mean of the
-link's input registers, which the link tree reaches about 1.6 ns after the
-edge, so buffers on its branch put it near 1.25 ns (run route-3: 1.256 ns,
-mean 1.642 ns, output slack 0.144 ns). A link input arrives 4.5 + 1.0 = 5.5 ns after the edge and the
+flip-flop must stay under 1.4 ns. It therefore sits on the link clock mux
+ahead of the link tree. The sign-off limit on port skew (0.5 ns) holds it no
+earlier than 0.5 ns before the mean clock arrival over every link register,
+so the link domain has a shallow tree of its own from the mux, a root buffer,
+three branch buffers and a leaf buffer for every eight registers, and the busy
+flop sits one delay buffer after the mux (run route-6: 1.007 ns, mean
+1.361 ns, output slack 0.352 ns). A link input arrives 4.5 + 1.0 = 5.5 ns after the edge and the
 receiver flip-flop needs it by 9.2 ns. The seed port launches from
 ``seed_div_clk`` and its data passes the same kind of pad as ``seed_clk``, so
 the data trails the forwarded clock by the flip-flop and mux delay (about
@@ -654,9 +655,11 @@ first estimate of that power is 110 to 130 mW at the typical corner, so each
 rail carries up to about 108 mA, 18 mA a pad. The core ring is 10 um wide on
 TopMetal1 and TopMetal2, and the mesh has 8 um straps at a 127.5 um pitch on
 TopMetal1 (one pair in every gap between SRAMs) and at a 100 um pitch on
-TopMetal2. A hand estimate gives 4 to 6 mV in the ring, about 3 mV in the
-mesh and under 0.5 mV in the rails and vias, about 8 mV in all. The sign-off
-run measures it.
+TopMetal2. Each Metal1 rail meets a TopMetal1 strap with a via stack of at
+most 6 cuts across, which leaves most of the strap's width to upright routes
+on Metal2 to Metal4. A stack carries about 15 uA. A hand estimate gives 4 to
+6 mV in the ring, about 3 mV in the mesh and under 0.5 mV in the rails and
+vias, about 8 mV in all. The sign-off run measures it.
 
 The virus power is that of the bench run ``test=virus``, whose case keeps
 both FIFOs near full while every bank takes a vote each cycle with alternating
