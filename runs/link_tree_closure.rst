@@ -23,9 +23,11 @@ open to upright routes on Metal2 to Metal4.
 Run grt-1 moved only the link port registers (below) on route-3's grid and
 ended three tracks over. Route-4, with the narrower stacks, ended with no edge
 over its reserve, and Metal2 and Metal4 gained 5% and 6% of capacity. The
-resistance of a rail's stack rises about three times, which matters little,
-because a stack carries about 15 uA. The grid check, IR drop and DRC of
-route-4's layout are in the table below.
+resistance of a rail's stack rises about three times, and the static drop
+rose by about 1 mV. The whole sign-off run on route-4's layout (run check-4)
+passed the grid, DRC (no marker, 863 rules with density) and LVS (25 of 25)
+checks, and gave 9.46 mV on VDD and 6.88 mV on VSS at 105.4 mW, against
+8.25 and 6.13 mV for route-3 and a limit of 19.2 mV.
 
 The link clock tree
 -------------------
