@@ -56,7 +56,7 @@ step ir-record make ir-record IR_DIR=$out/ir IR_DEF=$final/6_final.def
 step clock-report-fails bash -c "! CLOCK_MAX_SKEW=0.1 make clock-report"
 step floorplan-fails make check-fails
 step sim-fails make sim-fails NETLIST_SIM=$netlist
-step measure-fails make measure-fails
+step measure-fails make measure-fails POWER_NETLIST=$netlist
 step views-fails make views-fails
 
 grep -h '^SIGNOFF' $log_dir/command.out 2>/dev/null
