@@ -586,6 +586,16 @@ bench covering 98.8% of its lines and 98.0% of its branches. The routed
 layouts since then needed no RTL change. A change to ``rtl/`` after the freeze
 needs a reason from a report, a review or a failing test, named in its commit.
 
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 5567fb7, with the RTL of the freeze. Its release run,
+``make signoff`` in a fresh clone of that commit, rebuilt the routed layout of
+run route-6 and gave SIGNOFF OPEN, with the routing check's ``top_layer`` item
+as the only open item, a fault of the sign-off command recorded in
+``signoff/pending``. The README gives its figures against these targets, and
+``runs/release_run.rst`` the run itself.
+
 Pads
 ~~~~
 

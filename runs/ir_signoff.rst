@@ -11,7 +11,7 @@ Metal1 rails to the cells. The static drop limit is 2% of 1.2 V (24 mV) at
 spot must also keep a quarter of the limit as margin, so it may reach 18 mV at
 1.25 times the power.
 
-Every figure here is from run signoff-2, commit 0192346, layout of route-3:
+Every figure here is from run release-1.0, commit 5567fb7, layout of route-6:
 the sign-off command's IR folder (node voltages, wire currents, log and the
 script it ran) and the final DEF. ``make ir-record`` prints them all, and
 ``make ir-maps`` draws the maps. Both take ``IR_DIR=`` and ``IR_DEF=``, so the
@@ -34,33 +34,41 @@ each rail as a resistive network with ideal sources on the bond pads.
      - At 1.25 times, solved (mV)
      - Share of 24 mV
    * - VDD
-     - 8.25
-     - (1259, 1436)
-     - 10.32
-     - 10.32
-     - 43%
+     - 9.36
+     - (1506, 1149)
+     - 11.70
+     - 11.70
+     - 49%
    * - VSS
-     - 6.13
-     - (1754, 1205)
-     - 7.67
-     - 7.67
-     - 32%
+     - 7.07
+     - (1739, 1198)
+     - 8.84
+     - 8.84
+     - 37%
 
 The network is linear and its sources are ideal, so the drop scales with the
 load current. To check this once, we solved both rails again with every
 instance at 1.25 times its sign-off power (``flow/ir_solve.tcl`` in OpenROAD,
 the solver the sign-off command uses, on the final DEF with the same six
-sources). The solved figures match the scaled ones to 0.01% (VDD 1.00007,
-VSS 0.99993). Both rails pass with 57% and 68% of the limit to spare.
+sources). The solved figures match the scaled ones to 0.01% (VDD 1.00002,
+VSS 1.00006). Both rails pass with 51% and 63% of the limit to spare.
+
+Route-6 keeps each rail's via stack under a TopMetal1 strap to 6 cuts across,
+so that the straps leave upright tracks open to the router
+(``link_tree_closure.rst``). A stack now has about three times the resistance,
+and the drop rose by about 1 mV against route-3, which gave 8.25 mV on VDD and
+6.13 mV on VSS. VDD rose by 1.11 mV and VSS by 0.94 mV. The worst VSS point
+stayed below ``g_bank_y[2]``, and the worst VDD point moved from the row above
+``g_bank_x[3]`` to the channel below ``g_bank_y[2]`` (Hot spots).
 
 .. figure:: ir_vdd.png
 
-   VDD drop under the virus (run signoff-2), colour scale up to 19.2 mV.
-   Feed pads in magenta, worst point ringed.
+   VDD drop under the virus (run release-1.0), colour scale up to 19.2 mV.
+   Feed pads in magenta, worst point ringed, SRAMs and core outlined.
 
 .. figure:: ir_vss.png
 
-   VSS drop under the virus (run signoff-2), drawn the same way.
+   VSS drop under the virus (run release-1.0), drawn the same way.
 
 Feed points
 -----------
@@ -70,7 +78,7 @@ TopMetal2 that is exactly the bond pad of one of the rail's supply pads
 (``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``). No other pad, port or strap
 feeds the grid. A pad's current is the sum of the wire currents that cross
 the edge of its bond pad in the sign-off current file. The six sum to
-82.75 mA on each rail, which is the core power over 1.2 V.
+82.76 mA on each rail, against 82.75 mA for the core power over 1.2 V.
 
 .. list-table::
    :header-rows: 1
@@ -84,50 +92,52 @@ the edge of its bond pad in the sign-off current file. The six sum to
      - Share
    * - West
      - ``u_pad_vdd_0``
-     - 29.7
-     - 35.9%
+     - 31.0
+     - 37.4%
      - ``u_pad_vss_0``
-     - 40.5
-     - 48.9%
+     - 41.2
+     - 49.8%
    * - South
      - ``u_pad_vdd_1``
-     - 5.9
-     - 7.2%
+     - 6.3
+     - 7.7%
      - ``u_pad_vss_1``
      - 4.2
-     - 5.0%
+     - 5.1%
    * - South
      - ``u_pad_vdd_2``
-     - 4.9
-     - 6.0%
+     - 4.8
+     - 5.8%
      - ``u_pad_vss_2``
      - 0.7
      - 0.9%
    * - East
      - ``u_pad_vdd_3``
-     - 22.3
-     - 27.0%
+     - 20.7
+     - 25.0%
      - ``u_pad_vss_3``
-     - 21.9
-     - 26.4%
+     - 20.9
+     - 25.3%
    * - North
      - ``u_pad_vdd_4``
-     - 11.5
-     - 13.9%
+     - 11.4
+     - 13.8%
      - ``u_pad_vss_4``
-     - 3.1
-     - 3.8%
+     - 3.2
+     - 3.9%
    * - North
      - ``u_pad_vdd_5``
-     - 8.3
-     - 10.0%
+     - 8.5
+     - 10.3%
      - ``u_pad_vss_5``
-     - 12.4
-     - 14.9%
+     - 12.5
+     - 15.1%
 
-The load is far from even. The west and east pads carry 63% of VDD and 75% of
-VSS, and ``u_pad_vss_0`` alone carries 40.5 mA, more than twice the 18 mA a
-pad of the specification's estimate.
+The load is far from even. The west and east pads carry 62% of VDD and 75% of
+VSS, and ``u_pad_vss_0`` alone carries 41.2 mA, more than twice the 18 mA a
+pad of the specification's estimate, while ``u_pad_vss_2`` carries 0.7 mA.
+Against route-3 no pad's current changed by more than 1.6 mA. The east VDD
+pad lost the most (1.6 mA) and the west VDD pad gained 1.3 mA.
 
 Hot spots
 ---------
@@ -147,66 +157,66 @@ below the pad.
      - VSS (mV)
      - Worst at 1.25 times (mV)
      - Margin
-   * - ``g_bank_x[0]``
-     - 7.38
-     - 5.34
-     - 9.23
-     - 62%
-   * - ``g_bank_x[1]``
-     - 7.47
-     - 5.80
-     - 9.34
-     - 61%
-   * - ``g_bank_x[2]``
-     - 7.43
-     - 4.94
-     - 9.28
-     - 61%
-   * - ``g_bank_x[3]``
-     - 8.25
-     - 5.79
-     - 10.32
+   * - ``g_bank_x[0].u_bank``
+     - 8.29
+     - 5.90
+     - 10.36
      - 57%
-   * - ``g_bank_y[0]``
+   * - ``g_bank_x[1].u_bank``
+     - 8.93
+     - 6.61
+     - 11.17
+     - 53%
+   * - ``g_bank_x[2].u_bank``
+     - 8.71
+     - 5.77
+     - 10.89
+     - 55%
+   * - ``g_bank_x[3].u_bank``
+     - 9.03
+     - 6.63
+     - 11.28
+     - 53%
+   * - ``g_bank_y[0].u_bank``
+     - 9.07
+     - 6.69
+     - 11.34
+     - 53%
+   * - ``g_bank_y[1].u_bank``
+     - 8.97
+     - 6.57
+     - 11.22
+     - 53%
+   * - ``g_bank_y[2].u_bank``
+     - 9.34
+     - 7.07
+     - 11.67
+     - 51%
+   * - ``g_bank_y[3].u_bank``
+     - 8.92
+     - 6.68
+     - 11.15
+     - 54%
+   * - ``u_fifo_x``
      - 7.58
-     - 5.86
+     - 5.97
      - 9.48
      - 61%
-   * - ``g_bank_y[1]``
-     - 7.63
-     - 5.75
-     - 9.53
-     - 60%
-   * - ``g_bank_y[2]``
-     - 8.04
-     - 6.13
-     - 10.05
-     - 58%
-   * - ``g_bank_y[3]``
-     - 7.67
-     - 5.83
-     - 9.58
-     - 60%
-   * - ``u_fifo_x``
-     - 6.42
-     - 5.34
-     - 8.03
-     - 67%
    * - ``u_fifo_y``
-     - 6.65
-     - 5.29
-     - 8.31
-     - 65%
+     - 8.02
+     - 5.98
+     - 10.02
+     - 58%
    * - ``u_list_x``
-     - 7.18
-     - 5.01
-     - 8.98
-     - 63%
+     - 8.03
+     - 5.73
+     - 10.04
+     - 58%
    * - ``u_list_y``
-     - 7.26
-     - 5.49
-     - 9.07
-     - 62%
+     - 8.35
+     - 6.18
+     - 10.43
+     - 57%
 
 .. list-table::
    :header-rows: 1
@@ -222,227 +232,300 @@ below the pad.
    * - 0
      - ``clkbuf_0__00655_``
      - ``sg13g2_buf_8``
-     - (354, 367)
-     - 2.84
-     - 3.94
-     - 4.92
-     - 79%
+     - (357, 370)
+     - 3.40
+     - 4.26
+     - 5.33
+     - 78%
    * - 1
      - ``clkbuf_2_0_0__00655_``
-     - ``sg13g2_buf_8``
-     - (808, 669)
-     - 6.05
-     - 5.43
-     - 7.56
-     - 69%
-   * - 2
-     - ``clkbuf_3_0__f__00655_``
-     - ``sg13g2_buf_8``
-     - (1301, 1069)
-     - 7.72
-     - 5.87
-     - 9.65
-     - 60%
-   * - 3
-     - ``clkbuf_4_0__f__00655_``
      - ``sg13g2_buf_16``
-     - (1270, 1436)
-     - 8.25
-     - 5.55
-     - 10.32
+     - (554, 1006)
+     - 8.19
+     - 5.13
+     - 10.23
      - 57%
-   * - 3
-     - ``clkbuf_leaf_0__00655_``
+   * - 2
+     - ``clkbuf_3_0_0__00655_``
      - ``sg13g2_buf_16``
-     - (1483, 676)
-     - 6.98
-     - 5.51
-     - 8.72
-     - 64%
+     - (1139, 1436)
+     - 8.85
+     - 5.73
+     - 11.06
+     - 54%
+   * - 3
+     - ``clkbuf_4_0_0__00655_``
+     - ``sg13g2_buf_1``
+     - (855, 1444)
+     - 8.79
+     - 5.58
+     - 10.99
+     - 54%
+   * - 3
+     - ``clkbuf_4_1__f__00655_``
+     - ``sg13g2_buf_16``
+     - (1271, 1195)
+     - 9.03
+     - 6.63
+     - 11.29
+     - 53%
+   * - 3
+     - ``clkbuf_4_2_0__00655_``
+     - ``sg13g2_buf_16``
+     - (1424, 1443)
+     - 8.97
+     - 6.32
+     - 11.22
+     - 53%
 
-Both hot spots keep well over a quarter of the limit: at least 57% beside the
-SRAMs and along the trunk. They meet at one place. The worst VDD point is the
-level 3 trunk buffer ``clkbuf_4_0__f__00655_``, 43 um above the east end of
-``g_bank_x[3]``, next to the gap between the X and Y upper banks. The worst VSS
-point lies 50 um below ``g_bank_y[2]`` in the Y bank channel. Over the whole
-``core_clk`` tree (1,342 buffers) the worst figures are the same as the
-design's, 8.25 mV on VDD and 6.13 mV on VSS (``read_clock10025``, level 9).
+Both hot spots keep well over a quarter of the limit: at least 51% beside the
+SRAMs and 53% along the trunk. The worst point of each rail lies in the
+channel between the lower and the upper Y banks, under ``g_bank_y[2]``. The
+worst VSS point is 57 um below that bank, inside its 60 um band, so the band's
+7.07 mV is the rail's worst. The worst VDD point is 106 um below the bank and
+outside every band, but the band of ``g_bank_y[2]`` comes within 0.02 mV of
+it. On the trunk the level 1 buffer already sits in the channel above
+``g_bank_x[0]``, and the worst is the level 3 buffer
+``clkbuf_4_1__f__00655_``, 60 um below the east end of ``g_bank_x[3]``. Over
+the whole ``core_clk`` tree (1,372 buffers) the worst figures are the same as
+the design's, 9.36 mV on VDD (``clkbuf_leaf_178__00655_``, level 9) and
+7.07 mV on VSS (``clkbuf_leaf_569__00655_``, level 10).
 
 Worst instances
 ---------------
 
 Only instances that draw current count here, so fill cells are left out. The
-worst twenty of each rail sit in two clusters, as the maps show.
+worst twenty of each rail lie along one cell row, as the maps show. At 1.25
+times the power they reach 11.69 to 11.70 mV on VDD and 8.83 to 8.84 mV on
+VSS.
 
 .. list-table::
    :header-rows: 1
 
    * - Rank
      - VDD instance
+     - Cell
      - Place (um)
      - Drop (mV)
      - VSS instance
+     - Cell
      - Place (um)
      - Drop (mV)
    * - 1
-     - ``clkbuf_4_0__f__00655_``
-     - (1270, 1436)
-     - 8.25
-     - ``hold9910``
-     - (1760, 1206)
-     - 6.13
+     - ``clkbuf_leaf_178__00655_``
+     - ``sg13g2_buf_4``
+     - (1504, 1150)
+     - 9.36
+     - ``clkbuf_leaf_569__00655_``
+     - ``sg13g2_buf_4``
+     - (1739, 1198)
+     - 7.07
    * - 2
-     - ``rebuffer10115``
-     - (1277, 1436)
-     - 8.25
-     - ``read_clock10025``
-     - (1751, 1206)
-     - 6.13
+     - ``_38675_``
+     - ``sg13g2_nand2_1``
+     - (1507, 1150)
+     - 9.36
+     - ``_30948_``
+     - ``sg13g2_a22oi_1``
+     - (1736, 1198)
+     - 7.07
    * - 3
-     - ``u_core.u_regs.g_height[31].value_x[10]$_DFFE_PN0P_``
-     - (1265, 1437)
-     - 8.25
-     - ``_30672_``
-     - (1763, 1206)
-     - 6.13
-   * - 4
-     - ``_43711_``
-     - (1278, 1437)
-     - 8.17
-     - ``hold9792``
-     - (1739, 1206)
-     - 6.13
-   * - 5
-     - ``_43710_``
-     - (1281, 1437)
-     - 8.17
-     - ``u_core.g_bank_y[2].u_bank.u_sram.read_data_q[11]$_DFF_P__1146``
-     - (1733, 1206)
-     - 6.13
-   * - 6
-     - ``_42294_``
-     - (1283, 1436)
-     - 8.17
-     - ``u_core.g_bank_y[2].u_bank.u_sram.read_data_q[12]$_DFF_P_``
-     - (1742, 1206)
-     - 6.13
-   * - 7
-     - ``fanout12457``
-     - (1283, 1437)
-     - 8.17
-     - ``u_core.g_bank_y[2].u_bank.u_sram.read_data_q[13]$_DFF_P_``
-     - (1759, 1206)
-     - 6.13
-   * - 8
-     - ``_42245_``
-     - (1287, 1436)
-     - 8.17
-     - ``hold9796``
-     - (1730, 1206)
-     - 6.13
-   * - 9
-     - ``_42292_``
-     - (1285, 1437)
-     - 8.17
-     - ``u_core.g_bank_y[2].u_bank.u_sram.read_data_q[10]$_DFF_P_``
-     - (1719, 1206)
-     - 6.13
-   * - 10
-     - ``_42341_``
-     - (1288, 1437)
-     - 8.17
-     - ``u_core.g_bank_y[2].u_bank.u_sram.read_data_q[11]$_DFF_P_``
-     - (1723, 1206)
-     - 6.13
-   * - 11
-     - ``_38660_``
-     - (1516, 1142)
-     - 8.14
-     - ``max_cap3655``
-     - (1714, 1206)
-     - 6.13
-   * - 12
-     - ``_38661_``
-     - (1519, 1142)
-     - 8.14
-     - ``hold11978``
-     - (1779, 1206)
-     - 6.13
-   * - 13
-     - ``_41686_``
-     - (1521, 1142)
-     - 8.14
-     - ``hold9969``
-     - (1777, 1206)
-     - 6.13
-   * - 14
-     - ``_42372_``
-     - (1531, 1142)
-     - 8.14
-     - ``u_core.g_bank_y[2].u_bank.x_data[15]$_DFF_PN0_``
-     - (1778, 1206)
-     - 6.13
-   * - 15
-     - ``u_core.u_regs.g_height[7].value_y[1]$_DFFE_PN0P_``
-     - (1525, 1141)
-     - 8.14
-     - ``_39068_``
-     - (1494, 1032)
-     - 6.10
-   * - 16
-     - ``_38672_``
-     - (1515, 1141)
-     - 8.14
-     - ``_39069_``
-     - (1492, 1032)
-     - 6.10
-   * - 17
-     - ``_34532_``
-     - (1509, 1142)
-     - 8.14
-     - ``clkbuf_8_86__f__00655_``
-     - (1492, 1032)
-     - 6.10
-   * - 18
      - ``_38446_``
-     - (1512, 1142)
-     - 8.14
-     - ``fanout5007``
-     - (1489, 1032)
-     - 6.09
+     - ``sg13g2_inv_1``
+     - (1518, 1149)
+     - 9.36
+     - ``_30953_``
+     - ``sg13g2_a22oi_1``
+     - (1745, 1198)
+     - 7.07
+   * - 4
+     - ``_38639_``
+     - ``sg13g2_nor2b_1``
+     - (1496, 1149)
+     - 9.36
+     - ``_30954_``
+     - ``sg13g2_o21ai_1``
+     - (1742, 1198)
+     - 7.07
+   * - 5
+     - ``_38640_``
+     - ``sg13g2_a21o_1``
+     - (1494, 1150)
+     - 9.36
+     - ``_36151_``
+     - ``sg13g2_inv_1``
+     - (1750, 1198)
+     - 7.07
+   * - 6
+     - ``_38660_``
+     - ``sg13g2_nor2b_1``
+     - (1516, 1149)
+     - 9.36
+     - ``_36154_``
+     - ``sg13g2_nor3_1``
+     - (1755, 1198)
+     - 7.07
+   * - 7
+     - ``_38676_``
+     - ``sg13g2_o21ai_1``
+     - (1509, 1149)
+     - 9.36
+     - ``_36155_``
+     - ``sg13g2_a21oi_1``
+     - (1752, 1198)
+     - 7.07
+   * - 8
+     - ``_41686_``
+     - ``sg13g2_nor2_1``
+     - (1526, 1149)
+     - 9.36
+     - ``_36156_``
+     - ``sg13g2_o21ai_1``
+     - (1757, 1198)
+     - 7.07
+   * - 9
+     - ``u_core.u_regs.g_height[6].value_y[11]$_DFFE_PN0P_``
+     - ``sg13g2_sdfrbpq_1``
+     - (1501, 1149)
+     - 9.36
+     - ``_37896_``
+     - ``sg13g2_inv_1``
+     - (1749, 1198)
+     - 7.07
+   * - 10
+     - ``u_core.u_regs.g_height[7].value_y[11]$_DFFE_PN0P_``
+     - ``sg13g2_sdfrbpq_1``
+     - (1519, 1150)
+     - 9.36
+     - ``_37901_``
+     - ``sg13g2_a22oi_1``
+     - (1766, 1198)
+     - 7.07
+   * - 11
+     - ``_38683_``
+     - ``sg13g2_inv_1``
+     - (1536, 1149)
+     - 9.36
+     - ``load_slew7444``
+     - ``sg13g2_buf_1``
+     - (1747, 1198)
+     - 7.07
+   * - 12
+     - ``clkbuf_leaf_179__00655_``
+     - ``sg13g2_buf_4``
+     - (1534, 1150)
+     - 9.36
+     - ``u_core.g_bank_y[2].u_bank.m_forward_data[12]$_DFF_PN0_``
+     - ``sg13g2_sdfrbpq_1``
+     - (1743, 1199)
+     - 7.07
+   * - 13
+     - ``load_slew7354``
+     - ``sg13g2_buf_1``
+     - (1530, 1149)
+     - 9.36
+     - ``u_core.g_bank_y[2].u_bank.w_data[14]$_DFF_PN0_``
+     - ``sg13g2_sdfrbpq_1``
+     - (1759, 1199)
+     - 7.07
+   * - 14
+     - ``load_slew7436``
+     - ``sg13g2_buf_1``
+     - (1492, 1149)
+     - 9.36
+     - ``_30946_``
+     - ``sg13g2_a22oi_1``
+     - (1733, 1198)
+     - 7.07
+   * - 15
+     - ``u_core.u_regs.g_height[8].value_y[2]$_DFFE_PN0P_``
+     - ``sg13g2_sdfrbpq_1``
+     - (1535, 1149)
+     - 9.36
+     - ``_30667_``
+     - ``sg13g2_nor2_2``
+     - (1716, 1199)
+     - 7.07
+   * - 16
+     - ``_38682_``
+     - ``sg13g2_a22oi_1``
+     - (1538, 1150)
+     - 9.35
+     - ``_30947_``
+     - ``sg13g2_o21ai_1``
+     - (1730, 1198)
+     - 7.07
+   * - 17
+     - ``_34529_``
+     - ``sg13g2_inv_1``
+     - (1489, 1149)
+     - 9.35
+     - ``_30949_``
+     - ``sg13g2_o21ai_1``
+     - (1728, 1198)
+     - 7.07
+   * - 18
+     - ``_34755_``
+     - ``sg13g2_a22oi_1``
+     - (1474, 1150)
+     - 9.35
+     - ``read_clock10379``
+     - ``sg13g2_buf_2``
+     - (1713, 1199)
+     - 7.07
    * - 19
-     - ``clkbuf_leaf_594__00655_``
-     - (1497, 1142)
-     - 8.14
-     - ``_56516_``
-     - (1788, 1205)
-     - 6.09
+     - ``clkbuf_8_9_0__00655_``
+     - ``sg13g2_buf_16``
+     - (1484, 1150)
+     - 9.35
+     - ``u_core.g_bank_y[2].u_bank.m_forward_data[10]$_DFF_PN0_``
+     - ``sg13g2_sdfrbpq_1``
+     - (1718, 1198)
+     - 7.07
    * - 20
-     - ``max_cap3522``
-     - (1512, 1141)
-     - 8.14
-     - ``u_core.g_bank_y[2].u_bank.u_sram.u_macro_1182``
-     - (1787, 1206)
-     - 6.09
+     - ``u_core.u_regs.g_height[5].value_y[9]$_DFFE_PN1P_``
+     - ``sg13g2_sdfrbpq_1``
+     - (1480, 1149)
+     - 9.35
+     - ``u_core.g_bank_y[2].u_bank.m_forward_data[11]$_DFF_PN0_``
+     - ``sg13g2_sdfrbpq_1``
+     - (1726, 1199)
+     - 7.07
+
+The VDD row runs from x 1474 to 1538 um at y 1149 um, near the middle of the
+core. It holds scan flip-flops of ``u_regs`` (``value_y`` of
+``g_height[5]`` to ``g_height[8]``), small gates, two leaf clock buffers and
+the level 8 tree buffer ``clkbuf_8_9_0__00655_``. Route-3 had its
+second VDD cluster in almost the same place (x 1497 to 1531 um, y 1142 um,
+8.14 mV), and the row above the east end of ``g_bank_x[3]``, its worst at
+8.25 mV, now reaches 8.97 mV. The VSS row runs from x 1713 to 1766 um at
+y 1198 um, 57 um below ``g_bank_y[2]``. It holds scan flip-flops of that
+bank (``m_forward_data`` and ``w_data``), small gates, two buffers and one
+leaf clock buffer.
 
 Open points
 -----------
 
 * The router's own grid analysis, given the same loads and the final DEF,
-  gives 9.46 mV on VDD and 7.18 mV on VSS, 15% and 17% over OpenROAD's
-  figures. Its networks have 108,000 (VDD) and 110,000 (VSS) resistors
-  against OpenROAD's 699,000 and 793,000. The record uses OpenROAD's
-  figures, which the sign-off command makes. On the flow's final database the router gives 14.7 mV,
-  because that database holds the per-length resistances of the parasitic
-  estimate in place of the sheet resistances. ``flow/ir_solve.tcl`` therefore
-  reads the DEF with the technology LEF.
-* The kit gives no current rating for its supply pads, so the 40.5 mA in
-  ``u_pad_vss_0`` is unchecked. Electromigration in the ring and straps is not
-  checked either. The largest wire currents are 22.8 mA (VDD) and 31.0 mA
-  (VSS).
-* The drop is static, from the power averaged over the whole 606.3 us of the
-  virus run. The traffic fills 88% of it, and the power during the traffic is
-  about 111 mW (``power_table.rst``), 5% over the average, which the 1.25
-  factor covers. Dynamic drop was not analysed.
+  gives 10.48 mV on VDD and 7.68 mV on VSS, 12% and 9% over OpenROAD's
+  figures (route-3: 15% and 17%). Its networks have 61,900 (VDD) and 64,500
+  (VSS) resistors against OpenROAD's 624,900 and 719,500. The record uses
+  OpenROAD's figures, which the sign-off command makes. On the flow's final
+  database the router gives 15.6 mV on VDD, because that database holds the
+  per-length resistances of the parasitic estimate in place of the sheet
+  resistances. ``flow/ir_solve.tcl`` therefore reads the DEF with the
+  technology LEF.
+* The pads share the current unevenly. The west VSS pad ``u_pad_vss_0``
+  carries half of its rail's current, 41.2 mA under the virus and about
+  52 mA at 1.25 times, while ``u_pad_vss_2`` carries 0.7 mA. The kit gives no
+  current rating for its supply pads, so these currents are unchecked.
+* Electromigration in the ring and straps is not checked. The largest wire
+  currents are 23.7 mA (VDD) and 31.6 mA (VSS), both on TopMetal2 at the edge
+  of the west bond pads.
+* The drop is static, from the power averaged over the whole 603.9 us of the
+  virus run. The traffic fills 88% of it (10.2 to 544.0 us), and the power
+  during the traffic is about 111 mW (``power_table.rst``), 4.5% over the
+  average of 106.53 mW, which the 1.25 factor covers. Dynamic drop was not
+  analysed.
 * Each SRAM's current enters the grid at its supply pins, one node a pin, and
   the drop inside the macro is not modelled.

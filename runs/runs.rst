@@ -124,12 +124,68 @@ area without pads and SRAMs.
      - 36,621
      - 0.888
 
+   * - route-4
+     - b31ff7e
+     - GDS; rail via stacks of 6 cuts under TopMetal1, link port registers
+       on a tree of their own
+     - 
+     - 0
+     - not judged
+     - 0
+     - see check-4
+     - 36,621
+     - 
+   * - check-4
+     - b31ff7e
+     - whole sign-off run on route-4
+     - +0.479
+     - 0
+     - 
+     - 
+     - 0 markers; LVS 25 of 25; port skew 0.700 ns (fail)
+     - 36,621
+     - 0.885
+   * - route-5
+     - c4b900c, busy threshold 0.4 ns
+     - GDS; whole link tree rebuilt from the link clock mux
+     - +0.295
+     - 0
+     - +0.035 (fast)
+     - 0
+     - not run
+     - 36,621
+     - 
+   * - route-6
+     - c4b900c
+     - GDS; as route-5, busy threshold 0.5 ns
+     - +0.352 (``hit_busy``); +0.944 between registers
+     - 0
+     - +0.014 (fast, ``hit_data[10]``)
+     - 0
+     - see release-1.0
+     - 36,621
+     - 0.884
+   * - release-1.0
+     - 5567fb7
+     - ``make signoff`` in a fresh clone beside the locked limits, with
+       ``--record``; same layout as route-6
+     - +0.352
+     - 0
+     - +0.014
+     - 0
+     - 0 markers; LVS 25 of 25; SIGNOFF OPEN (routing:top_layer, a tool row)
+     - 36,621
+     - 0.884
+
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
 ``route_timing_signoff.rst`` (route-1, route-2), ``route3_closure.rst``
-(route-3) and ``signoff_run.rst`` (signoff-1). ``routed.png`` is the routed
+(route-3), ``signoff_run.rst`` (signoff-1), ``link_tree_closure.rst``
+(route-4 to route-6, check-4, grt-1, cts-1) and ``release_run.rst``
+(release-1.0), with ``power_table.rst`` and ``ir_signoff.rst`` from the
+release run. ``routed.png`` is the routed
 picture of ``make routed-picture``, reduced with ImageMagick
 (``convert -resize 700x -colors 128``); ``ir_vdd.png`` and ``ir_vss.png`` are
-the maps of ``make ir-maps`` on signoff-1's drop data. ``signoff.csv`` is
-written by the sign-off command's ``--record`` (run signoff-2). Timing of route-1 is the sign-off
+the maps of ``make ir-maps`` on the release run's drop data. ``signoff.csv`` is
+written by the sign-off command's ``--record`` (run release-1.0). Timing of route-1 is the sign-off
 command's, with its own extraction.

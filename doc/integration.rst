@@ -1,0 +1,1061 @@
+partridge integration notes
+===========================
+
+partridge is a flat IHP SG13G2 die of 2,650 x 2,280 um with 68 pads, 48 for
+signals and 20 for supplies. The tower's readout sends it hit words on a
+100 MHz link, it sends seeds out on a 66.7 MHz port with a forwarded clock,
+and a 10 MHz SPI slave gives access to its registers and its memory BIST. The
+formats of the hit word, the seed words, the SPI frame and the registers are
+in the specification (sections "Hit word and events", "Seed port" and "SPI and
+registers"), and the link and port protocols are in the interface page. They
+are not repeated here.
+
+Release 1.0 is commit 5567fb7. Its release run (run release-1.0,
+``runs/release_run.rst``), ``make signoff`` in a fresh clone of that commit,
+rebuilt the layout of run route-6 (equal DEF) and ran the sign-off command
+and the project's own checks on it. Every figure below comes from the release
+run unless another run is named.
+
+Pads
+----
+
+The pad ring starts 140 um inside the die edge, behind 70 um of seal ring and
+a row of 70 x 70 um bond pads (``bondpad_70x70``), one on the outer side of
+every I/O cell. Each port is a pin on its bond pad, whose opening is
+TopMetal2. The kit's pad cells are used as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+   * - ``sg13g2_IOPadIn``
+     - every signal input
+   * - ``sg13g2_IOPadOut16mA``
+     - every signal output
+   * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - core supply, 1.2 V
+   * - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - pad ring supply, 3.3 V
+   * - ``sg13g2_Corner``
+     - the four corners
+   * - ``sg13g2_Filler200`` to ``sg13g2_Filler10000``
+     - gaps between pads
+
+The pads of a side are spread evenly at one pitch. The tables below give them
+in order, the north and south sides from west to east and the east and west
+sides from south to north. The position is the center of the bond pad in um
+from the lower-left corner of the die, read from the final layout of the
+release run. The order is set in ``flow/pads.tcl``.
+
+North side, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Signal
+     - Cell
+     - Bond pad (x, y)
+   * - 1
+     - ``spi_sclk``
+     - ``sg13g2_IOPadIn``
+     - 370, 2175
+   * - 2
+     - ``spi_cs_n``
+     - ``sg13g2_IOPadIn``
+     - 471, 2175
+   * - 3
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 571, 2175
+   * - 4
+     - ``spi_mosi``
+     - ``sg13g2_IOPadIn``
+     - 672, 2175
+   * - 5
+     - ``spi_miso``
+     - ``sg13g2_IOPadOut16mA``
+     - 772, 2175
+   * - 6
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 873, 2175
+   * - 7
+     - ``test_mode``
+     - ``sg13g2_IOPadIn``
+     - 973, 2175
+   * - 8
+     - ``scan_en``
+     - ``sg13g2_IOPadIn``
+     - 1074, 2175
+   * - 9
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 1174, 2175
+   * - 10
+     - ``seed_valid``
+     - ``sg13g2_IOPadOut16mA``
+     - 1275, 2175
+   * - 11
+     - ``trigger_accept``
+     - ``sg13g2_IOPadOut16mA``
+     - 1375, 2175
+   * - 12
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 1476, 2175
+   * - 13
+     - ``seed_data[5]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1576, 2175
+   * - 14
+     - ``seed_data[4]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1677, 2175
+   * - 15
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 1777, 2175
+   * - 16
+     - ``seed_data[3]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1878, 2175
+   * - 17
+     - ``seed_data[2]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1978, 2175
+   * - 18
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 2079, 2175
+   * - 19
+     - ``seed_data[1]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2179, 2175
+   * - 20
+     - ``seed_data[0]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2280, 2175
+
+East side, south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Signal
+     - Cell
+     - Bond pad (x, y)
+   * - 1
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 2545, 375
+   * - 2
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 2545, 484
+   * - 3
+     - ``seed_data[15]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2545, 593
+   * - 4
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 2545, 703
+   * - 5
+     - ``seed_data[14]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2545, 812
+   * - 6
+     - ``seed_data[13]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2545, 921
+   * - 7
+     - ``seed_data[12]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2545, 1031
+   * - 8
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 2545, 1140
+   * - 9
+     - ``seed_data[11]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2545, 1249
+   * - 10
+     - ``seed_data[10]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2545, 1359
+   * - 11
+     - ``seed_data[9]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2545, 1468
+   * - 12
+     - ``seed_data[8]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2545, 1577
+   * - 13
+     - ``seed_data[7]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2545, 1687
+   * - 14
+     - ``seed_data[6]``
+     - ``sg13g2_IOPadOut16mA``
+     - 2545, 1796
+   * - 15
+     - ``seed_clk``
+     - ``sg13g2_IOPadOut16mA``
+     - 2545, 1905
+
+South side, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Signal
+     - Cell
+     - Bond pad (x, y)
+   * - 1
+     - ``hit_busy``
+     - ``sg13g2_IOPadOut16mA``
+     - 383, 105
+   * - 2
+     - ``hit_data[8]``
+     - ``sg13g2_IOPadIn``
+     - 508, 105
+   * - 3
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 634, 105
+   * - 4
+     - ``hit_data[7]``
+     - ``sg13g2_IOPadIn``
+     - 760, 105
+   * - 5
+     - ``hit_data[6]``
+     - ``sg13g2_IOPadIn``
+     - 885, 105
+   * - 6
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 1011, 105
+   * - 7
+     - ``hit_data[5]``
+     - ``sg13g2_IOPadIn``
+     - 1137, 105
+   * - 8
+     - ``hit_data[4]``
+     - ``sg13g2_IOPadIn``
+     - 1262, 105
+   * - 9
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 1388, 105
+   * - 10
+     - ``hit_data[3]``
+     - ``sg13g2_IOPadIn``
+     - 1513, 105
+   * - 11
+     - ``hit_data[2]``
+     - ``sg13g2_IOPadIn``
+     - 1639, 105
+   * - 12
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 1765, 105
+   * - 13
+     - ``hit_data[1]``
+     - ``sg13g2_IOPadIn``
+     - 1890, 105
+   * - 14
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 2016, 105
+   * - 15
+     - ``hit_data[0]``
+     - ``sg13g2_IOPadIn``
+     - 2142, 105
+   * - 16
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 2267, 105
+
+West side, south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Signal
+     - Cell
+     - Bond pad (x, y)
+   * - 1
+     - ``core_clk``
+     - ``sg13g2_IOPadIn``
+     - 105, 368
+   * - 2
+     - ``hit_clk``
+     - ``sg13g2_IOPadIn``
+     - 105, 465
+   * - 3
+     - ``hit_data[17]``
+     - ``sg13g2_IOPadIn``
+     - 105, 561
+   * - 4
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 105, 658
+   * - 5
+     - ``hit_data[16]``
+     - ``sg13g2_IOPadIn``
+     - 105, 754
+   * - 6
+     - ``hit_data[15]``
+     - ``sg13g2_IOPadIn``
+     - 105, 851
+   * - 7
+     - ``hit_data[14]``
+     - ``sg13g2_IOPadIn``
+     - 105, 947
+   * - 8
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 105, 1044
+   * - 9
+     - ``hit_data[13]``
+     - ``sg13g2_IOPadIn``
+     - 105, 1140
+   * - 10
+     - ``hit_data[12]``
+     - ``sg13g2_IOPadIn``
+     - 105, 1236
+   * - 11
+     - ``hit_data[11]``
+     - ``sg13g2_IOPadIn``
+     - 105, 1333
+   * - 12
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 105, 1429
+   * - 13
+     - ``hit_data[10]``
+     - ``sg13g2_IOPadIn``
+     - 105, 1526
+   * - 14
+     - ``hit_data[9]``
+     - ``sg13g2_IOPadIn``
+     - 105, 1622
+   * - 15
+     - ``hit_valid``
+     - ``sg13g2_IOPadIn``
+     - 105, 1719
+   * - 16
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 105, 1815
+   * - 17
+     - ``rst_n``
+     - ``sg13g2_IOPadIn``
+     - 105, 1912
+
+Board timing
+------------
+
+The chip is signed off with the kit's ``sg13g2_buf_4`` (pin ``X``) as the
+board's driver on every input and a load of 5 pF on every output
+(``constraints/board.tcl``). The output pad's Liberty limit is 2.1 pF, so the
+sign-off configuration lists the output pads with the board load as the
+reason. The delay tables reach 15 pF and are used as they are. At the slow
+corner an output pad takes 3.2 to 3.9 ns to drive 5 pF and an input pad up to
+1.0 ns (release run, timing reports of the sign-off command).
+
+Every budget is given at the chip's pins and counts from the rising edge of
+the named clock at its own pin. An input delay is the time after that edge at
+which the board's signal has settled at the pin. A maximum output delay is the
+time that the board needs the signal before the next rising edge, board
+traces and the receiver's setup included. A minimum output delay of 0 means
+that the chip holds each output until after the edge at its pin, and no more
+hold than that is given to the receiver. Setup uncertainty is 0.25 ns and hold
+uncertainty 0.05 ns on every clock, and cell and wire delays are derated by 5%
+either way.
+
+Functional modes (``func`` and ``bist``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Launched by
+     - Captured by
+     - Budget at the pin
+   * - ``hit_data[17:0]``, ``hit_valid``
+     - in
+     - readout, ``hit_clk`` rising
+     - chip, next ``hit_clk`` rising
+     - input delay 0 to 4.5 ns
+   * - ``hit_busy``
+     - out
+     - chip, ``hit_clk`` rising
+     - readout, next ``hit_clk`` rising
+     - output delay 4.0 ns maximum, 0 minimum
+   * - ``seed_data[15:0]``, ``seed_valid``, ``trigger_accept``
+     - out
+     - chip, ``seed_div_clk`` rising
+     - receiver, next ``seed_clk`` rising
+     - output delay 6.0 ns of the 15 ns period, 0 minimum
+   * - ``spi_cs_n``, ``spi_mosi``
+     - in
+     - master
+     - chip, ``spi_sclk`` rising
+     - input delay 0 to 45 ns
+   * - ``spi_miso``
+     - out
+     - chip, ``spi_sclk`` rising
+     - master, next ``spi_sclk`` rising
+     - output delay 45 ns maximum, 0 minimum
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - 
+     - 
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - 
+     - held at 0
+
+So the readout sees ``hit_busy`` settled by 6 ns after the ``hit_clk`` edge
+at the chip, and the seed receiver sees the seed words settled 6 ns ahead of
+the next ``seed_clk`` edge at the chip. The seed outputs change 1.7 to 2.7 ns
+after the forwarded clock's edge at the pins at the slow corner and 0.4 to
+1.1 ns after it at the fast one (layout and extraction of the release run).
+Most of the lag is the register, the scan-out mux of each ``seed_data`` bit
+and, on 10 of the 18 outputs, one to three delay cells that hold repair added
+so that each output changes after the clock edge at its pin.
+
+Test modes (``shift`` and ``capture``), with ``core_clk`` at 50 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Budget at the pin
+   * - ``hit_data[17:0]``, ``hit_valid``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - ``core_clk`` rising
+     - input delay 0 to 10 ns
+   * - ``hit_busy``, ``seed_data[15:0]``, ``seed_valid``,
+       ``trigger_accept``, ``spi_miso``
+     - out
+     - ``core_clk`` rising
+     - output delay 10 ns maximum, 0 minimum
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - 
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - held for the whole mode
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+     - In test mode
+   * - ``core_clk``
+     - pad, west side, southwest corner
+     - 7.5 ns (133.3 MHz)
+     - everything but the link input, the SPI shift logic and the seed port
+     - 50 ns, every flip-flop
+   * - ``hit_clk``
+     - pad, west side
+     - 10 ns (100 MHz)
+     - link receiver and the FIFO write ports
+     - replaced by ``core_clk``
+   * - ``spi_sclk``
+     - pad, north side, runs only in a frame
+     - 100 ns (10 MHz)
+     - SPI shift logic
+     - replaced by ``core_clk``
+   * - ``seed_div_clk``
+     - ``core_clk`` divided by 2 on chip
+     - 15 ns (66.7 MHz)
+     - seed port registers
+     - replaced by ``core_clk``
+   * - ``seed_clk``
+     - ``seed_div_clk`` forwarded through its output pad
+     - 15 ns
+     - the board's seed receiver
+     - ``core_clk`` forwarded
+
+``core_clk``, ``hit_clk`` and ``spi_sclk`` are mutually asynchronous, so the
+board needs no phase relation between them. Every crossing between them is a
+two-flop synchronizer, held data qualified by a synchronized toggle, a reset
+or static configuration. The constraints bound each crossing path by one core
+period (7.5 ns) and check no hold across it. ``seed_div_clk`` and
+``seed_clk`` are synchronous to ``core_clk``. ``spi_sclk`` is low between
+frames (SPI mode 0). Note that the SPI registers sit in the core domain, so
+``core_clk`` must run for any SPI access.
+
+The routed ``core_clk`` tree reaches the registers 2.629 ns after the pad at
+the slow corner, 1.729 ns at the typical and 1.213 ns at the fast one, with a
+skew of 0.247, 0.170 and 0.145 ns (release run, ``make clock-report``). The
+figures are the same in every mode timed.
+
+The link domain has a shallow tree of its own below the link clock mux, with
+a root buffer, three branch buffers and 18 leaf buffers. At the slow corner it
+clocks the link registers 1.361 ns after the ``hit_clk`` edge at the pin on
+average. The flip-flop that drives ``hit_busy`` hangs on the mux output
+behind one delay buffer and is clocked at 1.007 ns, 0.353 ns ahead of that
+mean, where sign-off allows a port register 0.5 ns. This port skew is
+0.227 ns at the typical corner and 0.157 ns at the fast one (release run,
+sign-off clock check).
+
+With ``test_mode`` high, ``clock_mux`` cells put ``core_clk`` on the link,
+SPI and seed domains, so ``hit_clk`` and ``spi_sclk`` reach nothing and
+``seed_clk`` forwards ``core_clk``. The clock gates (``sg13g2_slgcp_1``) take
+their test enable from ``scan_en``, so every gated clock runs during shift.
+
+The sign-off corners are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Core supply
+     - Pad ring supply
+     - Temperature
+     - Modes timed
+   * - ``slow_1p08V_125C``
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+     - all four
+   * - ``typ_1p20V_25C``
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+     - ``func``
+   * - ``fast_1p32V_m40C``
+     - 1.32 V
+     - 3.6 V
+     - -40 C
+     - all four
+
+Resets and power-up
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Minimum
+   * - ``rst_n`` low
+     - asynchronous, whole chip
+     - through a two-flop ``reset_sync`` in the core and in the link domain,
+       each free on the second rising edge of its clock after ``rst_n`` rises
+     - 40 ns low (four ``hit_clk``, five ``core_clk`` periods)
+   * - ``spi_cs_n`` high
+     - asynchronous, SPI bit counter and shift register only
+     - at the fall of ``spi_cs_n``
+     - 50 ns high between frames
+
+The SPI request toggle, the held address and data and the acknowledge
+synchronizer are cleared by ``rst_n`` directly, and not through a
+synchronizer. This is why ``rst_n`` must be released while ``spi_cs_n`` is
+high, with ``spi_sclk`` stopped. The two-flop synchronizers of the FIFO
+pointers, the BIST-active level and the SPI request are cleared by the
+synchronized reset of their own domain.
+In test mode ``rst_n`` bypasses both reset synchronizers and reaches every
+flip-flop directly, and the tester must release it with ``core_clk``
+stopped.
+
+While ``rst_n`` is low, ``hit_busy`` is high, ``seed_clk``, ``seed_data``,
+``seed_valid`` and ``trigger_accept`` are low, and ``spi_miso`` is low as long
+as ``spi_cs_n`` is high. A reset ends any transfer in progress: a hit word not
+yet written to a FIFO is dropped and the readout must send the event again,
+and an unfinished SPI frame does nothing.
+
+The SRAMs power up with random contents, so after every release of the core
+reset both views run one clear-only scan before any event is processed. It
+takes 256 read cycles plus its pipeline, about 2 us, and STATUS bit 3
+(``clearing``) is high while it runs. The power-up sequence is then:
+
+1. Power the chip with ``rst_n`` low, ``spi_cs_n`` high, ``spi_sclk`` low and
+   ``test_mode`` and ``scan_en`` low.
+2. Start ``core_clk`` and ``hit_clk`` and hold ``rst_n`` low for at least
+   40 ns.
+3. Release ``rst_n``. ``hit_busy`` falls once the link domain has left reset.
+4. Wait for STATUS bit 3 to read 0, or send hits at once. Words sent during
+   the clear-only scan wait in the FIFOs.
+5. Change thresholds, ``MIN_OVERLAP`` or the height tables over SPI only with
+   the readout stopped and the chip idle (interface page, section "Requests
+   that meet").
+
+The four-state power-up run on the final netlist starts every flip-flop and
+SRAM unknown and holds ``rst_n`` low for 40 ns. No output was unknown after
+reset, the clear-only scan was seen over 6.6 us after power-up (a time set by
+the SPI polling), and ``ID`` read 0x5048 (release run, ``make xsim``).
+
+The specification gives no order for bringing up VDD and IOVDD, and none was
+simulated or checked.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``core_clk``
+     - Entered by
+   * - ``func``
+     - 0
+     - 0
+     - 7.5 ns
+     - the pins alone
+   * - ``bist``
+     - 0
+     - 0
+     - 7.5 ns
+     - writing 1 to ``CONTROL`` bit 0 over SPI (see Memory BIST)
+   * - ``shift``
+     - 1
+     - 1
+     - 50 ns
+     - the pins alone
+   * - ``capture``
+     - 1
+     - 0
+     - 50 ns
+     - the pins alone, for the capture cycle
+
+``test_mode`` and ``scan_en`` are static. The board ties them low in normal
+use, and the tester holds them for the whole of a mode, with ``scan_en`` low
+for the capture cycle.
+
+Scan chains
+-----------
+
+There are 16 chains. Chain ``i`` enters on ``hit_data[i]`` and leaves on
+``seed_data[i]``. ``hit_data[17:16]`` and ``hit_valid`` carry no chain. Each
+chain input passes an AND with ``test_mode`` and four delay cells before the
+first flip-flop, and hold repair adds one more cell on eight of the chains.
+Each chain output reaches its pad through a mux that selects the chain while
+``test_mode`` is high, in shift and in capture alike. The chains are stitched
+by location in horizontal bands, chain 0 in the southernmost band and chain 15
+in the northernmost.
+
+The lengths were counted along the ``SCD`` connections of the final netlist of
+the release run, which holds 8,458 scan flip-flops. The scan-shift run on the
+same netlist found every chain at that length and with true polarity (release
+run, ``make scan-sim``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flip-flops
+   * - 0
+     - ``hit_data[0]``
+     - ``seed_data[0]``
+     - 528
+   * - 1
+     - ``hit_data[1]``
+     - ``seed_data[1]``
+     - 529
+   * - 2
+     - ``hit_data[2]``
+     - ``seed_data[2]``
+     - 528
+   * - 3
+     - ``hit_data[3]``
+     - ``seed_data[3]``
+     - 529
+   * - 4
+     - ``hit_data[4]``
+     - ``seed_data[4]``
+     - 529
+   * - 5
+     - ``hit_data[5]``
+     - ``seed_data[5]``
+     - 528
+   * - 6
+     - ``hit_data[6]``
+     - ``seed_data[6]``
+     - 529
+   * - 7
+     - ``hit_data[7]``
+     - ``seed_data[7]``
+     - 529
+   * - 8
+     - ``hit_data[8]``
+     - ``seed_data[8]``
+     - 528
+   * - 9
+     - ``hit_data[9]``
+     - ``seed_data[9]``
+     - 529
+   * - 10
+     - ``hit_data[10]``
+     - ``seed_data[10]``
+     - 528
+   * - 11
+     - ``hit_data[11]``
+     - ``seed_data[11]``
+     - 529
+   * - 12
+     - ``hit_data[12]``
+     - ``seed_data[12]``
+     - 529
+   * - 13
+     - ``hit_data[13]``
+     - ``seed_data[13]``
+     - 528
+   * - 14
+     - ``hit_data[14]``
+     - ``seed_data[14]``
+     - 529
+   * - 15
+     - ``hit_data[15]``
+     - ``seed_data[15]``
+     - 529
+
+Shift runs at a ``core_clk`` period of 50 ns. The tester changes the scan
+inputs 0 to 10 ns after a rising edge at the pins, the flip-flops shift on the
+rising edge, and the scan outputs change after it and are settled 10 ns before
+the next one. A full load or unload therefore takes 529 cycles, 26.45 us. The
+scan-shift run drives the inputs at the falling edge and samples the outputs
+1 ns before the rising edge. In shift and capture every clocked path meets
+setup with at least 24.1 ns to spare at the slow corner, and hold is met by
+0.018 ns at the fast corner, on the ``hit_data[10]`` input. The tightest setup
+figure of the test modes is the 10 ns bound on ``rst_n``, which reaches the
+last register 2.576 ns inside it at the slow corner and 7.012 ns inside it at
+the fast one (release run).
+
+Memory BIST
+-----------
+
+BIST runs March C- on all 12 SRAMs in parallel at the core clock, with
+all-zero and all-one data (specification, section "Memory BIST"). It is run as
+follows, with ``test_mode`` and ``scan_en`` low:
+
+1. Stop the readout and let the chip go idle, with no event in flight.
+2. Write 0x0001 to ``CONTROL`` (0x01).
+3. Read ``STATUS`` (0x02) until ``bist_done`` is set. SPI is served as usual
+   meanwhile, and a second ``bist_start`` is ignored.
+4. Read ``bist_pass`` in ``STATUS`` and the fail mask in ``BIST_FAIL``
+   (0x03).
+5. Reset the chip with ``rst_n`` before the readout sends again. BIST switches
+   each FIFO's write port to the core clock, so the FIFO contents are lost.
+
+While BIST runs, ``hit_busy`` is high, the vote generators do not read the
+FIFOs, and ``seed_valid`` and ``trigger_accept`` stay low. When it ends, both
+views run a clear-only scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``STATUS`` (0x02)
+     - 0 ``bist_busy``
+     - BIST running
+   * - 
+     - 1 ``bist_done``
+     - BIST has ended
+   * - 
+     - 2 ``bist_pass``
+     - no macro failed
+   * - 
+     - 3 ``clearing``
+     - clear-only scan in progress
+   * - ``BIST_FAIL`` (0x03)
+     - 11:0
+     - bit ``i`` set when macro ``i`` failed: 0 to 3 the X banks, 4 to 7
+       the Y banks, 8 and 9 the X and Y FIFOs, 10 and 11 the X and Y peak
+       lists
+
+On the final netlist of the release run, ``bist_done`` was seen 23.0 us after
+the start, at the seventh ``STATUS`` read, with ``STATUS`` 0x000e (done, pass
+and the clear-only scan running) and ``BIST_FAIL`` 0x000 (``make bist-sim``).
+The kit's SRAM models have no faults, so BIST fails only on a planted one. A
+netlist with read bit 0 of the Y peak list forced to 1 gives ``STATUS`` 0x000a
+and ``BIST_FAIL`` 0x800 (release run, ``make sim-fails``). The RTL-only bench
+(``tb/run_internal.sh``) holds bit 5 of the read data of bank X0, FIFO X and
+peak list Y at 1 and expects ``BIST_FAIL`` 0x901.
+
+Supply
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Voltage
+     - Pads
+     - North
+     - East
+     - South
+     - West
+   * - ``VDD``
+     - 1.2 V
+     - 6
+     - 2
+     - 1
+     - 2
+     - 1
+   * - ``VSS``
+     - 
+     - 6
+     - 2
+     - 1
+     - 2
+     - 1
+   * - ``IOVDD``
+     - 3.3 V
+     - 4
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``IOVSS``
+     - 
+     - 4
+     - 1
+     - 1
+     - 1
+     - 1
+
+The core is fed from a 10 um ring on TopMetal1 and TopMetal2, joined to the
+six pads of each core rail, with a strap mesh on both layers. The static drop
+limit is 1.6% (19.2 mV) at the virus power, fed only from those pads.
+
+The power of every bench run was measured on the final netlist at the typical
+corner with extracted parasitics, averaged over the run (release run,
+``make power-table``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Length (us)
+     - Total (mW)
+     - Pads (mW)
+     - SRAMs (mW)
+   * - ``test=virus``
+     - 604
+     - 106.53
+     - 6.48
+     - 29.02
+   * - ``test=reference``
+     - 1170
+     - 97.06
+     - 5.47
+     - 23.61
+   * - ``test=random``
+     - 413
+     - 86.80
+     - 5.15
+     - 15.92
+   * - ``test=back_to_back``
+     - 408
+     - 77.48
+     - 4.82
+     - 7.47
+   * - ``test=directed``
+     - 163
+     - 71.96
+     - 5.68
+     - 3.57
+   * - ``test=bist``
+     - 217
+     - 70.80
+     - 4.95
+     - 1.40
+   * - ``test=resets``
+     - 1917
+     - 70.77
+     - 4.93
+     - 0.23
+   * - ``test=fifo_full``
+     - 236
+     - 70.06
+     - 6.34
+     - 0.54
+   * - ``test=no_conflict``
+     - 178
+     - 69.89
+     - 4.83
+     - 0.86
+   * - ``test=pairing``
+     - 186
+     - 69.56
+     - 5.23
+     - 0.52
+   * - ``test=spi``
+     - 1712
+     - 69.48
+     - 4.83
+     - 0.09
+
+The virus run checks its own definition over its traffic window, 10.2 to
+544.0 us (specification, section "Power"). ``hit_busy`` was high at 0.563 of
+the edges with a word offered, neither FIFO fell below 251 words, and every
+bank voted in 0.652 to 0.653 of the core cycles, against thresholds of 0.50,
+240 words and 0.60 (release run, bench check of the sign-off command).
+
+The sign-off command's own figure for the virus workload is 105.84 mW at the
+typical corner, and its static drop at that power is 9.36 mV (0.78%) on
+``VDD`` and 7.07 mV (0.59%) on ``VSS``. With every load at 1.25 times its
+power the rails solve to 11.70 and 8.84 mV, 49% and 37% of the 24 mV limit
+(release run, ``make ir-record``, recorded in ``runs/ir_signoff.rst``).
+
+Counting all of the 105.84 mW at 1.2 V, as the specification's estimate does,
+each core rail carries 88 mA, which is 14.7 mA a pad when the six pads share
+it evenly. At 1.25 times the virus power, the margin that the drop limit
+allows for, that becomes 110 mA a rail and 18.4 mA a pad. The pads do not
+share it evenly. Without the pads' own power the core draws 99.3 mW, 82.75 mA
+a rail, and the drop solution puts 31.0 mA (37%) of it on the west ``VDD``
+pad ``u_pad_vdd_0`` and 41.2 mA (50%) on the west ``VSS`` pad
+``u_pad_vss_0``, while the south ``VSS`` pad ``u_pad_vss_2`` carries 0.7 mA.
+At 1.25 times the power the west ``VSS`` pad carries about 52 mA. No run has
+measured the current of ``IOVDD``.
+
+Sign-off state
+--------------
+
+The chip is not signed off. The sign-off command of the release run ended
+SIGNOFF OPEN with 28 checks passed and one item open, which stands in
+``signoff/pending``. Timing is the sign-off command's, with its own
+extraction, on the layout of run route-6.
+
+``make signoff`` ended with 17 of its 19 steps passed. The step of the
+sign-off command fails on any verdict but SIGNOFF PASS. ``make measure-fails``
+failed at its bad input for the power table, which ran on the synthesized
+netlist with the final netlist's activity and stopped on a different error
+from the one it expects. Every measurement and netlist run on the release
+layout passed, and so did the other bad-input checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - Setup, ``func`` and ``bist``
+     - 7.5 ns period, 0.25 ns uncertainty
+     - +0.352 ns slow (``hit_busy`` output), +0.944 ns slow between
+       registers, +2.475 ns typical (``func``), +3.508 ns fast
+   * - Hold, ``func`` and ``bist``
+     - 0.05 ns uncertainty
+     - +0.087 ns slow, +0.033 ns typical (``func``), +0.014 ns fast, each on
+       the ``hit_data[10]`` input
+   * - Setup and hold, ``shift`` and ``capture``
+     - 50 ns period, ``rst_n`` within 10 ns
+     - setup +2.576 ns slow, +7.012 ns fast (the ``rst_n`` bound); hold
+       +0.063 ns slow, +0.018 ns fast
+   * - Link and ``hit_busy`` budgets
+     - 4.5 ns in, 4.0 ns out
+     - met, ``hit_busy`` by 0.352 ns
+   * - Seed port and SPI budgets
+     - 6.0 ns of 15 ns, 45 ns
+     - met
+   * - Port skew of the link registers
+     - 0.5 ns
+     - 0.353 ns
+   * - ``core_clk`` insertion delay and skew
+     - 3.5 ns and 0.6 ns, every mode and corner
+     - 2.629 ns and 0.247 ns, slow (``make clock-report``)
+   * - Electrical, with 5 pF on every output
+     - kit limits, output pads listed
+     - 28 of 28 items
+   * - Static drop, ``VDD`` and ``VSS``
+     - 19.2 mV at the virus power
+     - 9.36 mV and 7.07 mV
+   * - DRC and LVS
+     - no marker, every pin on its net
+     - no marker in 863 rules with density, LVS 25 of 25
+   * - Netlist runs
+     - 
+     - scan through all 16 chains, BIST passes on all 12 SRAMs, no control
+       output unknown after reset (``make scan-sim bist-sim xsim``)
+
+These stay open:
+
+- The routing check counts the 48 signal ports as nets above Metal5, because
+  each is a pin on the kit's bond pad, whose opening is TopMetal2. This is
+  kept as a tool row in ``signoff/pending``, and ``make signal-layers`` finds
+  no routed signal wire or via above Metal5.
+- ``hit_busy`` keeps 0.352 ns of setup slack within its 4.0 ns budget. A
+  readout that needs ``hit_busy`` earlier than 4.0 ns ahead of the edge is not
+  covered.
+- Hold at the fast corner has 14 ps of margin on the ``hit_data[10]`` input,
+  and the delay buffer of the busy flip-flop is chosen from the placement
+  estimate (design review, section "Weaknesses found since").
+- Three mutants survive the sign-off count, 29 of 30 caught and 18 of 20 in
+  control logic. The FIFO write gate stuck open on a full FIFO cannot be
+  reached by any input that the link allows. The BIST compare stuck at "no
+  mismatch" and the suppression of a macro read at the address being written
+  are caught only by the RTL-only bench, ``tb/run_internal.sh`` (design
+  review, section "Weaknesses found since").
+- The supply pads share the current unevenly, and ``u_pad_vss_0`` carries
+  half of its rail's current. The kit gives no current rating for its supply
+  pads, and electromigration is not checked.
+- The sign-off DRC does not count 857 ``Pad.fR`` markers, which lie where the
+  kit's bond pad meets its I/O cell.
+- The bad input of the power table in ``make measure-fails`` runs on the
+  synthesized netlist, where the split of two workloads misses their total by
+  just over 0.01%, so that check has not been seen to fail for its own reason
+  on this release.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the final layout into ``build/views/``,
+and ``make signoff`` builds them too. They are build products and are not
+kept in the repository. A ``manifest.txt`` beside them names the commit and
+the layout and holds their checksums.
+
+The netlist, the SPEF and the ``func`` SDC are read back into the timer at
+each corner, and the setup and hold slack of the read-back and of the timing
+models must come within 10 ps of the sign-off figures. Every RTL port must
+also be a LEF pin of the same direction. In the release run the read-back
+matched the sign-off figures to 0.1 ps and the models came within 3.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the whole die with pad ring, bond pads, seal ring and fill
+   * - LEF
+     - abstract of the die
+   * - Liberty
+     - timing model at the slow, typical and fast corners, mode ``func``
+   * - Netlist
+     - with and without the physical-only cells
+   * - SPEF
+     - one for each corner, the sign-off command's extraction
+   * - SDC
+     - one for each mode: ``func``, ``shift``, ``capture`` and ``bist``
