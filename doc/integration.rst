@@ -10,7 +10,7 @@ in the specification (sections "Hit word and events", "Seed port" and "SPI and
 registers"), and the link and port protocols are in the interface page. They
 are not repeated here.
 
-Release 1.0 is commit 5567fb7. Its release run (run release-1.0,
+Release 1.0 is commit f902bfe. Its release run (run release-1.0,
 ``runs/release_run.rst``), ``make signoff`` in a fresh clone of that commit,
 rebuilt the layout of run route-6 (equal DEF) and ran the sign-off command
 and the project's own checks on it. Every figure below comes from the release
@@ -949,12 +949,9 @@ SIGNOFF OPEN with 28 checks passed and one item open, which stands in
 ``signoff/pending``. Timing is the sign-off command's, with its own
 extraction, on the layout of run route-6.
 
-``make signoff`` ended with 17 of its 19 steps passed. The step of the
-sign-off command fails on any verdict but SIGNOFF PASS. ``make measure-fails``
-failed at its bad input for the power table, which ran on the synthesized
-netlist with the final netlist's activity and stopped on a different error
-from the one it expects. Every measurement and netlist run on the release
-layout passed, and so did the other bad-input checks.
+``make signoff`` ended with 18 of its 19 steps passed. The step of the
+sign-off command fails on any verdict but SIGNOFF PASS. Every measurement and
+netlist run on the release layout passed, and so did every bad-input check.
 
 .. list-table::
    :header-rows: 1
@@ -1023,10 +1020,6 @@ These stay open:
   pads, and electromigration is not checked.
 - The sign-off DRC does not count 857 ``Pad.fR`` markers, which lie where the
   kit's bond pad meets its I/O cell.
-- The bad input of the power table in ``make measure-fails`` runs on the
-  synthesized netlist, where the split of two workloads misses their total by
-  just over 0.01%, so that check has not been seen to fail for its own reason
-  on this release.
 
 Hand-off views
 --------------

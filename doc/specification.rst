@@ -589,7 +589,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 is commit 5567fb7, with the RTL of the freeze. Its release run,
+Release 1.0 is commit f902bfe, with the RTL of the freeze. Its release run,
 ``make signoff`` in a fresh clone of that commit, rebuilt the routed layout of
 run route-6 and gave SIGNOFF OPEN, with the routing check's ``top_layer`` item
 as the only open item, a fault of the sign-off command recorded in

@@ -11,7 +11,7 @@ Metal1 rails to the cells. The static drop limit is 2% of 1.2 V (24 mV) at
 spot must also keep a quarter of the limit as margin, so it may reach 18 mV at
 1.25 times the power.
 
-Every figure here is from run release-1.0, commit 5567fb7, layout of route-6:
+Every figure here is from run release-1.0, commit f902bfe, layout of route-6:
 the sign-off command's IR folder (node voltages, wire currents, log and the
 script it ran) and the final DEF. ``make ir-record`` prints them all, and
 ``make ir-maps`` draws the maps. Both take ``IR_DIR=`` and ``IR_DEF=``, so the

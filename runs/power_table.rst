@@ -7,7 +7,7 @@ analysis at the typical corner (1.2 V, 25 C) with the extracted parasitics.
 The virus workload must draw the most, since the static drop limit is set at
 its power (Specification, Power), and ``make power-table`` fails otherwise.
 
-Release run of release 1.0 (commit 5567fb7, layout of route-6), made by
+Release run of release 1.0 (commit f902bfe, layout of route-6), made by
 ``make signoff`` with::
 
    make power-table POWER_NETLIST=build/sim/final.v \

@@ -165,15 +165,26 @@ area without pads and SRAMs.
      - see release-1.0
      - 36,621
      - 0.884
-   * - release-1.0
+   * - pre-release
      - 5567fb7
      - ``make signoff`` in a fresh clone beside the locked limits, with
-       ``--record``; same layout as route-6
+       ``--record``; same layout as route-6; ``measure-fails`` failed
      - +0.352
      - 0
      - +0.014
      - 0
      - 0 markers; LVS 25 of 25; SIGNOFF OPEN (routing:top_layer, a tool row)
+     - 36,621
+     - 0.884
+   * - release-1.0
+     - f902bfe
+     - as pre-release, with the power table's bad input on the final
+       netlist; the release run of release 1.0
+     - +0.352
+     - 0
+     - +0.014
+     - 0
+     - 0 markers; LVS 25 of 25; SIGNOFF OPEN (routing:top_layer, a tool row); every own check passes
      - 36,621
      - 0.884
 
@@ -182,7 +193,7 @@ Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``route_timing_signoff.rst`` (route-1, route-2), ``route3_closure.rst``
 (route-3), ``signoff_run.rst`` (signoff-1), ``link_tree_closure.rst``
 (route-4 to route-6, check-4, grt-1, cts-1) and ``release_run.rst``
-(release-1.0), with ``power_table.rst`` and ``ir_signoff.rst`` from the
+(pre-release, release-1.0), with ``power_table.rst`` and ``ir_signoff.rst`` from the
 release run. ``routed.png`` is the routed
 picture of ``make routed-picture``, reduced with ImageMagick
 (``convert -resize 700x -colors 128``); ``ir_vdd.png`` and ``ir_vss.png`` are
