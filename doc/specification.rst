@@ -476,6 +476,142 @@ pointers (Gray code, two flip-flops), the SPI request and acknowledge toggles
 (held data qualified by a synchronized toggle), the BIST-active level into the
 link domain (two flip-flops), the resets, and the static configuration.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 1.1 the core clock reaches most registers through a clock gate,
+because in release 1.0 the clock pins of every register and the clock tree
+drew 62 to 67 mW in every workload, whether the chip was waiting or voting.
+A gate is the ``clock_gate`` wrapper around one ``sg13g2_slgcp_1``. Its enable
+is sampled by the cell's latch while ``core_clk`` is low, and its test enable
+is ``scan_en``. A gate drives one register group of at least 12 flip-flops and
+nothing else. There are 141 gates, and 7,392 of the 8,458 flip-flops (87%)
+are behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flip-flops a gate
+     - Enable
+     - Enable from
+     - Kind
+   * - height table entry, X and Y
+     - 64
+     - 12
+     - SPI write to that entry
+     - ``command_valid``, ``command_read`` and ``command_addr`` registers
+     - exact
+   * - SPI command (read flag, address, data)
+     - 1
+     - 24
+     - new request
+     - request toggle synchronizer and ``request_seen``
+     - exact
+   * - event, hit and seed counters
+     - 4
+     - 16
+     - SPI write to the counter, or its event
+     - command registers, ``event_done``, FIFO reads, seed sent
+     - exact
+   * - vote cycle counters, X and Y
+     - 2
+     - 32
+     - SPI clear, or the view voting
+     - command registers, ``vote_active`` of the view
+     - exact
+   * - vote cycle shadows, X and Y
+     - 2
+     - 16
+     - SPI read of the low half
+     - command registers
+     - exact
+   * - SPI read data
+     - 1
+     - 16
+     - SPI read
+     - command registers
+     - exact
+   * - peak finder, per view: control, list write, window, peak buffer
+       (two halves), line buffer (four quarters)
+     - 18
+     - 23 to 272
+     - ``start``, or the finder running, its peak buffer not empty, or a
+       list write, ``done``, ``cleared`` or scan write pending
+     - scan control (``start``) and the finder's own registers
+     - exact, but for the window and the line buffer (refilled)
+   * - bank vote queue
+     - 8
+     - 116
+     - a vote or marker arriving, or the queue head taken
+     - lanes through the crossbar, the queue count, ``stopped``,
+       ``scan_own``
+     - exact
+   * - bank pipeline data (D, M, W and X stages)
+     - 8
+     - 92
+     - a vote in R, D, M or W
+     - queue head, bypass and the stage valid bits
+     - valid-qualified
+   * - lane first stage and vote stage
+     - 16
+     - 54 and 17
+     - no stall, and a vote or marker in the stage or the one before
+     - generator issue registers, the lane's own registers, bank
+       ``room_low``
+     - exact, but for slope, layer and sums (valid-qualified)
+   * - pairing Y slot
+     - 8
+     - 20
+     - Y load into that slot
+     - ``y_pipe_valid`` and ``y_pipe_slot1`` registers
+     - exact
+   * - pairing, the rest
+     - 1
+     - 260
+     - ``start``, or not idle, a Y or X read in flight, ``seed_push``
+       or ``event_done``
+     - scan control (``start``) and the pairing's own registers
+     - exact, but for the Y slot numbers (valid-qualified)
+   * - seed FIFO entry
+     - 8
+     - 33
+     - push into that entry
+     - pairing ``seed_push``, the write pointer
+     - exact
+
+An exact group is clocked in every cycle in which a register of it would load
+a value other than the one it holds, so it holds the same values as in
+release 1.0 in every cycle. In a valid-qualified group a register that is
+not clocked would have loaded a value that nothing reads before the next load
+(a stage's address or data while its valid bit is low, or a Y slot number
+with no Y read in flight). The peak finder's window and line buffer would
+follow the bank data while the finder is idle. The scan refills them before
+the first peak is decided, because the finder decides a row only when the
+row below it arrives and the first row is taken without the row above.
+Every output port is therefore the same in every cycle as in release 1.0. The
+valid bits, the queue's ``room_low`` and ``stopped``, ``command_valid``,
+``ack_toggle``, the thresholds and the other small registers stay on the
+free-running clock, as do the link, SPI and seed port domains, the hit FIFOs,
+the generators, the BIST controller and every SRAM.
+
+Every gated register keeps its asynchronous reset and its reset value. The
+gated registers are all in the core domain, so only the core reset reaches
+them, and ``spi_cs_n`` and the link reset leave them alone. The gate's latch
+starts unknown at power-up. While ``rst_n`` is low every enable is a function
+of registers in reset and of pins, and the core reset is released two
+``core_clk`` edges after ``rst_n``, so every latch has taken a known enable in
+a low phase of the clock before a gated register leaves reset.
+
+Each gate is a sink of the ``core_clk`` tree and is placed beside its group,
+with a subtree of its own below it. The tree is balanced to the registers and
+SRAMs through the gates, and insertion delay and skew are measured there. A
+gate is clocked ahead of its registers by the delay of its subtree, so an
+enable path has that much less than a period. The enables are timed against
+the gate cell's own setup and hold arcs in every mode and corner, with the
+uncertainty and derating of the register paths.
+
 Resets
 ------
 
@@ -524,7 +660,11 @@ Modes
 In test mode ``clock_mux`` cells put ``core_clk`` on the link, SPI and seed
 domains, and ``rst_n`` reaches every flip-flop directly. There are 16 scan
 chains; chain ``i`` enters on ``hit_data[i]`` and leaves on ``seed_data[i]``.
-Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``
+(Clocks, Clock gating). In ``shift`` every gate is open, so every chain shifts
+on every edge. In ``capture`` a gate follows its enable as in ``func``, so a
+gated register captures only when its enable does. In ``bist`` the gates work
+as in ``func``; the BIST controller and the macros are not gated.
 
 Floorplan
 ---------
@@ -585,6 +725,14 @@ The RTL is frozen at commit 6627ce9, the last change to ``rtl/``, with the
 bench covering 98.8% of its lines and 98.0% of its branches. The routed
 layouts since then needed no RTL change. A change to ``rtl/`` after the freeze
 needs a reason from a report, a review or a failing test, named in its commit.
+
+Release 1.1 changes the RTL after the freeze, for the clock gating of
+Clocks, Clock gating. Its reason is the power table of release 1.0
+(``runs/power_table.rst``, run release-1.0): every workload drew 62 to 67 mW
+in the register clock pins and the clock tree, and the quietest, ``spi``,
+drew 69.48 mW of the virus's 106.53 mW. The change adds the gates and their
+enables, removes the load enables that the gates take over, and changes no
+output port in any cycle.
 
 Release 1.0
 ~~~~~~~~~~~
@@ -670,6 +818,12 @@ most 6 cuts across, which leaves most of the strap's width to upright routes
 on Metal2 to Metal4. A stack carries about 15 uA. A hand estimate gives 4 to
 6 mV in the ring, about 3 mV in the mesh and under 0.5 mV in the rails and
 vias, about 8 mV in all. The sign-off run measures it.
+
+From release 1.1 the power of ``make power-table`` (final netlist, typical
+corner, extracted parasitics) has targets of its own. The ``spi`` workload,
+in which the core waits and only register traffic runs, must draw 40.0 mW or
+less (release 1.0: 69.48 mW), the ``reference`` workload 80.0 mW or less
+(97.06 mW), and the virus must stay the highest of all workloads.
 
 The virus power is that of the bench run ``test=virus``, whose case keeps
 both FIFOs near full while every bank takes a vote each cycle with alternating

@@ -10,6 +10,7 @@ module accumulator_bank #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [3:0]  vote_valid,
     input  wire [31:0] vote_address,
     input  wire [19:0] vote_layer,
@@ -134,15 +135,31 @@ module accumulator_bank #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    // The queue changes only on a vote, a marker or a pop.
+    wire queue_clk;
+
+    clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (vote_valid != 4'b0000 || marker_push || (taking && !queue_empty)),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always @(posedge queue_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue <= {(ENTRY_BITS*QUEUE_DEPTH){1'b0}};
             queue_count <= {COUNT_BITS{1'b0}};
-            room_low <= 1'b0;
-            stopped <= 1'b0;
         end else begin
             queue <= queue_next;
             queue_count <= next_count[COUNT_BITS-1:0];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            room_low <= 1'b0;
+            stopped <= 1'b0;
+        end else begin
             room_low <= next_count > ROOM_LIMIT;
             if (stop_now)
                 stopped <= 1'b1;
@@ -161,40 +178,58 @@ module accumulator_bank #(
     wire [4:0]  m_first = m_layer < m_base[9:5] ? m_layer : m_base[9:5];
     wire [4:0]  m_last = m_layer > m_base[4:0] ? m_layer : m_base[4:0];
 
+    // Valid bits
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             d_valid <= 1'b0;
+            m_valid <= 1'b0;
+            w_valid <= 1'b0;
+            x_valid <= 1'b0;
+        end else begin
+            d_valid <= r_valid;
+            m_valid <= d_valid;
+            w_valid <= m_valid;
+            x_valid <= w_valid;
+        end
+    end
+
+    // Stage data is read only while its valid bit is set, so it is clocked only while a vote
+    // is in the pipeline.
+    wire pipeline_clk;
+
+    clock_gate u_pipeline_gate (
+        .clk         (clk),
+        .enable      (r_valid || d_valid || m_valid || w_valid),
+        .test_enable (scan_en),
+        .gated_clk   (pipeline_clk)
+    );
+
+    always @(posedge pipeline_clk or negedge rst_n) begin
+        if (!rst_n) begin
             d_address <= 8'd0;
             d_layer <= 5'd0;
-            m_valid <= 1'b0;
             m_address <= 8'd0;
             m_layer <= 5'd0;
             m_from_write <= 1'b0;
             m_from_forward <= 1'b0;
             m_forward_data <= 16'd0;
-            w_valid <= 1'b0;
             w_address <= 8'd0;
             w_data <= 16'd0;
-            x_valid <= 1'b0;
             x_address <= 8'd0;
             x_data <= 16'd0;
         end else begin
-            d_valid <= r_valid;
             d_address <= r_address;
             d_layer <= r_layer;
 
-            m_valid <= d_valid;
             m_address <= d_address;
             m_layer <= d_layer;
             m_from_write <= d_valid && match_m;
             m_from_forward <= d_valid && (match_w || match_x);
             m_forward_data <= match_w ? w_data : x_data;
 
-            w_valid <= m_valid;
             w_address <= m_address;
             w_data <= {m_count, m_first, m_last};
 
-            x_valid <= w_valid;
             x_address <= w_address;
             x_data <= w_data;
         end

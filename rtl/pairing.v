@@ -9,6 +9,7 @@ module pairing #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        start,
     input  wire [8:0]  count_x,
     input  wire [8:0]  count_y,
@@ -52,7 +53,7 @@ module pairing #(
     reg [1:0]                        y_pipe_valid;
     reg [SLOT_BITS-1:0]              y_pipe_slot0;
     reg [SLOT_BITS-1:0]              y_pipe_slot1;
-    reg [PEAK_BITS*PAIR_ENTRIES-1:0] y_entries;
+    wire [PEAK_BITS*PAIR_ENTRIES-1:0] y_entries;
     reg [PAIR_ENTRIES-1:0]           y_valid;
 
     wire [8:0] y_index = pass_base + {{(9-INDEX_BITS){1'b0}}, y_issue};
@@ -124,6 +125,43 @@ module pairing #(
     // offset reads as a shift with unknown fill, which some simulators of the read netlist assign.
     integer load_slot;
 
+    // Y slots, each on a gate that opens only when the slot is loaded
+    generate
+        for (slot = 0; slot < PAIR_ENTRIES; slot = slot + 1) begin : g_slot
+            reg [PEAK_BITS-1:0] entry;
+            wire                slot_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (y_pipe_valid[1] && y_pipe_slot1 == slot),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk or negedge rst_n) begin
+                if (!rst_n)
+                    entry <= {PEAK_BITS{1'b0}};
+                else
+                    entry <= list_y_read_data[PEAK_BITS-1:0];
+            end
+
+            assign y_entries[PEAK_BITS*slot +: PEAK_BITS] = entry;
+        end
+    endgenerate
+
+    // The rest of the pairing holds while it is idle, apart from the Y load slot numbers, which
+    // are read only behind their valid bits.
+    wire active = start || state != STATE_IDLE || y_pipe_valid != 2'b00 || x_pipe != 2'b00
+                  || seed_push || event_done;
+    wire active_clk;
+
+    clock_gate u_active_gate (
+        .clk         (clk),
+        .enable      (active),
+        .test_enable (scan_en),
+        .gated_clk   (active_clk)
+    );
+
     // X fifo, head at entry 0
     wire [2:0] x_base = x_fifo_count - {2'b00, x_load};
     wire [PEAK_BITS*X_DEPTH-1:0] x_fifo_next;
@@ -143,7 +181,7 @@ module pairing #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
             total_x <= 9'd0;
@@ -155,7 +193,6 @@ module pairing #(
             y_pipe_valid <= 2'b00;
             y_pipe_slot0 <= {SLOT_BITS{1'b0}};
             y_pipe_slot1 <= {SLOT_BITS{1'b0}};
-            y_entries <= {(PEAK_BITS*PAIR_ENTRIES){1'b0}};
             y_valid <= {PAIR_ENTRIES{1'b0}};
             x_issue <= 9'd0;
             x_pipe <= 2'b00;
@@ -181,10 +218,8 @@ module pairing #(
             if (load_issue)
                 y_issue <= y_issue + {{(INDEX_BITS-1){1'b0}}, 1'b1};
             for (load_slot = 0; load_slot < PAIR_ENTRIES; load_slot = load_slot + 1) begin
-                if (y_pipe_valid[1] && y_pipe_slot1 == load_slot) begin
-                    y_entries[PEAK_BITS*load_slot +: PEAK_BITS] <= list_y_read_data[PEAK_BITS-1:0];
+                if (y_pipe_valid[1] && y_pipe_slot1 == load_slot)
                     y_valid[load_slot] <= 1'b1;
-                end
             end
 
             // X stream pipeline

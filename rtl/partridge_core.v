@@ -202,6 +202,7 @@ module partridge_core (
     register_file u_regs (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .request_toggle     (request_toggle),
         .request_read       (request_read),
         .request_addr       (request_addr),
@@ -325,6 +326,7 @@ module partridge_core (
             ) u_lane (
                 .clk          (core_clk),
                 .rst_n        (core_rst_n),
+                .scan_en      (scan_en),
                 .stall        (stall_x),
                 .issue_valid  (issue_x_valid),
                 .issue_marker (issue_x_marker),
@@ -360,6 +362,7 @@ module partridge_core (
             accumulator_bank u_bank (
                 .clk                (core_clk),
                 .rst_n              (core_rst_n),
+                .scan_en            (scan_en),
                 .vote_valid         (bank_x_vote_valid[4*bank +: 4]),
                 .vote_address       (vote_x_address),
                 .vote_layer         (vote_x_layer),
@@ -391,6 +394,7 @@ module partridge_core (
     peak_finder u_peak_x (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .start              (scan_start),
         .clear_only         (clear_only),
         .threshold          (threshold_x),
@@ -490,6 +494,7 @@ module partridge_core (
             ) u_lane (
                 .clk          (core_clk),
                 .rst_n        (core_rst_n),
+                .scan_en      (scan_en),
                 .stall        (stall_y),
                 .issue_valid  (issue_y_valid),
                 .issue_marker (issue_y_marker),
@@ -525,6 +530,7 @@ module partridge_core (
             accumulator_bank u_bank (
                 .clk                (core_clk),
                 .rst_n              (core_rst_n),
+                .scan_en            (scan_en),
                 .vote_valid         (bank_y_vote_valid[4*bank +: 4]),
                 .vote_address       (vote_y_address),
                 .vote_layer         (vote_y_layer),
@@ -556,6 +562,7 @@ module partridge_core (
     peak_finder u_peak_y (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .start              (scan_start),
         .clear_only         (clear_only),
         .threshold          (threshold_y),
@@ -602,6 +609,7 @@ module partridge_core (
     pairing u_pairing (
         .clk                 (core_clk),
         .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
         .start               (pairing_start),
         .count_x             (peak_count_x),
         .count_y             (peak_count_y),

@@ -8,6 +8,7 @@
 module peak_finder (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        start,
     input  wire        clear_only,
     input  wire [5:0]  threshold,
@@ -45,7 +46,7 @@ module peak_finder (
     reg [63:0] center_cells;
     reg [5:0]  left_count;
     reg [5:0]  above_left_count;
-    reg [ENTRY_BITS*16-1:0] line_buffer;
+    wire [ENTRY_BITS*16-1:0] line_buffer;
 
     assign scan_read_en = running && !step[8];
     assign scan_read_address = step[7:0];
@@ -143,7 +144,7 @@ module peak_finder (
     end
 
     // peak buffer, head at entry 0
-    reg [WORD_BITS*BUFFER_DEPTH-1:0] buffer;
+    wire [WORD_BITS*BUFFER_DEPTH-1:0] buffer;
     reg [4:0]                        buffer_count;
 
     wire       buffer_pop = buffer_count != 5'd0;
@@ -168,8 +169,40 @@ module peak_finder (
         end
     endgenerate
 
+    // Clock gates. The finder's registers change only between a start and the end of its
+    // list writes, so they are clocked only then. The window and the line buffer are gated by
+    // the same enable, although they would follow the bank data while idle, because the first
+    // row of a scan refills them before any peak is decided.
+    wire active = start || running || buffer_count != 5'd0 || list_write_en || done || cleared
+                  || scan_write_en;
+
+    wire control_clk;
+    wire window_clk;
+    wire list_clk;
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (active),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (active),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    clock_gate u_list_gate (
+        .clk         (clk),
+        .enable      (active),
+        .test_enable (scan_en),
+        .gated_clk   (list_clk)
+    );
+
     // scan sequence and clearing
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             writing_peaks <= 1'b0;
@@ -204,8 +237,8 @@ module peak_finder (
         end
     end
 
-    // window and line buffer
-    always @(posedge clk or negedge rst_n) begin
+    // window
+    always @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             slope_delay1 <= 4'd0;
             slope_delay2 <= 4'd0;
@@ -213,7 +246,6 @@ module peak_finder (
             center_cells <= 64'd0;
             left_count <= 6'd0;
             above_left_count <= 6'd0;
-            line_buffer <= {(ENTRY_BITS*16){1'b0}};
         end else begin
             slope_delay1 <= step[7:4];
             slope_delay2 <= slope_delay1;
@@ -221,21 +253,84 @@ module peak_finder (
             center_cells <= right_cells;
             left_count <= center_cells[63:58];
             above_left_count <= above_entry[63:58];
-            line_buffer <= {line_buffer[ENTRY_BITS*15-1:0], candidate, center_cells};
         end
     end
 
+    // line buffer, four entries a gate
+    wire [ENTRY_BITS*16-1:0] line_buffer_next = {line_buffer[ENTRY_BITS*15-1:0], candidate, center_cells};
+
+    genvar segment;
+    generate
+        for (segment = 0; segment < 4; segment = segment + 1) begin : g_line
+            reg [ENTRY_BITS*4-1:0] entries;
+            wire                   line_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (active),
+                .test_enable (scan_en),
+                .gated_clk   (line_clk)
+            );
+
+            always @(posedge line_clk or negedge rst_n) begin
+                if (!rst_n)
+                    entries <= {(ENTRY_BITS*4){1'b0}};
+                else
+                    entries <= line_buffer_next[ENTRY_BITS*4*segment +: ENTRY_BITS*4];
+            end
+
+            assign line_buffer[ENTRY_BITS*4*segment +: ENTRY_BITS*4] = entries;
+        end
+    endgenerate
+
+    // peak buffer, entries 0 to 8 and 9 to 16 on gates of their own
+    localparam LOW_ENTRIES = 9;
+    localparam HIGH_ENTRIES = BUFFER_DEPTH - LOW_ENTRIES;
+
+    reg  [WORD_BITS*LOW_ENTRIES-1:0]  buffer_low;
+    reg  [WORD_BITS*HIGH_ENTRIES-1:0] buffer_high;
+    wire                              buffer_low_clk;
+    wire                              buffer_high_clk;
+
+    assign buffer = {buffer_high, buffer_low};
+
+    clock_gate u_buffer_low_gate (
+        .clk         (clk),
+        .enable      (active),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_low_clk)
+    );
+
+    clock_gate u_buffer_high_gate (
+        .clk         (clk),
+        .enable      (active),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_high_clk)
+    );
+
+    always @(posedge buffer_low_clk or negedge rst_n) begin
+        if (!rst_n)
+            buffer_low <= {(WORD_BITS*LOW_ENTRIES){1'b0}};
+        else
+            buffer_low <= buffer_next[0 +: WORD_BITS*LOW_ENTRIES];
+    end
+
+    always @(posedge buffer_high_clk or negedge rst_n) begin
+        if (!rst_n)
+            buffer_high <= {(WORD_BITS*HIGH_ENTRIES){1'b0}};
+        else
+            buffer_high <= buffer_next[WORD_BITS*LOW_ENTRIES +: WORD_BITS*HIGH_ENTRIES];
+    end
+
     // peak list writes
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge list_clk or negedge rst_n) begin
         if (!rst_n) begin
-            buffer <= {(WORD_BITS*BUFFER_DEPTH){1'b0}};
             buffer_count <= 5'd0;
             peak_count <= 9'd0;
             list_write_en <= 1'b0;
             list_write_address <= 8'd0;
             list_write_data <= 32'd0;
         end else begin
-            buffer <= buffer_next;
             buffer_count <= buffer_base + {3'd0, push_count};
             list_write_en <= buffer_pop;
             if (buffer_pop) begin

@@ -9,6 +9,7 @@
 module register_file (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         request_toggle,
     input  wire         request_read,
     input  wire [6:0]   request_addr,
@@ -77,17 +78,31 @@ module register_file (
         if (!rst_n) begin
             request_seen  <= 1'b0;
             command_valid <= 1'b0;
-            command_read  <= 1'b0;
-            command_addr  <= 7'd0;
-            command_data  <= 16'd0;
         end else begin
             request_seen  <= request_synced;
             command_valid <= request_new;
-            if (request_new) begin
-                command_read <= request_read;
-                command_addr <= request_addr;
-                command_data <= request_write_data;
-            end
+        end
+    end
+
+    // Command capture
+    wire command_clk;
+
+    clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (request_new),
+        .test_enable (scan_en),
+        .gated_clk   (command_clk)
+    );
+
+    always @(posedge command_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            command_read <= 1'b0;
+            command_addr <= 7'd0;
+            command_data <= 16'd0;
+        end else begin
+            command_read <= request_read;
+            command_addr <= request_addr;
+            command_data <= request_write_data;
         end
     end
 
@@ -141,33 +156,65 @@ module register_file (
     reg [15:0] hit_count_y;
     reg [15:0] seed_count;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    wire event_count_clk;
+    wire hit_count_x_clk;
+    wire hit_count_y_clk;
+    wire seed_count_clk;
+
+    clock_gate u_event_count_gate (
+        .clk         (clk),
+        .enable      (write_event_count || event_done),
+        .test_enable (scan_en),
+        .gated_clk   (event_count_clk)
+    );
+
+    clock_gate u_hit_count_x_gate (
+        .clk         (clk),
+        .enable      (write_hit_count_x || hit_read_x),
+        .test_enable (scan_en),
+        .gated_clk   (hit_count_x_clk)
+    );
+
+    clock_gate u_hit_count_y_gate (
+        .clk         (clk),
+        .enable      (write_hit_count_y || hit_read_y),
+        .test_enable (scan_en),
+        .gated_clk   (hit_count_y_clk)
+    );
+
+    clock_gate u_seed_count_gate (
+        .clk         (clk),
+        .enable      (write_seed_count || seed_sent),
+        .test_enable (scan_en),
+        .gated_clk   (seed_count_clk)
+    );
+
+    always @(posedge event_count_clk or negedge rst_n) begin
+        if (!rst_n)
             event_count <= 16'd0;
+        else
+            event_count <= write_event_count ? command_data : event_count + 16'd1;
+    end
+
+    always @(posedge hit_count_x_clk or negedge rst_n) begin
+        if (!rst_n)
             hit_count_x <= 16'd0;
+        else
+            hit_count_x <= write_hit_count_x ? command_data : hit_count_x + 16'd1;
+    end
+
+    always @(posedge hit_count_y_clk or negedge rst_n) begin
+        if (!rst_n)
             hit_count_y <= 16'd0;
-            seed_count  <= 16'd0;
-        end else begin
-            if (write_event_count)
-                event_count <= command_data;
-            else if (event_done)
-                event_count <= event_count + 16'd1;
+        else
+            hit_count_y <= write_hit_count_y ? command_data : hit_count_y + 16'd1;
+    end
 
-            if (write_hit_count_x)
-                hit_count_x <= command_data;
-            else if (hit_read_x)
-                hit_count_x <= hit_count_x + 16'd1;
-
-            if (write_hit_count_y)
-                hit_count_y <= command_data;
-            else if (hit_read_y)
-                hit_count_y <= hit_count_y + 16'd1;
-
-            if (write_seed_count)
-                seed_count <= command_data;
-            else if (seed_sent)
-                seed_count <= seed_count + 16'd1;
-        end
+    always @(posedge seed_count_clk or negedge rst_n) begin
+        if (!rst_n)
+            seed_count <= 16'd0;
+        else
+            seed_count <= write_seed_count ? command_data : seed_count + 16'd1;
     end
 
     // Vote cycle counters. Reading the low half copies the high half into a
@@ -177,28 +224,65 @@ module register_file (
     reg [15:0] vote_cycles_x_shadow;
     reg [15:0] vote_cycles_y_shadow;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            vote_cycles_x        <= 32'd0;
-            vote_cycles_y        <= 32'd0;
+    wire vote_cycles_x_clk;
+    wire vote_cycles_y_clk;
+    wire shadow_x_clk;
+    wire shadow_y_clk;
+
+    clock_gate u_vote_cycles_x_gate (
+        .clk         (clk),
+        .enable      (write_vote_cycles_x || vote_active_x),
+        .test_enable (scan_en),
+        .gated_clk   (vote_cycles_x_clk)
+    );
+
+    clock_gate u_vote_cycles_y_gate (
+        .clk         (clk),
+        .enable      (write_vote_cycles_y || vote_active_y),
+        .test_enable (scan_en),
+        .gated_clk   (vote_cycles_y_clk)
+    );
+
+    clock_gate u_shadow_x_gate (
+        .clk         (clk),
+        .enable      (read_vote_cycles_x),
+        .test_enable (scan_en),
+        .gated_clk   (shadow_x_clk)
+    );
+
+    clock_gate u_shadow_y_gate (
+        .clk         (clk),
+        .enable      (read_vote_cycles_y),
+        .test_enable (scan_en),
+        .gated_clk   (shadow_y_clk)
+    );
+
+    always @(posedge vote_cycles_x_clk or negedge rst_n) begin
+        if (!rst_n)
+            vote_cycles_x <= 32'd0;
+        else
+            vote_cycles_x <= write_vote_cycles_x ? 32'd0 : vote_cycles_x + 32'd1;
+    end
+
+    always @(posedge vote_cycles_y_clk or negedge rst_n) begin
+        if (!rst_n)
+            vote_cycles_y <= 32'd0;
+        else
+            vote_cycles_y <= write_vote_cycles_y ? 32'd0 : vote_cycles_y + 32'd1;
+    end
+
+    always @(posedge shadow_x_clk or negedge rst_n) begin
+        if (!rst_n)
             vote_cycles_x_shadow <= 16'd0;
+        else
+            vote_cycles_x_shadow <= vote_cycles_x[31:16];
+    end
+
+    always @(posedge shadow_y_clk or negedge rst_n) begin
+        if (!rst_n)
             vote_cycles_y_shadow <= 16'd0;
-        end else begin
-            if (write_vote_cycles_x)
-                vote_cycles_x <= 32'd0;
-            else if (vote_active_x)
-                vote_cycles_x <= vote_cycles_x + 32'd1;
-
-            if (write_vote_cycles_y)
-                vote_cycles_y <= 32'd0;
-            else if (vote_active_y)
-                vote_cycles_y <= vote_cycles_y + 32'd1;
-
-            if (read_vote_cycles_x)
-                vote_cycles_x_shadow <= vote_cycles_x[31:16];
-            if (read_vote_cycles_y)
-                vote_cycles_y_shadow <= vote_cycles_y[31:16];
-        end
+        else
+            vote_cycles_y_shadow <= vote_cycles_y[31:16];
     end
 
     // Layer height tables, 0x40 to 0x5F for X and 0x60 to 0x7F for Y
@@ -215,17 +299,35 @@ module register_file (
 
             reg [11:0] value_x;
             reg [11:0] value_y;
+            wire       value_x_clk;
+            wire       value_y_clk;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+            clock_gate u_gate_x (
+                .clk         (clk),
+                .enable      (height_write_x && (command_addr[4:0] == INDEX)),
+                .test_enable (scan_en),
+                .gated_clk   (value_x_clk)
+            );
+
+            clock_gate u_gate_y (
+                .clk         (clk),
+                .enable      (height_write_y && (command_addr[4:0] == INDEX)),
+                .test_enable (scan_en),
+                .gated_clk   (value_y_clk)
+            );
+
+            always @(posedge value_x_clk or negedge rst_n) begin
+                if (!rst_n)
                     value_x <= RESET_X;
+                else
+                    value_x <= command_data[11:0];
+            end
+
+            always @(posedge value_y_clk or negedge rst_n) begin
+                if (!rst_n)
                     value_y <= RESET_Y;
-                end else begin
-                    if (height_write_x && (command_addr[4:0] == INDEX))
-                        value_x <= command_data[11:0];
-                    if (height_write_y && (command_addr[4:0] == INDEX))
-                        value_y <= command_data[11:0];
-                end
+                else
+                    value_y <= command_data[11:0];
             end
 
             assign height_x[12 * layer +: 12] = value_x;
@@ -270,15 +372,27 @@ module register_file (
     reg        ack_toggle_q;
     reg [15:0] ack_read_data_q;
 
+    wire ack_read_clk;
+
+    clock_gate u_ack_read_gate (
+        .clk         (clk),
+        .enable      (read_strobe),
+        .test_enable (scan_en),
+        .gated_clk   (ack_read_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ack_toggle_q    <= 1'b0;
-            ack_read_data_q <= 16'd0;
-        end else if (command_valid) begin
+        if (!rst_n)
+            ack_toggle_q <= 1'b0;
+        else if (command_valid)
             ack_toggle_q <= ~ack_toggle_q;
-            if (command_read)
-                ack_read_data_q <= read_value;
-        end
+    end
+
+    always @(posedge ack_read_clk or negedge rst_n) begin
+        if (!rst_n)
+            ack_read_data_q <= 16'd0;
+        else
+            ack_read_data_q <= read_value;
     end
 
     assign ack_toggle    = ack_toggle_q;

@@ -23,10 +23,6 @@ module seed_output (
     output wire        trigger_accept
 );
 
-    // scan_en has no use here. The chains are stitched after synthesis, and
-    // test_mode already puts core_clk on the port registers.
-    wire unused_scan_en = scan_en;
-
     localparam       DEPTH          = 8;
     localparam [3:0] ALMOST_FULL_AT = 4'd4;
 
@@ -52,8 +48,8 @@ module seed_output (
     assign seed_clk_out = seed_clock;
 
     // Seed FIFO
-    reg [31:0] entry_seed [0:DEPTH-1];
-    reg        entry_last [0:DEPTH-1];
+    wire [32*DEPTH-1:0] entry_seed;
+    wire [DEPTH-1:0]    entry_last;
     reg [3:0]  write_pointer;
     reg [3:0]  read_pointer;
     reg        almost_full_q;
@@ -88,25 +84,53 @@ module seed_output (
         end
     end
 
-    integer i;
+    // Entries, each on a gate that opens when the entry is written
+    genvar entry;
+    generate
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+            reg [31:0] entry_seed_q;
+            reg        entry_last_q;
+            wire       entry_clk;
 
-    always @(posedge core_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (i = 0; i < DEPTH; i = i + 1) begin
-                entry_seed[i] <= 32'd0;
-                entry_last[i] <= 1'b0;
+            clock_gate u_gate (
+                .clk         (core_clk),
+                .enable      (push_take && write_pointer[2:0] == entry),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    entry_seed_q <= 32'd0;
+                    entry_last_q <= 1'b0;
+                end else begin
+                    entry_seed_q <= seed;
+                    entry_last_q <= last_of_event;
+                end
             end
-        end else if (push_take) begin
-            entry_seed[write_pointer[2:0]] <= seed;
-            entry_last[write_pointer[2:0]] <= last_of_event;
+
+            assign entry_seed[32*entry +: 32] = entry_seed_q;
+            assign entry_last[entry] = entry_last_q;
         end
-    end
+    endgenerate
 
     assign almost_full = almost_full_q;
 
     // Port stage in the core domain
-    wire [31:0] head_seed = entry_seed[read_pointer[2:0]];
-    wire        head_last = entry_last[read_pointer[2:0]];
+    reg  [31:0] head_seed;
+    reg         head_last;
+    integer     select;
+
+    always @* begin
+        head_seed = 32'd0;
+        head_last = 1'b0;
+        for (select = 0; select < DEPTH; select = select + 1) begin
+            if (read_pointer[2:0] == select) begin
+                head_seed = entry_seed[32*select +: 32];
+                head_last = entry_last[select];
+            end
+        end
+    end
 
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -6,6 +6,7 @@ module vote_lane #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        stall,
     input  wire        issue_valid,
     input  wire        issue_marker,
@@ -50,7 +51,26 @@ module vote_lane #(
     reg [15:0] first_sum;
     reg [15:0] first_carry;
 
-    always @(posedge clk or negedge rst_n) begin
+    // A stage is clocked while it or the stage ahead of it holds a vote or a marker. Its slope,
+    // layer and sums are read only behind the valid bit.
+    wire first_clk;
+    wire vote_clk;
+
+    clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (!stall && (issue_valid || issue_marker || first_valid || first_marker)),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+    );
+
+    clock_gate u_vote_gate (
+        .clk         (clk),
+        .enable      (!stall && (first_valid || first_marker || vote_valid || vote_marker)),
+        .test_enable (scan_en),
+        .gated_clk   (vote_clk)
+    );
+
+    always @(posedge first_clk or negedge rst_n) begin
         if (!rst_n) begin
             first_valid <= 1'b0;
             first_marker <= 1'b0;
@@ -59,7 +79,7 @@ module vote_lane #(
             first_strip <= 11'd0;
             first_sum <= 16'd0;
             first_carry <= 16'd0;
-        end else if (!stall) begin
+        end else begin
             first_valid <= issue_valid;
             first_marker <= issue_marker;
             first_slope <= slope;
@@ -86,14 +106,14 @@ module vote_lane #(
     wire in_range = offset[18:15] == 4'b0000;
     wire unused_offset_low = ^offset[8:0];
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge vote_clk or negedge rst_n) begin
         if (!rst_n) begin
             vote_valid <= 1'b0;
             vote_marker <= 1'b0;
             vote_slope <= 4'd0;
             vote_bin <= 6'd0;
             vote_layer <= 5'd0;
-        end else if (!stall) begin
+        end else begin
             vote_valid <= first_valid && in_range;
             vote_marker <= first_marker;
             vote_slope <= first_slope;
