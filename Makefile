@@ -10,7 +10,7 @@ PYTHON ?= python3
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds clock-report layout-timing timing picture routed-picture check check-fails check-placed ci signoff clean views views-fails FORCE
+.PHONY: all synth floorplan place cts route gds clock-report layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -209,6 +209,20 @@ check-placed: $(FLOW_DIR)/placed.def
 	  grep 'CHECK' $(FLOW_DIR)/check_placed_$$mode.log | grep -v 'SDC' | sed "s/^/$$mode: /"; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# Every output of the working tree's RTL against release 1.0 at every clock edge and
+# output change, in every bench run of design.json
+port-compare:
+	bash scripts/port_compare.sh
+
+# The comparison must stop at the planted spi_miso fault in every run
+PORT_FAULT_DIR := build/port_compare/fault
+port-compare-fails:
+	! bash scripts/port_compare.sh --fault $(PORT_FAULT_DIR)
+	@logs=$$(ls $(PORT_FAULT_DIR)/logs/*.log 2> /dev/null); \
+	missed=$$(grep -L '^PORT MISMATCH spi_miso at' $$logs); \
+	if [ -z "$$logs" ] || [ -n "$$missed" ]; then echo "port-compare-fails: no spi_miso mismatch in $${missed:-any run}"; exit 1; fi
+	@echo "port-compare-fails: every run stops at the planted spi_miso mismatch"
 
 # Landing checks, as CI runs them
 ci:
