@@ -15,8 +15,12 @@ export PROJECT_ROOT = $(PROJECT_DIR)
 
 # The IHP fanout limit of 8 holds on clock nets too, and CTS_ARGS replaces the
 # cluster size, so it is given again here. The skew bound keeps a reserve
-# under the 0.6 ns limit for routing.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.45
+# under the 0.6 ns limit for routing. The clock gates put a gate and a level
+# of buffers into most branches, and with the builder's own spacing of trunk
+# buffers the registers came 0.45 ns later than in release 1.0 (3.14 ns on
+# average by the placement estimate). Trunk buffers up to 800 um apart, which
+# the buf_16 trunk drives with the same slew at the registers, give 2.66 ns.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.45 -distance_between_buffers 800
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl

@@ -11,13 +11,19 @@ estimate_parasitics -placement
 # In the test modes the link registers take core_clk through the link clock
 # mux. The tree builder hangs the mux's test input on a leaf of the core_clk
 # tree, so that the link tree started 2.5 ns late and the link inputs, which
-# the tester may change right at the edge, missed hold. The test input is
-# taken from the core_clk pad itself, which the mux lies beside.
+# the tester may change right at the edge, missed hold. Taken from the pad
+# itself, the link registers came 1.5 to 1.9 ns ahead of the mean of the test
+# modes' port registers once the clock gates deepened the core tree, over the
+# 1.5 ns that sign-off allows. The test input is taken from the pad through
+# one delay cell, and the hold repair that follows delays the link inputs to
+# match.
 set test_input [get_pins u_core.u_link_clock_mux.u_mux/A1]
 set clock_root [get_pins u_pad_core_clk/p2c]
 disconnect_pin [get_nets -of_objects $test_input] $test_input
 connect_pin [get_nets -of_objects $clock_root] $test_input
-puts "link clock mux test input on [get_full_name [get_nets -of_objects $clock_root]]"
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $test_input -buffer_name link_test_delay \
+  -net_name link_test_delay
+puts "link clock mux test input on [get_full_name [get_nets -of_objects $clock_root]], one delay cell"
 
 # Link clock tree
 # The balanced tree for the link domain spans the core, up to its reset
@@ -138,6 +144,40 @@ for {set count 0} {$count < 8} {incr count} {
 }
 puts [format "hit_busy clock at %.3f ns after %d buffers, link registers at %.3f ns on average" \
   [get_property $busy_clock arrival_max_rise] $count $link_mean]
+
+# Divider clock
+# The tree clocks the seed divider's flop early on purpose, about 1 ns after
+# the edge. In the test modes it ends a scan chain, and sign-off holds the
+# test modes' port registers within 1.5 ns of their mean, which the gated
+# core tree puts at about 2.6 ns (1.59 ns over in run gate-4). Buffers of
+# about 0.1 ns go ahead of its clock pin until it lies 1.3 ns or less ahead
+# of the mean over the core's registers. The seed port registers follow it by
+# the same amount, so the seed port keeps its timing to seed_clk.
+estimate_parasitics -placement
+set divider_clock [get_pins u_core.u_seed.u_divider.divided*/CLK]
+set total 0.0
+set count 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if { [string match "sg13g2_slgcp*" [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]] } {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { [string is double -strict $arrival] } {
+    set total [expr { $total + $arrival }]
+    incr count
+  }
+}
+set core_mean [expr { $total / $count }]
+for {set count 0} {$count < 8} {incr count} {
+  if { $core_mean - [get_property $divider_clock arrival_max_rise] <= 1.3 } {
+    break
+  }
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $divider_clock -buffer_name divider_clock_delay \
+    -net_name divider_clock_delay
+  estimate_parasitics -placement
+}
+puts [format "divider clock at %.3f ns after %d buffers, core registers at %.3f ns on average" \
+  [get_property $divider_clock arrival_max_rise] $count $core_mean]
 
 # SRAM clocks
 # An SRAM's read path has about 1.4 ns of slack, so an SRAM clocked after the

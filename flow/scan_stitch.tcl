@@ -149,5 +149,60 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   utl::info FLW 405 "Chain $chain: [llength $band] flops, hit_data\[$chain\] to seed_data\[$chain\]."
 }
 
+# Link clock mux beside the receiver
+# The placer puts the mux at the middle of every link register, the FIFO write
+# sides and the link reset included, which can be 850 um north of the receiver.
+# The hit_busy output and the link's port skew are timed from hit_clk through
+# the mux to the receiver's port registers, so the mux goes to their middle.
+set link_mux [$block findInst u_core.u_link_clock_mux.u_mux]
+set sum_x 0
+set sum_y 0
+set count 0
+foreach inst [$block getInsts] {
+  if { [string match "u_core.u_receiver.*" [$inst getName]] && [lsearch -exact $scan_masters [[$inst getMaster] getName]] >= 0 } {
+    lassign [center_of $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+}
+if { $link_mux == "NULL" || $count == 0 } {
+  utl::error FLW 406 "Link clock mux or receiver registers not found."
+}
+$link_mux setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+$link_mux setPlacementStatus PLACED
+utl::info FLW 407 "Link clock mux placed at the middle of $count receiver registers."
+
+# Clock gates beside their groups
+# The placer pulls a gate towards its enable logic, which is shared by up to
+# nine gates in a peak finder, and left some 300 to 400 um from their groups.
+# The tree below a gate is gated with it, so each gate goes to the middle of
+# the registers that it clocks.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if { ![string match "sg13g2_slgcp*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm getInst] == $inst } {
+      continue
+    }
+    lassign [center_of [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 408 "Clock gate [$inst getName] clocks nothing."
+  }
+  $inst setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+  $inst setPlacementStatus PLACED
+  incr gate_count
+}
+utl::info FLW 409 "$gate_count clock gates placed at the middle of their registers."
+
 # The new muxes take their supplies from the global connections of the floorplan
 global_connect
