@@ -159,6 +159,192 @@ requirement was eased.
        the edge; the readout holds a refused word.
      - bench link driver and every bench run
 
+Clock gating review
+-------------------
+
+The gating plan of release 1.1 (Specification, Clocks, Clock gating) was
+reviewed before it was built, from the specification alone and apart from
+its writing, with concrete cases worked through it cycle by cycle. Rows G1
+to G23 are its findings. Rows marked "holds" are cases that the plan
+passed, kept with the condition they rely on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An enable reaches a gate that is clocked ahead of its group by the
+       gate and its subtree, so a long enable (the bank's vote in R, through
+       the crossbar and the bypass) has that much less than a period.
+     - serious
+     - Every enable is timed against the gate cell's setup arc in every mode
+       and corner, and the worst is reported apart.
+     - ``make clock-report`` (gate enable setup per mode and corner); sign-off
+       slack, where the GATE pins are endpoints
+   * - G2
+     - Hold at a gate of a small group (12 or 20 flip-flops) driven through a
+       short decode, when the launching register is early.
+     - serious
+     - The gate's lead helps hold; enables are hold-repaired with the other
+       endpoints, and the worst gate hold is reported apart.
+     - ``make clock-report`` (gate enable hold); sign-off hold at the fast
+       corner
+   * - G3
+     - If the cell's Liberty had no setup and hold arcs on GATE and SCE, or a
+       constraint disabled them, 141 endpoints would leave every report and
+       nothing would fail.
+     - blocking
+     - The kit's ``sg13g2_slgcp_1`` is a ``latch_posedge_precontrol`` gating
+       cell with setup and hold arcs on GATE and SCE. The clock report fails
+       when it finds no gate check in a session, or a constraint that disables
+       or relaxes one.
+     - ``make clock-report`` and ``make clock-report-fails`` (a disabled gate
+       check and a tightened gate, each seen to fail)
+   * - G4
+     - "Sampled while core_clk is low" read as the low phase at the pad;
+       only the value at the rising edge at the gate's own pin counts.
+     - minor
+     - Reworded.
+     - specification
+   * - G5
+     - "Each gate is a sink" contradicted "balanced through the gates": taken
+       as sinks, the gated registers would all come late by the gate's lead.
+     - serious
+     - The tree builder balances registers and SRAMs through the gates; the
+       gates are not sinks. The specification says so, and the trunk's buffer
+       spacing was set so that the deeper tree still meets its limits.
+     - ``make clock-report`` at every mode and corner; sign-off clocks
+   * - G6
+     - A latency report that stops at a gate, or runs in one mode only, misses
+       most registers without failing.
+     - serious
+     - The clock report measures every register and SRAM clock pin through
+       the gates in every mode and corner, lists the gates apart with their
+       counts, and fails when a register behind a gate is missing.
+     - ``make clock-report``
+   * - G7
+     - ``scan_en`` is a constant in every timing mode, so its change between
+       shift and capture is never timed at an SCE or SE pin.
+     - serious
+     - Not closed by timing. The specification asks the test program to
+       leave one 50 ns test clock period after a change of ``scan_en``, as
+       release 1.0 already needed for the scan flops' SE pins.
+     - open (no mode times ``scan_en`` as data)
+   * - G8
+     - Scan chains that pass between the link, SPI and seed registers and the
+       gated core registers, in shift and capture.
+     - serious
+     - In the test modes every register takes ``core_clk``; hold is repaired
+       and timed under the shift and capture constraints. The link's test
+       clock is taken from the pad through a delay cell, so its registers
+       stay within the port skew limit of the deeper core tree.
+     - sign-off slack and clocks in shift and capture
+   * - G9
+     - Capture with a gate closed: a gated register keeps its shifted value.
+     - holds
+     - Holds if test patterns model the gate's latch; the Modes section says
+       so.
+     - specification
+   * - G10
+     - If the SRAM wrappers' read-data registers were gated by the bank
+       pipeline's enable, the peak scan and BIST would read stale data.
+     - holds
+     - They are on the free clock with the BIST compare; the specification
+       says so.
+     - bench runs ``bist`` and ``reference``; ``make port-compare``
+   * - G11
+     - ``rst_n`` alone, and the first cycle after it.
+     - holds
+     - Holds if ``core_clk`` runs while ``rst_n`` is low, which Resets now
+       states.
+     - bench run ``resets``; four-state power-up run on the final netlist
+   * - G12
+     - ``spi_cs_n`` alone.
+     - holds
+     - No gated register or enable depends on the SPI shift logic.
+     - bench run ``spi``; ``make port-compare``
+   * - G13
+     - The link reset alone.
+     - holds
+     - No gated group depends on a link register.
+     - bench run ``resets``
+   * - G14
+     - Unknown values at power-up through the gate's latch; an enable from an
+       asynchronous pin or from unreset data could stay unknown.
+     - serious
+     - No enable depends on SRAM data or an asynchronous pin; ``scan_en`` is
+       held low by the board in function; every gated register has its
+       reset.
+     - four-state power-up run on the final netlist (``make xsim``)
+   * - G15
+     - An SPI write to a height entry in the cycle in which the lanes read it.
+     - holds
+     - The entry's group is exact and loads at the same edge as in release
+       1.0.
+     - ``make port-compare`` (bench runs ``spi`` and ``random``)
+   * - G16
+     - The last vote of an event into a gated bank pipeline, and the first
+       vote of the next event on the same cell.
+     - holds
+     - Holds because the three compares in D and the read suppression check
+       each use the valid bit of the stage compared; the specification names
+       them.
+     - bench runs ``directed`` and ``back_to_back``; ``make port-compare``
+   * - G17
+     - The peak finder's scan tail: the groups must stay clocked until the
+       last clearing write.
+     - minor
+     - The finder's enable holds while it runs, while its peak buffer holds
+       words and while a scan write, ``cleared`` or ``done`` is pending, so it
+       is exact for all but the refilled window.
+     - ``make port-compare``
+   * - G18
+     - A counter enabled one cycle late would drop its first count.
+     - serious
+     - Each counter's enable is its release 1.0 increment in the same cycle,
+       or the SPI write to it.
+     - bench run ``back_to_back`` (vote-cycle counters exactly against the
+       cycle model); ``make port-compare``
+   * - G19
+     - A pairing gate opened by the scan's start pulse would never let the
+       pairing leave idle.
+     - serious
+     - The pairing's enable takes its own ``start`` input, the signal that
+       starts it in release 1.0.
+     - every bench run with events; ``make port-compare``
+   * - G20
+     - Pairing Y slots in a partial pass keep the peaks of the pass before.
+     - holds
+     - The slots' valid bits are cleared at each pass and stay on the free
+       clock.
+     - bench run ``pairing``
+   * - G21
+     - Coverage of the frozen RTL says nothing of the new enable terms, and
+       equivalence cannot match the valid-qualified registers.
+     - serious
+     - Every output port is compared with release 1.0 in every cycle of every
+       bench run. Per-group assertions were not added, because the bench is
+       locked.
+     - ``make port-compare``; sign-off coverage on the new RTL
+   * - G22
+     - With gating, a scan-bound workload might draw more than the virus,
+       and the drop limit rests on the virus being the highest.
+     - serious
+     - ``make power-table`` fails unless the virus is the highest of the
+       eleven workloads. No new workload can be added, because the bench is
+       locked.
+     - ``make power-table``
+   * - G23
+     - The 40 mW target for ``spi`` cannot be judged from the plan alone.
+     - minor
+     - Measured on the final netlist with extracted parasitics.
+     - ``make power-table``
+
 Weaknesses found since
 ----------------------
 

@@ -482,9 +482,10 @@ Clock gating
 From release 1.1 the core clock reaches most registers through a clock gate,
 because in release 1.0 the clock pins of every register and the clock tree
 drew 62 to 67 mW in every workload, whether the chip was waiting or voting.
-A gate is the ``clock_gate`` wrapper around one ``sg13g2_slgcp_1``. Its enable
-is sampled by the cell's latch while ``core_clk`` is low, and its test enable
-is ``scan_en``. A gate drives one register group of at least 12 flip-flops and
+A gate is the ``clock_gate`` wrapper around one ``sg13g2_slgcp_1``. The
+cell's latch holds the enable (or'ed with the test enable, ``scan_en``) that
+is present at the rising edge of the clock at the gate's own CLK pin, and
+the group below sees that edge only if it was high. A gate drives one register group of at least 12 flip-flops and
 nothing else. There are 141 gates, and 7,392 of the 8,458 flip-flops (87%)
 are behind them.
 
@@ -512,14 +513,15 @@ are behind them.
    * - event, hit and seed counters
      - 4
      - 16
-     - SPI write to the counter, or its event
-     - command registers, ``event_done``, FIFO reads, seed sent
+     - SPI write to the counter, or its increment (``event_done``,
+       ``hit_read_x``, ``hit_read_y``, ``seed_sent``)
+     - command registers, pairing, generators, seed port
      - exact
    * - vote cycle counters, X and Y
      - 2
      - 32
-     - SPI clear, or the view voting
-     - command registers, ``vote_active`` of the view
+     - SPI clear, or the increment (``vote_active_x``, ``vote_active_y``)
+     - command registers, scan control
      - exact
    * - vote cycle shadows, X and Y
      - 2
@@ -570,8 +572,8 @@ are behind them.
    * - pairing, the rest
      - 1
      - 260
-     - ``start``, or not idle, a Y or X read in flight, ``seed_push``
-       or ``event_done``
+     - the pairing's own ``start`` input, or not idle, a Y or X read in
+       flight, ``seed_push`` or ``event_done``
      - scan control (``start``) and the pairing's own registers
      - exact, but for the Y slot numbers (valid-qualified)
    * - seed FIFO entry
@@ -590,35 +592,48 @@ with no Y read in flight). The peak finder's window and line buffer would
 follow the bank data while the finder is idle. The scan refills them before
 the first peak is decided, because the finder decides a row only when the
 row below it arrives and the first row is taken without the row above.
-Every output port is therefore the same in every cycle as in release 1.0. The
+The enables are the very signals that release 1.0 used as load enables or
+increments, in the same cycle, so an exact group loads at the same edges as
+before. The bank's address compares in D (against M, W and X) and its check
+of a read at the address being written are each qualified by the valid bit of
+the stage compared, so a held address in a stage whose valid bit is low is
+never matched. Every output port is therefore the same in every cycle as in
+release 1.0 (``make port-compare``). The
 valid bits, the queue's ``room_low`` and ``stopped``, ``command_valid``,
 ``ack_toggle``, the thresholds and the other small registers stay on the
 free-running clock, as do the link, SPI and seed port domains, the hit FIFOs,
-the generators, the BIST controller and every SRAM.
+the generators, the BIST controller, every SRAM and the read-data registers
+and BIST compare of every SRAM wrapper.
 
 Every gated register keeps its asynchronous reset and its reset value. The
 gated registers are all in the core domain, so only the core reset reaches
 them, and ``spi_cs_n`` and the link reset leave them alone. The gate's latch
 starts unknown at power-up. While ``rst_n`` is low every enable is a function
-of registers in reset and of pins, and the core reset is released two
-``core_clk`` edges after ``rst_n``, so every latch has taken a known enable in
-a low phase of the clock before a gated register leaves reset.
+of registers in reset and of ``scan_en``, which the board holds low in
+function, and no enable depends on an SRAM's data or an asynchronous pin.
+``core_clk`` runs while ``rst_n`` is low (Resets), and the core reset is
+released two ``core_clk`` edges after ``rst_n``, so every latch has taken a
+known enable in a low phase of the clock before a gated register leaves
+reset.
 
-Each gate is a sink of the ``core_clk`` tree and is placed beside its group,
-with a subtree of its own below it. The tree is balanced to the registers and
-SRAMs through the gates, and insertion delay and skew are measured there. A
-gate is clocked ahead of its registers by the delay of its subtree, so an
-enable path has that much less than a period. The enables are timed against
-the gate cell's own setup and hold arcs in every mode and corner, with the
-uncertainty and derating of the register paths.
+Each gate is placed at the middle of its group, with a subtree of its own
+below it. The tree builder balances the registers and SRAMs through the
+gates, so a gate's clock pin is reached earlier than the others by the gate's
+own delay and its subtree, and insertion delay and skew are measured at the
+registers and SRAMs, never at a gate (``make clock-report``, which lists the
+gates apart). An enable path therefore has that lead less than a period for
+setup, and gains it for hold. The enables are timed against the gate cell's
+own setup and hold arcs on GATE and SCE in every mode and corner, with the
+uncertainty and derating of the register paths, and no constraint disables
+or relaxes them.
 
 Resets
 ------
 
 ``rst_n`` is the chip reset. It is asserted asynchronously and released
 through a ``reset_sync`` in the core and link domains. It must be low for at
-least 40 ns (four ``hit_clk`` periods, five ``core_clk`` periods), and must be
-released while ``spi_cs_n`` is high. While it is low, and until the core has
+least 40 ns (four ``hit_clk`` periods, five ``core_clk`` periods) with both
+clocks running, and must be released while ``spi_cs_n`` is high. While it is low, and until the core has
 finished its clear-only scan, no event is processed. While the link domain is
 in reset ``hit_busy`` is high, so no word transfers. While the core domain is
 in reset the seed port sends nothing.
@@ -663,7 +678,11 @@ chains; chain ``i`` enters on ``hit_data[i]`` and leaves on ``seed_data[i]``.
 Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``
 (Clocks, Clock gating). In ``shift`` every gate is open, so every chain shifts
 on every edge. In ``capture`` a gate follows its enable as in ``func``, so a
-gated register captures only when its enable does. In ``bist`` the gates work
+gated register takes the capture edge only when its enable is high, and test
+patterns must model the gate's latch. ``scan_en`` is held constant in each
+mode, so its change between shift and capture is not timed: the test program
+must leave at least one test clock period (50 ns) between a change of
+``scan_en`` and the next capture or shift edge. In ``bist`` the gates work
 as in ``func``; the BIST controller and the macros are not gated.
 
 Floorplan
