@@ -10,7 +10,7 @@ PYTHON ?= python3
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds clock-report layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
+.PHONY: all synth floorplan place cts route gds clock-report clock-report-fails layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -77,25 +77,27 @@ SLOW_LIBS = $$($(ORFS) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')
 TYPICAL_LIBS = $$($(ORFS) -s print-SLOW_LIB_FILES | \
   sed 's/^SLOW_LIB_FILES: //; s/_slow_1p08V_3p0V_125C/_typ_1p2V_3p3V_25C/g; s/_slow_1p08V_125C/_typ_1p20V_25C/g')
 CLOCK_REPORT = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 OMP_NUM_THREADS=2
+CLOCK_DIR ?= $(FLOW_DIR)
+CLOCK_CTS = ODB=$(RESULTS)/4_cts.odb PARASITICS=estimated $(CLOCK_REPORT) $(PNR_EXE) -threads 2 -exit flow/clock_report.tcl
 # The extraction rules hold one process corner and extraction reads no Liberty
 # data, so the slow func session extracts once and the other routed sessions
 # read its SPEF.
-CLOCK_ROUTED = DEF=$(FLOW_DIR)/routed.def SPEF=$(FLOW_DIR)/clock_routed.spef SINK_LIST=$(FLOW_DIR)/clock_sinks.txt \
+CLOCK_ROUTED = DEF=$(FLOW_DIR)/routed.def SPEF=$(CLOCK_DIR)/clock_routed.spef SINK_LIST=$(CLOCK_DIR)/clock_sinks.txt \
   $(CLOCK_REPORT) openroad -no_splash -threads 2 -exit flow/clock_report.tcl
 CLOCK_RUNS = func:fast func:typical shift:slow shift:fast capture:slow capture:fast bist:slow bist:fast
 clock-report: $(FLOW_DIR)/cts.def
 	@slow="$(SLOW_LIBS)"; fast="$(FAST_LIBS)"; typical="$(TYPICAL_LIBS)"; \
 	measure() { \
 	  case $$3 in slow) libs=$$slow ;; fast) libs=$$fast ;; typical) libs=$$typical ;; esac; \
-	  report=$(FLOW_DIR)/clock_$$1_$$2_$$3.rpt; mode=$$2; corner=$$3; shift 3; \
+	  report=$(CLOCK_DIR)/clock_$$1_$$2_$$3.rpt; mode=$$2; corner=$$3; shift 3; \
 	  env MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" SDC_FILE=constraints/$$mode.sdc "$$@" > $$report 2>&1; \
 	  echo "exit $$?" >> $$report; \
 	}; \
-	rm -f $(FLOW_DIR)/clock_cts_*.rpt $(FLOW_DIR)/clock_routed_*.rpt $(FLOW_DIR)/clock_routed.spef $(FLOW_DIR)/clock_sinks.txt \
-	  $(FLOW_DIR)/clock_cts_sinks.txt; \
+	mkdir -p $(CLOCK_DIR); \
+	rm -f $(CLOCK_DIR)/clock_cts_*.rpt $(CLOCK_DIR)/clock_routed_*.rpt $(CLOCK_DIR)/clock_routed.spef \
+	  $(CLOCK_DIR)/clock_sinks.txt $(CLOCK_DIR)/clock_cts_sinks.txt; \
 	runs=cts:func:slow; \
-	measure cts func slow ODB=$(RESULTS)/4_cts.odb PARASITICS=estimated FIND_SINKS=1 \
-	  SINK_LIST=$(FLOW_DIR)/clock_cts_sinks.txt $(CLOCK_REPORT) $(PNR_EXE) -threads 2 -exit flow/clock_report.tcl & \
+	measure cts func slow FIND_SINKS=1 SINK_LIST=$(CLOCK_DIR)/clock_cts_sinks.txt $(CLOCK_CTS) & \
 	if [ -f $(FLOW_DIR)/routed.def ]; then \
 	  runs="$$runs routed:func:slow"; \
 	  measure routed func slow PARASITICS=extracted FIND_SINKS=1 $(CLOCK_ROUTED); \
@@ -106,13 +108,16 @@ clock-report: $(FLOW_DIR)/cts.def
 	    count=$$((count + 1)); [ $$((count % 4)) -ne 0 ] || wait; \
 	  done; \
 	fi; \
-	wait; failed=0; total=0; table=$(FLOW_DIR)/clock_report.rpt; : > $$table; \
+	wait; failed=0; total=0; table=$(CLOCK_DIR)/clock_report.rpt; : > $$table; \
 	for run in $$runs; do \
-	  view=$${run%%:*}; report=$(FLOW_DIR)/clock_$$(echo $$run | tr : _).rpt; total=$$((total + 1)); \
-	  case $$run in *:func:slow) grep '^sram\|^clock source' $$report | sed "s/^/$$view: /" ;; esac; \
+	  view=$${run%%:*}; report=$(CLOCK_DIR)/clock_$$(echo $$run | tr : _).rpt; total=$$((total + 1)); \
+	  case $$run in *:func:slow) grep '^sram\|^clock source\|^gates ' $$report | sed "s/^/$$view: /" ;; esac; \
 	  grep '^CLOCK' $$report | sed "s/^/$$view: /"; \
-	  grep -q '^core_clk .*, pass$$' $$report && grep -qx 'exit 0' $$report || failed=$$((failed + 1)); \
+	  grep -q '^core_clk .*, pass$$' $$report && grep -q '^GATE_ENABLE .*, pass$$' $$report && grep -qx 'exit 0' $$report \
+	    || failed=$$((failed + 1)); \
 	  { grep '^core_clk ' $$report || echo "core_clk $$(echo $${run#*:} | tr : ' ') not measured, see $$report"; } \
+	    | sed "s/^/$$view: /" >> $$table; \
+	  { grep '^GATE_ENABLE ' $$report || echo "GATE_ENABLE $$(echo $${run#*:} | tr : ' ') not measured, see $$report"; } \
 	    | sed "s/^/$$view: /" >> $$table; \
 	done; \
 	awk -v failed=$$failed -v total=$$total ' \
@@ -121,15 +126,59 @@ clock-report: $(FLOW_DIR)/cts.def
 	    if ($$7 > insertion) { insertion = $$7; insertion_run = run } \
 	    if ($$14 > skew) { skew = $$14; skew_run = run } \
 	  } \
+	  $$2 == "GATE_ENABLE" && $$5 == "setup" && $$7 == "hold" && $$6 != "none" && $$8 != "none" { \
+	    run = $$1 " " $$3 " " $$4; sub(":", "", run); \
+	    if (setup_run == "" || $$6 < setup) { setup = $$6; setup_run = run } \
+	    if (hold_run == "" || $$8 < hold) { hold = $$8; hold_run = run } \
+	  } \
 	  { print } \
 	  END { \
 	    printf "CLOCK %s %d of %d runs within the limits", failed ? "FAIL" : "PASS", total - failed, total; \
 	    if (insertion_run != "") \
 	      printf ", worst insertion %.3f ns (%s), worst skew %.3f ns (%s)", insertion, insertion_run, skew, skew_run; \
+	    if (setup_run != "") \
+	      printf ", worst gate enable setup %.3f ns (%s), hold %.3f ns (%s)", setup, setup_run, hold, hold_run; \
 	    printf "\n" \
 	  }' $$table | tee $$table.new; \
 	mv $$table.new $$table; \
 	[ $$failed -eq 0 ]
+
+# Bad inputs: a skew limit of 0.1 ns; copies of the func constraints in which one clock gate's
+# enable gets 8 ns more setup uncertainty, its gating check is disabled, or every gate enable is
+# a false path; and sink lists without the gates or without the registers of that gate's module.
+# The gate is one without brackets in its name, which the timer would take as wildcards.
+CLOCK_BAD = $(CLOCK_DIR)/bad
+CLOCK_BAD_CASES = tight_gate:'gate enable setup -' disabled_gate:'set_disable_clock_gating_check in' \
+  false_enables:'no setup or hold check' no_gates:'0 of [0-9]* clock gates on the core_clk tree' \
+  missing_register:'.* behind gate .* is not a sink'
+clock-report-fails: $(FLOW_DIR)/cts.def
+	@mkdir -p $(CLOCK_BAD)
+	CLOCK_MAX_SKEW=0.1 $(MAKE) --no-print-directory -o $(FLOW_DIR)/cts.def clock-report CLOCK_DIR=$(CLOCK_BAD)/skew \
+	  > $(CLOCK_BAD)/skew.log 2>&1; \
+	  status=$$?; grep '^CLOCK .* runs within the limits' $(CLOCK_BAD)/skew.log; \
+	  test $$status -ne 0 && grep -q 'CLOCK FAIL .*, skew .* over 0.100 ns' $(CLOCK_BAD)/skew.log
+	sinks=$(CLOCK_BAD)/skew/clock_cts_sinks.txt; \
+	  gate=$$(sed -n '/\[/d; s|^gate \(.*\)/CLK$$|\1|p' $$sinks | head -n 1); \
+	  test -n "$$gate" || { echo "no clock gate in $$sinks"; exit 1; }; \
+	  module=$${gate%.*}; module=$${module%.*}; \
+	  for case in $(CLOCK_BAD_CASES); do \
+	    cp constraints/func.sdc $(CLOCK_BAD)/$${case%%:*}.sdc; cp $$sinks $(CLOCK_BAD)/$${case%%:*}.sinks; done; \
+	  echo "set_clock_uncertainty -setup 8.0 [get_pins {$$gate/CLK}]" >> $(CLOCK_BAD)/tight_gate.sdc; \
+	  echo "set_disable_clock_gating_check [get_cells {$$gate}]" >> $(CLOCK_BAD)/disabled_gate.sdc; \
+	  echo 'set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*" *]' \
+	    '-filter "lib_pin_name == GATE"]' >> $(CLOCK_BAD)/false_enables.sdc; \
+	  grep -v '^gate ' $$sinks > $(CLOCK_BAD)/no_gates.sinks; \
+	  grep -v -F "sink $$module." $$sinks > $(CLOCK_BAD)/missing_register.sinks
+	@libs="$(SLOW_LIBS)"; \
+	for case in $(CLOCK_BAD_CASES); do \
+	  name=$${case%%:*}; \
+	  env MODE=func CORNER=slow LIB_FILES="$$libs" SDC_FILE=$(CLOCK_BAD)/$$name.sdc SINK_LIST=$(CLOCK_BAD)/$$name.sinks \
+	    $(CLOCK_CTS) > $(CLOCK_BAD)/$$name.rpt 2>&1; \
+	  status=$$?; grep '^GATE_ENABLE\|^gates \|^CLOCK FAIL' $(CLOCK_BAD)/$$name.rpt | head -n 6 | sed "s/^/$$name: /"; \
+	  if [ $$status -eq 0 ] || ! grep -q "^CLOCK FAIL func slow, $${case#*:}" $(CLOCK_BAD)/$$name.rpt; then \
+	    echo "clock-report-fails: $$name did not fail for its reason"; exit 1; fi; \
+	done
+	@echo "clock-report-fails: every bad input fails for its reason"
 
 # Setup and hold of the tree's database and of the routed DEF, one corner a session
 FAST_LIBS = $$($(ORFS) -s print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')

@@ -1,7 +1,40 @@
-# core_clk insertion delay and skew, one mode and one corner a session
+# core_clk insertion delay and skew through the clock gates, and the gate enable checks, one mode and
+# one corner a session
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
+
+# Clock gate enable checks must stay as the libraries give them
+proc constraint_files { file } {
+  set files [list $file]
+  set stream [open $file r]
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^\s*source\s+(\S+)} $line -> sourced] } {
+      lappend files {*}[constraint_files $sourced]
+    }
+  }
+  close $stream
+  return $files
+}
+
+set relaxed {}
+foreach file [constraint_files $::env(SDC_FILE)] {
+  set stream [open $file r]
+  set number 0
+  foreach line [split [read $stream] \n] {
+    incr number
+    if { [regexp {^[^#]*\m(set_disable_clock_gating_check|set_clock_gating_check)\M} $line -> command] } {
+      lappend relaxed "$command in $file line $number"
+    }
+  }
+  close $stream
+}
+if { [llength $relaxed] > 0 } {
+  foreach entry $relaxed {
+    puts "CLOCK FAIL $mode $corner, $entry"
+  }
+  exit 1
+}
 
 # Libraries of one corner
 set corner_tags {slow _slow_ fast _fast_ typical _typ_}
@@ -65,9 +98,18 @@ if { [info exists ::env(CLOCK_MAX_SKEW)] } {
   set max_skew $::env(CLOCK_MAX_SKEW)
 }
 
+# Clock gates hold a latch, and the timer may take them for registers.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*" *]
+set gate_names [dict create]
+foreach gate $gates {
+  dict set gate_names [get_full_name $gate] 1
+}
+
 set registers [dict create]
 foreach register [all_registers -cells] {
-  dict set registers [get_full_name $register] 1
+  if { ![dict exists $gate_names [get_full_name $register]] } {
+    dict set registers [get_full_name $register] 1
+  }
 }
 
 proc core_clk_reaches { pin } {
@@ -116,11 +158,19 @@ if { [info exists ::env(FIND_SINKS)] } {
   }
 
   set lines {}
+  foreach gate $gates {
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+      if { [get_property $pin lib_pin_name] == "CLK" && [core_clk_reaches $pin] } {
+        lappend lines "gate [get_full_name $pin]"
+      }
+    }
+  }
   foreach pin [all_registers -clock core_clk -clock_pins] {
-    if { ![core_clk_reaches $pin] } {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if { ![core_clk_reaches $pin] || [dict exists $gate_names $cell] } {
       continue
     }
-    if { [get_full_name [get_cells -of_objects $pin]] in $clock_sources } {
+    if { $cell in $clock_sources } {
       lappend lines "source [get_full_name $pin]"
     } else {
       lappend lines "sink [get_full_name $pin]"
@@ -134,7 +184,7 @@ if { [info exists ::env(FIND_SINKS)] } {
 set listed [dict create]
 set stream [open $sink_list r]
 while { [gets $stream line] >= 0 } {
-  if { [regexp {^(sink|source) (\S+)$} $line -> kind name] } {
+  if { [regexp {^(sink|source|gate) (\S+)$} $line -> kind name] } {
     dict set listed $name $kind
   }
 }
@@ -147,14 +197,27 @@ close $stream
 # latest over every clock at it.
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
-  dict set clock_pins [get_full_name $pin] $pin
+  if { ![dict exists $gate_names [get_full_name [get_cells -of_objects $pin]]] } {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+}
+set gate_pins [dict create]
+foreach gate $gates {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if { [get_property $pin lib_pin_name] == "CLK" } {
+      dict set gate_pins [get_full_name $pin] $pin
+    }
+  }
 }
 
 proc core_clk_arrival { name } {
-  if { ![dict exists $::clock_pins $name] } {
+  if { [dict exists $::clock_pins $name] } {
+    set pin [dict get $::clock_pins $name]
+  } elseif { [dict exists $::gate_pins $name] } {
+    set pin [dict get $::gate_pins $name]
+  } else {
     return "missing"
   }
-  set pin [dict get $::clock_pins $name]
   set clocks [get_property $pin clocks]
   if { [llength $clocks] != 1 || [get_name [lindex $clocks 0]] != "core_clk" } {
     return "no core_clk arrival"
@@ -168,12 +231,16 @@ proc core_clk_arrival { name } {
 
 set arrivals {}
 set unmeasured {}
+set gates_on_tree 0
 dict for {name kind} $listed {
   set arrival [core_clk_arrival $name]
   if { ![string is double -strict $arrival] } {
     lappend unmeasured "$name ($arrival)"
   } elseif { $kind == "source" } {
     puts [format "clock source %s at %.3f ns, left out" $name $arrival]
+  } elseif { $kind == "gate" } {
+    puts [format "gate %s at %.3f ns" $name $arrival]
+    incr gates_on_tree
   } else {
     lappend arrivals [list $arrival $name]
   }
@@ -189,7 +256,90 @@ if { $others > 0 } {
   puts "other clock pins reached by core_clk $others, not measured"
 }
 
+# Registers behind the gates, through the buffers and inverters of their subtrees
+set failures {}
+set missing {}
+set behind 0
+foreach gate $gates {
+  set outputs [get_pins -of_objects $gate -filter "direction == output"]
+  while { [llength $outputs] > 0 } {
+    set outputs [lassign $outputs output]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if { [get_property $cell is_buffer] || [get_property $cell is_inverter] } {
+        lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+      } elseif { [get_property $load is_register_clock] } {
+        incr behind
+        set name [get_full_name $load]
+        if { ![dict exists $listed $name] || [dict get $listed $name] != "sink" } {
+          lappend missing "$name behind gate [get_full_name $gate] is not a sink"
+        }
+      }
+    }
+  }
+}
+puts [format "gates %d, %d of them on the tree, registers behind them %d" [llength $gates] $gates_on_tree $behind]
+lappend failures {*}[lrange $missing 0 19]
+if { [llength $missing] > 20 } {
+  lappend failures "[expr { [llength $missing] - 20 }] more registers behind gates are not sinks"
+}
+if { $gates_on_tree != [llength $gates] } {
+  lappend failures [format "%d of %d clock gates on the core_clk tree" $gates_on_tree [llength $gates]]
+}
+
+# Clock gate enables against the gate cell's own setup and hold arcs
+set setup ""
+set hold ""
+set setup_gates [dict create]
+set hold_gates [dict create]
+foreach gate $gates {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if { [get_property $pin lib_pin_name] == "CLK" } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] && abs($slack) < 1e6 } {
+      dict set setup_gates [get_full_name $gate] 1
+      if { $setup == "" || $slack < $setup } {
+        set setup $slack
+        set setup_pin [get_full_name $pin]
+      }
+    }
+    set slack [get_property $pin slack_min]
+    if { [string is double -strict $slack] && abs($slack) < 1e6 } {
+      dict set hold_gates [get_full_name $gate] 1
+      if { $hold == "" || $slack < $hold } {
+        set hold $slack
+        set hold_pin [get_full_name $pin]
+      }
+    }
+  }
+}
+set checked [dict size $setup_gates]
+if { $setup == "" || $hold == "" } {
+  lappend failures "no setup or hold check at the enables of [llength $gates] clock gates"
+  puts "GATE_ENABLE $mode $corner setup [expr { $setup == "" ? "none" : $setup }]\
+    hold [expr { $hold == "" ? "none" : $hold }], fail"
+} else {
+  set gate_failures [llength $failures]
+  if { $setup < 0 } {
+    lappend failures [format "gate enable setup %.3f ns at %s" $setup $setup_pin]
+  }
+  if { $hold < 0 } {
+    lappend failures [format "gate enable hold %.3f ns at %s" $hold $hold_pin]
+  }
+  if { $checked != [llength $gates] || [dict size $hold_gates] != [llength $gates] } {
+    lappend failures [format "setup checked at %d and hold at %d of %d clock gates" \
+      $checked [dict size $hold_gates] [llength $gates]]
+  }
+  puts [format "GATE_ENABLE %s %s setup %.3f hold %.3f ns (%s, %s), %d gates, %s" $mode $corner $setup $hold \
+    $setup_pin $hold_pin $checked [expr { [llength $failures] > $gate_failures ? "fail" : "pass" }]]
+}
+
 if { [llength $unmeasured] > 0 || [llength $arrivals] == 0 } {
+  foreach failure $failures {
+    puts "CLOCK FAIL $mode $corner, $failure"
+  }
   puts [format "core_clk %s %s not measured, %d of %d listed pins without an arrival" \
     $mode $corner [llength $unmeasured] [dict size $listed]]
   foreach entry [lrange $unmeasured 0 19] {
@@ -254,14 +404,13 @@ if { $mode == "func" } {
 }
 
 # Limits
-set failures {}
 if { $latest > $max_insertion } {
   lappend failures [format "insertion %.3f ns over %.3f ns" $latest $max_insertion]
 }
 if { $skew > $max_skew } {
   lappend failures [format "skew %.3f ns over %.3f ns" $skew $max_skew]
 }
-set verdict [expr { [llength $failures] > 0 ? "fail" : "pass" }]
+set verdict [expr { $latest > $max_insertion || $skew > $max_skew ? "fail" : "pass" }]
 puts [format "core_clk %s %s insertion max %.3f min %.3f mean %.3f ns, skew %.3f ns, %s" \
   $mode $corner $latest $earliest $mean $skew $verdict]
 foreach failure $failures {

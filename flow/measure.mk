@@ -124,11 +124,16 @@ ir-record-fails: $(IR_DEF)
 	$(call expect_failure,$(BAD_RECORD) --ir $(IR_DIR) --solved $(IR_DIR),$(IR_BAD)/solved.log,FAIL VDD: the solver gives)
 	grep -q 'other sources than the sign-off run' $(IR_BAD)/solved.log
 
-# The spi run's activity given as the virus run's, so that other runs draw more; and the virus
-# report without its SRAM row, so that the parts miss the total
+# The spi run's activity given as the virus run's, so that other runs draw more; the virus
+# report without its SRAM row, so that the parts miss the total; the virus run's activity and
+# report given as the spi run's, so that spi misses its target; and a netlist with one clock gate
+# swapped for the kit's sighold cell, which has no model
 BAD_POWER = $(PYTHON) scripts/measure_power.py --netlist $(POWER_NETLIST) --jobs $(MEASURE_JOBS)
 BAD_TABLE = $(MEASURE_DIR)/bad/power
 BAD_GROUPS = $(MEASURE_DIR)/bad/power_groups
+BAD_TARGET = $(MEASURE_DIR)/bad/power_target
+BAD_MODEL = $(MEASURE_DIR)/bad/power_model
+BAD_MODEL_POWER = $(PYTHON) scripts/measure_power.py --netlist $(BAD_MODEL)/netlist.v --out $(BAD_MODEL)
 power-table-fails:
 	@test -f $(MEASURE_DIR)/power/test=virus.saif || { echo "run make power-table first"; exit 1; }
 	@mkdir -p $(BAD_TABLE) $(BAD_GROUPS)
@@ -140,6 +145,15 @@ power-table-fails:
 	rm $(BAD_GROUPS)/test=virus.power.rpt
 	grep -v '^Macro ' $(MEASURE_DIR)/power/test=virus.power.rpt > $(BAD_GROUPS)/test=virus.power.rpt
 	$(call expect_failure,$(BAD_POWER) --out $(BAD_GROUPS) --reuse-reports,$(BAD_GROUPS)/check.log,parts add to)
+	@mkdir -p $(BAD_TARGET)
+	for file in $(abspath $(MEASURE_DIR))/power/*.saif $(abspath $(MEASURE_DIR))/power/*.power.rpt; do \
+	  ln -sf $$file $(BAD_TARGET)/; done
+	ln -sf $(abspath $(MEASURE_DIR))/power/test=virus.saif $(BAD_TARGET)/test=spi.saif
+	ln -sf $(abspath $(MEASURE_DIR))/power/test=virus.power.rpt $(BAD_TARGET)/test=spi.power.rpt
+	$(call expect_failure,$(BAD_POWER) --out $(BAD_TARGET) --reuse-reports,$(BAD_TARGET)/check.log,spi draws .* over its)
+	@mkdir -p $(BAD_MODEL)
+	sed '0,/^\(\s*\)sg13g2_slgcp_1 /s//\1sg13g2_sighold /' $(POWER_NETLIST) > $(BAD_MODEL)/netlist.v
+	$(call expect_failure,$(BAD_MODEL_POWER),$(BAD_MODEL)/check.log,no model from Liberty for sg13g2_sighold)
 
 # The final DEF with the first routed signal wire on TopMetal1
 signal-layers-fails: $(UTILIZATION_DEF)

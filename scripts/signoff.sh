@@ -40,7 +40,8 @@ step command bash -c "signoff run signoff/partridge.toml -j $jobs --out $out ${S
 # Hand-off views, read back against the sign-off figures
 step views make views
 
-# Own checks on the final layout and netlist
+# Own checks on the RTL, the final layout and netlist
+step port-compare make port-compare
 step clock-report make clock-report
 step utilization make utilization UTILIZATION_DEF=$final/6_final.def
 step signal-layers make signal-layers UTILIZATION_DEF=$final/6_final.def
@@ -53,11 +54,12 @@ step ir-maps make ir-maps IR_DIR=$out/ir
 step ir-record make ir-record IR_DIR=$out/ir IR_DEF=$final/6_final.def
 
 # Each own check once on a bad input
-step clock-report-fails bash -c "! CLOCK_MAX_SKEW=0.1 make clock-report"
+step clock-report-fails make clock-report-fails
 step floorplan-fails make check-fails
 step sim-fails make sim-fails NETLIST_SIM=$netlist
 step measure-fails make measure-fails POWER_NETLIST=$netlist
 step views-fails make views-fails
+step port-compare-fails make port-compare-fails
 
 grep -h '^SIGNOFF' $log_dir/command.out 2>/dev/null
 echo "signoff: $passed passed, $failed failed${missed[*]:+ (${missed[*]})}"
