@@ -11,9 +11,12 @@ IR_SOLVE ?= openroad -no_splash -threads $(MEASURE_THREADS) -exit
 POWER_NETLIST ?= build/synth/partridge.v
 POWER_SPEF ?=
 MEASURE_JOBS ?= 3
+GATES_DEF ?= $(RESULTS)/6_final.def
+GATES_NETLIST ?= build/sim/final.v
 
-.PHONY: topmetal-spacing utilization ir-maps ir-record power-table signal-layers measure-fails \
-  topmetal-spacing-fails utilization-fails ir-maps-fails ir-record-fails power-table-fails signal-layers-fails
+.PHONY: topmetal-spacing utilization ir-maps ir-record power-table signal-layers gate-picture measure-fails \
+  topmetal-spacing-fails utilization-fails ir-maps-fails ir-record-fails power-table-fails signal-layers-fails \
+  gate-picture-fails
 
 # TopMetal2 wide-line spacing, rule TM2.bR
 topmetal-spacing:
@@ -47,9 +50,14 @@ power-table:
 	$(PYTHON) scripts/measure_power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  --out $(MEASURE_DIR)/power --jobs $(MEASURE_JOBS)
 
+# Clock gates and the flip-flops behind them, over the routed layout
+gate-picture:
+	$(PYTHON) scripts/gate_picture.py --def $(GATES_DEF) --netlist $(GATES_NETLIST) --svg $(FLOW_DIR)/gates.svg
+	convert $(FLOW_DIR)/gates.svg -depth 8 $(FLOW_DIR)/gates.png
+
 # Bad inputs
 measure-fails: topmetal-spacing-fails utilization-fails ir-maps-fails ir-record-fails power-table-fails \
-  signal-layers-fails
+  signal-layers-fails gate-picture-fails
 
 # Runs a check that must fail, and looks for the reason in its output
 define expect_failure
@@ -161,3 +169,10 @@ signal-layers-fails: $(UTILIZATION_DEF)
 	awk '/^NETS /{nets=1} nets && !done && sub(/ROUTED Metal2/, "ROUTED TopMetal1") {done=1} {print}' $< \
 	  > $(MEASURE_DIR)/bad/wire_on_topmetal1.def
 	! $(PYTHON) scripts/check_signal_layers.py $(MEASURE_DIR)/bad/wire_on_topmetal1.def
+
+# The final netlist with every gate output moved to a net of its own, which drives nothing
+gate-picture-fails:
+	@mkdir -p $(MEASURE_DIR)/bad
+	sed 's/\.GCLK(/.GCLK(dangling_/' $(GATES_NETLIST) > $(MEASURE_DIR)/bad/dangling_gates.v
+	$(call expect_failure,$(PYTHON) scripts/gate_picture.py --def $(GATES_DEF) \
+	  --netlist $(MEASURE_DIR)/bad/dangling_gates.v,$(MEASURE_DIR)/bad/dangling_gates.log,reaches no flip-flop)

@@ -52,6 +52,7 @@ step xsim make xsim NETLIST_SIM=$netlist
 step power-table make power-table POWER_NETLIST=$netlist POWER_SPEF=$out/parasitics/typ_1p20V_25C.spef
 step ir-maps make ir-maps IR_DIR=$out/ir
 step ir-record make ir-record IR_DIR=$out/ir IR_DEF=$final/6_final.def
+step gate-picture make gate-picture GATES_DEF=$final/6_final.def GATES_NETLIST=$netlist
 
 # Each own check once on a bad input
 step clock-report-fails make clock-report-fails
