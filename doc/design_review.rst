@@ -406,3 +406,21 @@ The routed layouts showed three more weaknesses. Runs route-4 to route-6
   +0.014 ns on the ``hit_data[10]`` input (route-6), because the port
   registers are clocked earlier and repair sees a shorter wire from the west
   pad than extraction does.
+
+Release 1.1 left these (runs gate-1 to gate-5, ``runs/clock_gating_closure.rst``):
+
+- The mutant draw on the gated RTL has one new survivor in control logic, a
+  lane's ``vote_valid`` with its reset removed, so control logic scores 17 of
+  20 (85%) against 18 of 20 before, and all mutants 29 of 30. No input
+  sequence that the specification allows tells it apart: ``core_clk`` runs
+  while ``rst_n`` is low, the lane's first stage is held in reset, and the
+  first edge clears ``vote_valid``, gate or no gate. The bench is locked, so
+  no test was added; the two other control survivors and the BIST compare
+  are those listed above.
+- Hold at the fast corner keeps 6 ps on the ``hit_valid`` input in shift and
+  capture, for the reason given for ``hit_data[10]`` above.
+- The delay cell on the link's test clock and the divider's clock buffers
+  are counted from the placement estimate, as the busy flop's are.
+- The port comparison with release 1.0 covers the input sequences of the 11
+  bench runs, not every sequence, and runs in two states, so an unknown value
+  at a port is not seen by it. No formal proof of the ports was made.

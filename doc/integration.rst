@@ -10,11 +10,15 @@ in the specification (sections "Hit word and events", "Seed port" and "SPI and
 registers"), and the link and port protocols are in the interface page. They
 are not repeated here.
 
-Release 1.0 is commit f902bfe. Its release run (run release-1.0,
-``runs/release_run.rst``), ``make signoff`` in a fresh clone of that commit,
-rebuilt the layout of run route-6 (equal DEF) and ran the sign-off command
-and the project's own checks on it. Every figure below comes from the release
-run unless another run is named.
+Release 1.1 is the commit that adds this paragraph. Its layout is that of
+run gate-5, which its release run (run release-1.1, ``runs/release_run.rst``,
+``make signoff`` in a fresh clone of that commit) rebuilds. The figures of
+the clocks, scan chain lengths and supply below come from runs gate-5 and
+gate-5b on that layout. Figures marked "release run", and the sign-off state,
+are still those of release 1.0's release run until the release run of 1.1 is
+recorded. Release 1.1 differs from release 1.0 (commit
+f902bfe) by its clock gates: every output port is the same in every cycle of
+every bench run, and the power is lower in every workload.
 
 Pads
 ----
@@ -509,24 +513,40 @@ period (7.5 ns) and check no hold across it. ``seed_div_clk`` and
 frames (SPI mode 0). Note that the SPI registers sit in the core domain, so
 ``core_clk`` must run for any SPI access.
 
-The routed ``core_clk`` tree reaches the registers 2.629 ns after the pad at
-the slow corner, 1.729 ns at the typical and 1.213 ns at the fast one, with a
-skew of 0.247, 0.170 and 0.145 ns (release run, ``make clock-report``). The
-figures are the same in every mode timed.
+The routed ``core_clk`` tree reaches the registers 2.846 ns after the pad at
+the slow corner, 1.904 ns at the typical and 1.355 ns at the fast one, with a
+skew of 0.274, 0.199 and 0.159 ns (run gate-5, ``make clock-report``). The
+figures are the same in every mode timed. 141 clock gates
+(``sg13g2_slgcp_1``) stand in the tree, each at the middle of the register
+group it clocks, and hold the clock off 7,392 of the 8,458 flip-flops while
+their groups have nothing to load (specification, section "Clock gating").
+The figures above are measured at the registers and SRAMs through the
+gates. A gate is reached earlier than its registers by its own delay and the
+subtree below it, and its enable keeps at least 2.465 ns of setup slack at
+the slow corner and 0.354 ns of hold slack at the fast one. The gates are
+internal: a board sees no change at any pin, and every output is the same in
+every cycle as in release 1.0 for the bench's input sequences.
 
 The link domain has a shallow tree of its own below the link clock mux, with
-a root buffer, three branch buffers and 18 leaf buffers. At the slow corner it
-clocks the link registers 1.361 ns after the ``hit_clk`` edge at the pin on
-average. The flip-flop that drives ``hit_busy`` hangs on the mux output
-behind one delay buffer and is clocked at 1.007 ns, 0.353 ns ahead of that
-mean, where sign-off allows a port register 0.5 ns. This port skew is
-0.227 ns at the typical corner and 0.157 ns at the fast one (release run,
-sign-off clock check).
+a root buffer, three branch buffers and 19 leaf buffers, and the mux stands
+at the middle of the receiver's registers. At the slow corner it clocks the
+link registers 1.315 ns after the ``hit_clk`` edge at the pin on average.
+The flip-flop that drives ``hit_busy`` hangs on the mux output behind one
+delay buffer and is clocked at 0.960 ns, 0.356 ns ahead of that mean, where
+sign-off allows a port register 0.5 ns. This port skew is 0.230 ns at the
+typical corner and 0.160 ns at the fast one (run gate-5, sign-off clock
+check).
 
 With ``test_mode`` high, ``clock_mux`` cells put ``core_clk`` on the link,
 SPI and seed domains, so ``hit_clk`` and ``spi_sclk`` reach nothing and
-``seed_clk`` forwards ``core_clk``. The clock gates (``sg13g2_slgcp_1``) take
-their test enable from ``scan_en``, so every gated clock runs during shift.
+``seed_clk`` forwards ``core_clk``. The link's test clock comes from the
+``core_clk`` pad through one delay cell, and the seed divider's flop, which
+ends a scan chain, is clocked behind four buffers, so that every port
+register of the test modes lies within 1.211 ns of their mean at the slow
+corner (1.5 ns allowed). The clock gates take their test enable from
+``scan_en``, so every gated clock runs during shift. In capture a gate
+follows its enable, and ``scan_en`` must change at least one test clock
+period (50 ns) before the next edge, since no timing mode checks its change.
 
 The sign-off corners are:
 
@@ -656,16 +676,18 @@ Scan chains
 There are 16 chains. Chain ``i`` enters on ``hit_data[i]`` and leaves on
 ``seed_data[i]``. ``hit_data[17:16]`` and ``hit_valid`` carry no chain. Each
 chain input passes an AND with ``test_mode`` and four delay cells before the
-first flip-flop, and hold repair adds one more cell on eight of the chains.
+first flip-flop, and hold repair adds one to nine more cells on every chain.
+A chain runs through gated and free registers alike: in shift every clock
+gate is open, since its test enable is ``scan_en``.
 Each chain output reaches its pad through a mux that selects the chain while
 ``test_mode`` is high, in shift and in capture alike. The chains are stitched
 by location in horizontal bands, chain 0 in the southernmost band and chain 15
 in the northernmost.
 
 The lengths were counted along the ``SCD`` connections of the final netlist of
-the release run, which holds 8,458 scan flip-flops. The scan-shift run on the
-same netlist found every chain at that length and with true polarity (release
-run, ``make scan-sim``).
+run gate-5, which holds 8,458 scan flip-flops, and are those of release 1.0.
+The scan-shift run on the same netlist found every chain at that length and
+with true polarity (run gate-5, ``make scan-sim``).
 
 .. list-table::
    :header-rows: 1
@@ -851,8 +873,10 @@ six pads of each core rail, with a strap mesh on both layers. The static drop
 limit is 1.6% (19.2 mV) at the virus power, fed only from those pads.
 
 The power of every bench run was measured on the final netlist at the typical
-corner with extracted parasitics, averaged over the run (release run,
-``make power-table``):
+corner with extracted parasitics, averaged over the run (run gate-5, the
+layout of release 1.1, ``make power-table``). The clock gates cut it in every
+workload; the targets are 40.0 mW for ``test=spi``, 80.0 mW for
+``test=reference``, and the virus must stay the highest:
 
 .. list-table::
    :header-rows: 1
@@ -860,60 +884,72 @@ corner with extracted parasitics, averaged over the run (release run,
    * - Workload
      - Length (us)
      - Total (mW)
+     - Release 1.0 (mW)
      - Pads (mW)
      - SRAMs (mW)
    * - ``test=virus``
      - 604
+     - 71.61
      - 106.53
-     - 6.48
+     - 6.46
      - 29.02
    * - ``test=reference``
      - 1170
+     - 66.22
      - 97.06
      - 5.47
      - 23.61
    * - ``test=random``
      - 413
+     - 52.24
      - 86.80
-     - 5.15
+     - 5.14
      - 15.92
    * - ``test=back_to_back``
      - 408
+     - 36.09
      - 77.48
      - 4.82
      - 7.47
    * - ``test=directed``
      - 163
+     - 28.16
      - 71.96
      - 5.68
      - 3.57
-   * - ``test=bist``
-     - 217
-     - 70.80
-     - 4.95
-     - 1.40
-   * - ``test=resets``
-     - 1917
-     - 70.77
-     - 4.93
-     - 0.23
-   * - ``test=fifo_full``
-     - 236
-     - 70.06
-     - 6.34
-     - 0.54
    * - ``test=no_conflict``
      - 178
+     - 20.35
      - 69.89
      - 4.83
      - 0.86
+   * - ``test=fifo_full``
+     - 236
+     - 20.27
+     - 70.06
+     - 6.34
+     - 0.54
+   * - ``test=bist``
+     - 217
+     - 19.51
+     - 70.80
+     - 4.95
+     - 1.40
    * - ``test=pairing``
      - 186
+     - 19.23
      - 69.56
      - 5.23
      - 0.52
+   * - ``test=resets``
+     - 1917
+     - 17.54
+     - 70.77
+     - 4.94
+     - 0.23
    * - ``test=spi``
      - 1712
+     - 15.79
      - 69.48
      - 4.83
      - 0.09
@@ -922,23 +958,25 @@ The virus run checks its own definition over its traffic window, 10.2 to
 544.0 us (specification, section "Power"). ``hit_busy`` was high at 0.563 of
 the edges with a word offered, neither FIFO fell below 251 words, and every
 bank voted in 0.652 to 0.653 of the core cycles, against thresholds of 0.50,
-240 words and 0.60 (release run, bench check of the sign-off command).
+240 words and 0.60 (run gate-5b, bench check of the sign-off command, on the
+RTL, which the gates leave equal at the ports).
 
-The sign-off command's own figure for the virus workload is 105.84 mW at the
-typical corner, and its static drop at that power is 9.36 mV (0.78%) on
-``VDD`` and 7.07 mV (0.59%) on ``VSS``. With every load at 1.25 times its
-power the rails solve to 11.70 and 8.84 mV, 49% and 37% of the 24 mV limit
-(release run, ``make ir-record``, recorded in ``runs/ir_signoff.rst``).
+The sign-off command's own figure for the virus workload is 71.51 mW at the
+typical corner (release 1.0: 105.84 mW), and its static drop at that power
+is 6.35 mV (0.53%) on ``VDD`` and 4.74 mV (0.40%) on ``VSS``. With every
+load at 1.25 times its power the rails solve to 7.93 and 5.93 mV, 33% and 25%
+of the 24 mV limit (run gate-5b, ``make ir-record``, recorded in
+``runs/ir_signoff.rst``).
 
-Counting all of the 105.84 mW at 1.2 V, as the specification's estimate does,
-each core rail carries 88 mA, which is 14.7 mA a pad when the six pads share
+Counting all of the 71.51 mW at 1.2 V, as the specification's estimate does,
+each core rail carries 60 mA, which is 9.9 mA a pad when the six pads share
 it evenly. At 1.25 times the virus power, the margin that the drop limit
-allows for, that becomes 110 mA a rail and 18.4 mA a pad. The pads do not
-share it evenly. Without the pads' own power the core draws 99.3 mW, 82.75 mA
-a rail, and the drop solution puts 31.0 mA (37%) of it on the west ``VDD``
-pad ``u_pad_vdd_0`` and 41.2 mA (50%) on the west ``VSS`` pad
-``u_pad_vss_0``, while the south ``VSS`` pad ``u_pad_vss_2`` carries 0.7 mA.
-At 1.25 times the power the west ``VSS`` pad carries about 52 mA. No run has
+allows for, that becomes 74 mA a rail and 12.4 mA a pad. The pads do not
+share it evenly. Without the pads' own power the core draws 65.0 mW,
+54.2 mA a rail, and the drop solution puts 20.6 mA (38%) of it on the west
+``VDD`` pad ``u_pad_vdd_0`` and 26.9 mA (50%) on the west ``VSS`` pad
+``u_pad_vss_0``, while the south ``VSS`` pad ``u_pad_vss_2`` carries 0.5 mA.
+At 1.25 times the power the west ``VSS`` pad carries about 34 mA. No run has
 measured the current of ``IOVDD``.
 
 Sign-off state

@@ -761,7 +761,22 @@ Release 1.0 is commit f902bfe, with the RTL of the freeze. Its release run,
 run route-6 and gave SIGNOFF OPEN, with the routing check's ``top_layer`` item
 as the only open item, a fault of the sign-off command recorded in
 ``signoff/pending``. The README gives its figures against these targets, and
-``runs/release_run.rst`` the run itself.
+``runs/release_run_1_0.rst`` the run itself.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is the commit that adds this section. It adds the clock gates of Clocks, Clock
+gating, for the power table's reason given under RTL freeze, and changes no
+output port in any cycle of any bench run (``make port-compare``, against
+release 1.0's RTL read from commit f902bfe). The gates took over the load
+enables of their registers, so synthesis gives 32,539 cells against 36,589,
+and the routed standard cells cover 0.861 mm2 against 0.888 mm2. The core
+keeps its size: the layout reaches 52.3% utilization (``make utilization``),
+inside the 51 to 55% of Sizing, so the core and the die stay as derived
+there. Its release run is ``make signoff`` in a fresh clone of that commit, on the
+routed layout of run gate-5. The README gives its figures against these
+targets, and ``runs/release_run.rst`` the run itself.
 
 Pads
 ~~~~

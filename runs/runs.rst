@@ -188,14 +188,77 @@ area without pads and SRAMs.
      - 36,621
      - 0.884
 
+   * - gate-1
+     - 77aa2e1
+     - clock tree; gated RTL on the release 1.0 flow
+     - -0.746 after the tree (``hit_busy``)
+     - 
+     - not judged
+     - 
+     - not run
+     - 32,571
+     - 
+   * - gate-2
+     - 5db98aa, link clock mux placed only
+     - GDS; link clock mux at the middle of the receiver
+     - +0.494 (``hit_busy``)
+     - 0
+     - -0.024 (``hit_valid``, shift fast)
+     - 
+     - not run; port skew shift 1.542 ns (fail)
+     - 32,571
+     - 
+   * - gate-3
+     - 5db98aa, gates placed, as release 1.0 tree
+     - GDS; each gate at the middle of its group
+     - +0.433
+     - 0
+     - -0.043 (``hit_valid``)
+     - 
+     - not run; port skew shift 1.883 ns (fail)
+     - 32,571
+     - 
+   * - gate-4
+     - 5db98aa, no divider buffers
+     - GDS; trunk buffers up to 800 um apart, link test clock through a
+       delay cell
+     - +0.391 (``hit_busy``)
+     - 0
+     - +0.007 (shift fast)
+     - 
+     - not run; port skew shift 1.594 ns (fail)
+     - 32,571
+     - 
+   * - gate-5
+     - 5db98aa
+     - GDS; divider flop behind four buffers
+     - +0.441 (``hit_busy``); +0.621 elsewhere
+     - 0
+     - +0.006 (``hit_valid``, shift fast)
+     - 
+     - see gate-5b; slack 59 of 59, clocks 24 of 24
+     - 32,539
+     - 0.861
+   * - gate-5b
+     - 5db98aa
+     - sign-off command on gate-5 without DRC and LVS
+     - 
+     - 
+     - 
+     - 
+     - every check passes but routing (``top_layer``, the tool row)
+     - 32,539
+     - 0.861
+
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
 ``route_timing_signoff.rst`` (route-1, route-2), ``route3_closure.rst``
 (route-3), ``signoff_run.rst`` (signoff-1), ``link_tree_closure.rst``
-(route-4 to route-6, check-4, grt-1, cts-1) and ``release_run.rst``
-(pre-release, release-1.0), with ``power_table.rst`` and ``ir_signoff.rst`` from the
-release run. ``routed.png`` is the routed
-picture of ``make routed-picture``, reduced with ImageMagick
+(route-4 to route-6, check-4, grt-1, cts-1), ``release_run_1_0.rst``
+(pre-release, release-1.0), and ``clock_gating_closure.rst`` (gate-1 to gate-5,
+gate-5b), with ``power_table.rst`` and ``ir_signoff.rst`` from run gate-5b. ``routed.png`` is the routed
+picture of ``make routed-picture`` and ``gates.png`` that of ``make
+gate-picture``, each reduced with ImageMagick
 (``convert -resize 700x -colors 128``); ``ir_vdd.png`` and ``ir_vss.png`` are
 the maps of ``make ir-maps`` on the release run's drop data. ``signoff.csv`` is
 written by the sign-off command's ``--record`` (run release-1.0). Timing of route-1 is the sign-off
