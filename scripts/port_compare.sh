@@ -1,14 +1,20 @@
 #!/bin/bash
 # Chip ports of the working tree's RTL against release 1.0, in lockstep, in every bench run
-# Usage: scripts/port_compare.sh [--fault] [folder]
+# Usage: scripts/port_compare.sh [--fault] [--sources] [folder]
+# With --sources it stops after printing the generated source list, for another simulator.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 fault=0
-if [ "${1:-}" = --fault ]; then
-    fault=1
+sources_only=0
+while [ $# -gt 0 ]; do
+    case $1 in
+        --fault) fault=1 ;;
+        --sources) sources_only=1 ;;
+        *) break ;;
+    esac
     shift
-fi
+done
 out=${1:-build/port_compare}
 release=f902bfe
 
@@ -32,17 +38,24 @@ git archive "$release" rtl design.json | tar -x -C "$out/reference" \
     || fail "release 1.0 ($release) cannot be read from git"
 
 # Planted fault: spi_miso one core clock late. The bench samples it half an SPI clock after
-# it changes, so only the comparison can see this.
+# it changes, so only the comparison can see this. The late flop is cleared while spi_cs_n
+# is high, as the pin itself is, so that in four states it leaves X at the first rise of
+# chip select and only the delay differs.
 if [ $fault -eq 1 ]; then
     sed -i -e 's/\.c2p(spi_miso_core)/.c2p(spi_miso_late)/' \
-        -e 's/^\( *\)wire *spi_miso_core;/&\n\1reg spi_miso_late;\n\1always @(posedge core_clk_core) spi_miso_late <= spi_miso_core;/' \
+        -e 's/^\( *\)wire *spi_miso_core;/&\n\1reg spi_miso_late;\n\1always @(posedge core_clk_core or posedge spi_cs_n_core)\n\1    if (spi_cs_n_core) spi_miso_late <= 0;\n\1    else spi_miso_late <= spi_miso_core;/' \
         "$out/new/rtl/partridge.v"
-    grep -q 'spi_miso_late <= spi_miso_core' "$out/new/rtl/partridge.v" && grep -q 'c2p(spi_miso_late)' "$out/new/rtl/partridge.v" \
-        || fail "fault not planted"
+    planted=$out/new/rtl/partridge.v
+    grep -q 'spi_miso_late <= spi_miso_core' "$planted" && grep -q 'if (spi_cs_n_core) spi_miso_late <= 0' "$planted" \
+        && grep -q 'c2p(spi_miso_late)' "$planted" || fail "fault not planted"
 fi
 
 sources=$(python3 scripts/port_compare_sources.py --reference "$out/reference" --new "$out/new" \
     --out "$out/generated" --clock seed_clk) || fail "sources not generated"
+if [ $sources_only -eq 1 ]; then
+    echo "$sources"
+    exit 0
+fi
 
 # Bench with both designs, built as tb/run_internal.sh builds its own
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
