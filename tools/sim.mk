@@ -1,4 +1,4 @@
-# Netlist simulation with Poppy: make scan-sim bist-sim xsim sim-fails
+# Simulation with Poppy: the netlist runs and the four-state port comparison
 
 SIM_DIR := build/sim
 NETLIST_SIM ?= $(SIM_DIR)/placed.v
@@ -20,7 +20,7 @@ SIM_CELLS := \
   $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
-.PHONY: scan-sim bist-sim xsim sim-fails
+.PHONY: scan-sim bist-sim xsim sim-fails port-compare-4state port-compare-4state-fails
 
 # Netlists of saved stages, without bond pads, corner cells and pad fillers
 $(SIM_DIR)/placed.v: $(RESULTS)/3_place.odb
@@ -92,3 +92,62 @@ sim-fails: $(FAULT_DIR)/scan_cut.v $(FAULT_DIR)/stuck_list_y.v $(FAULT_DIR)/sram
 	! $(FAULT_MAKE) xsim NETLIST_SIM=$(FAULT_DIR)/reset_cut.v
 	grep -q '^XSIM seed_clk unknown after reset' $(FAULT_DIR)/xsim.log
 	@echo "sim-fails: each fault found"
+
+# Port comparison with release 1.0 in four states, on the sources of the two-state one.
+# $(1) folder, $(2) options of its script. Runs go four at once on one thread each, and each
+# gets ten times the bench's own time limit, as in two states.
+FOUR_STATE_DIR := build/port_compare/four_state
+FOUR_STATE_BENCH := tb/hit_link.sv tb/spi_master.sv tb/partridge_tb.sv
+four_state_log = $(1)/logs/$$(echo $(2) | tr -d + | tr = -).log
+
+define four_state_runs
+	@mkdir -p $(1)
+	@bash scripts/port_compare.sh --sources $(2) $(1) > $(1)/sources.txt || { cat $(1)/sources.txt; exit 1; }
+	@printf '%s\n' -nospecify +define+FUNCTIONAL $(SIM_CELLS) $$(cat $(1)/sources.txt) $(FOUR_STATE_BENCH) > $(1)/run.f
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(1)/new/design.json > $(1)/runs.txt && [ -s $(1)/runs.txt ] || { echo "$(1): no bench runs"; exit 1; }
+	@limit=$$($(PYTHON) -c 'import json, sys; print(10 * json.load(open(sys.argv[1]))["bench"]["seconds"])' \
+	  $(1)/new/design.json) || exit 1; \
+	start=$$(date +%s); \
+	xargs -P 4 -n 1 sh -c 'log=$(call four_state_log,$(1),$$2); begin=$$(date +%s); \
+	  timeout $$1 poppy sim -f $(1)/run.f --top partridge_tb --seed $(SIM_SEED) --threads 1 --build-threads 1 $$2 \
+	    > $$log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - begin ))" > $$log.status' run $$limit < $(1)/runs.txt; \
+	echo "$(1): ran in $$(( $$(date +%s) - start )) s, at most $$limit s a run"
+endef
+
+# A run passes with the bench's PASS line, a sample count, no port mismatch and exit 0
+port-compare-4state:
+	$(call four_state_runs,$(FOUR_STATE_DIR))
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	  log=$(call four_state_log,$(FOUR_STATE_DIR),$$plusargs); \
+	  read -r status seconds < $$log.status 2> /dev/null || { status=missing; seconds=0; }; \
+	  counts=$$(sed -n 's/^PORT COMPARE \([0-9]* samples, [0-9]* [a-z_]* cycles\)$$/\1/p' $$log 2> /dev/null); \
+	  if [ $$status = missing ] || [ ! -s $$log ]; then reason="no log"; \
+	  elif [ $$status = 124 ]; then reason="timed out"; \
+	  elif grep -q '^PORT MISMATCH' $$log; then reason=$$(grep -m 1 '^PORT MISMATCH' $$log); \
+	  elif ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then reason="bench did not pass"; \
+	  elif [ $$status != 0 ]; then reason="exit $$status"; \
+	  elif [ -z "$$counts" ]; then reason="no sample count"; \
+	  else reason=; fi; \
+	  if [ -z "$$reason" ]; then passed=$$((passed + 1)); echo "PASS $$plusargs: $$counts, $$seconds s"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$plusargs: $$reason, $$seconds s, log $$log"; fi; \
+	done < $(FOUR_STATE_DIR)/runs.txt; \
+	echo "port compare in four states: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Every run must stop at the planted spi_miso delay, after the power-up reset (100 ns)
+port-compare-4state-fails:
+	$(call four_state_runs,$(FOUR_STATE_DIR)/fault,--fault)
+	@missed=0; \
+	while read -r plusargs; do \
+	  log=$(call four_state_log,$(FOUR_STATE_DIR)/fault,$$plusargs); \
+	  read -r status seconds < $$log.status 2> /dev/null || { status=missing; seconds=0; }; \
+	  mismatch=$$(grep -m 1 '^PORT MISMATCH' $$log 2> /dev/null); \
+	  echo "$$plusargs: $${mismatch:-no mismatch}, exit $$status, $$seconds s"; \
+	  echo "$$mismatch" | awk '$$3 == "spi_miso" && $$5 > 100 { found = 1 } END { exit !found }' \
+	    && [ $$status != 0 ] && [ $$status != 124 ] || missed=$$((missed + 1)); \
+	done < $(FOUR_STATE_DIR)/fault/runs.txt; \
+	if [ $$missed -ne 0 ]; then echo "port-compare-4state-fails: $$missed runs missed the late spi_miso"; exit 1; fi
+	@echo "port-compare-4state-fails: every run stops at the late spi_miso after reset"
