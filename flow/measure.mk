@@ -97,7 +97,7 @@ ir-maps-fails:
 	! $(PYTHON) scripts/measure_ir.py --ir $(MEASURE_DIR)/ir_bad --def $(IR_DEF) --out $(MEASURE_DIR)/ir_bad/maps
 
 # Copies of the sign-off IR folder, each with one fault: a VDD source moved onto an IOVDD bond pad, VSS
-# drop 3.5 times as high (its log too), the same without the log, VDD power doubled in the log; and the
+# drop scaled to 30 mV at its worst (its log too), the same without the log, VDD power doubled in the log; and the
 # sign-off folder itself given as the run at 1.25 times the power
 IR_BAD = $(MEASURE_DIR)/bad/ir
 BAD_RECORD = $(PYTHON) scripts/ir_record.py --def $(IR_DEF)
@@ -116,8 +116,11 @@ ir-record-fails: $(IR_DEF)
 	  sed "/^set ::so::sources/ s/$(FIRST_SOURCE)/[list \"TopMetal2\" [list $$box]]/" $(IR_DIR)/VDD.tcl \
 	    > $(IR_BAD)/feed/VDD.tcl
 	rm $(IR_BAD)/drop/VSS.voltage.csv $(IR_BAD)/drop/VSS.log $(IR_BAD)/drop_log/VSS.voltage.csv
-	awk -F, -v OFS=, 'NR > 1 { $$6 = sprintf("%.6f", $$6 * 3.5) } 1' $(IR_DIR)/VSS.voltage.csv \
-	  > $(IR_BAD)/drop/VSS.voltage.csv
+	scale=$$(awk -F, 'NR > 1 && $$6 > worst { worst = $$6 } END { if (worst > 0) printf "%.6f", 0.030 / worst }' \
+	    $(IR_DIR)/VSS.voltage.csv); \
+	  test -n "$$scale" || exit 1; \
+	  awk -F, -v OFS=, -v scale=$$scale 'NR > 1 { $$6 = sprintf("%.6f", $$6 * scale) } 1' $(IR_DIR)/VSS.voltage.csv \
+	    > $(IR_BAD)/drop/VSS.voltage.csv
 	cp $(IR_BAD)/drop/VSS.voltage.csv $(IR_BAD)/drop_log/
 	worst=$$(awk -F, 'NR > 1 && $$6 > worst { worst = $$6 } END { printf "%.2e", worst }' \
 	    $(IR_BAD)/drop/VSS.voltage.csv); \
