@@ -249,17 +249,51 @@ area without pads and SRAMs.
      - every check passes but routing (``top_layer``, the tool row)
      - 32,539
      - 0.861
+   * - r10-rebuild
+     - f902bfe
+     - ``make gds`` in a fresh clone of release 1.0
+     - 
+     - 
+     - 
+     - 
+     - 6_final.def equal to release-1.0's
+     - 36,621
+     - 0.884
+   * - port4-1
+     - 888271a
+     - ``make port-compare-4state`` and its bad input on the RTL
+     - 
+     - 
+     - 
+     - 
+     - 11 of 11 runs equal at every port in four states
+     - 
+     - 
+   * - pre-release-1.1
+     - 934bc90
+     - ``make signoff`` in a fresh clone beside the locked limits and
+       testbench, with ``--record``; same layout as gate-5;
+       ``measure-fails`` failed
+     - +0.441
+     - 0
+     - +0.006
+     - 0
+     - 0 markers; LVS 25 of 25; SIGNOFF OPEN (routing:top_layer, a tool row)
+     - 32,539
+     - 0.861
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
 ``route_timing_signoff.rst`` (route-1, route-2), ``route3_closure.rst``
 (route-3), ``signoff_run.rst`` (signoff-1), ``link_tree_closure.rst``
 (route-4 to route-6, check-4, grt-1, cts-1), ``release_run_1_0.rst``
-(pre-release, release-1.0), and ``clock_gating_closure.rst`` (gate-1 to gate-5,
-gate-5b), with ``power_table.rst`` and ``ir_signoff.rst`` from run gate-5b. ``routed.png`` is the routed
+(pre-release, release-1.0), ``clock_gating_closure.rst`` (gate-1 to gate-5, gate-5b) and
+``release_run.rst`` (pre-release-1.1), with ``power_table.rst`` and
+``ir_signoff.rst`` from runs gate-5 and gate-5b, which pre-release-1.1 gave
+again byte for byte. ``routed.png`` is the routed
 picture of ``make routed-picture`` and ``gates.png`` that of ``make
 gate-picture``, each reduced with ImageMagick
 (``convert -resize 700x -colors 128``); ``ir_vdd.png`` and ``ir_vss.png`` are
 the maps of ``make ir-maps`` on the release run's drop data. ``signoff.csv`` is
-written by the sign-off command's ``--record`` (run release-1.0). Timing of route-1 is the sign-off
+written by the sign-off command's ``--record`` (run pre-release-1.1). Timing of route-1 is the sign-off
 command's, with its own extraction.
