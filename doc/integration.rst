@@ -10,13 +10,12 @@ in the specification (sections "Hit word and events", "Seed port" and "SPI and
 registers"), and the link and port protocols are in the interface page. They
 are not repeated here.
 
-Release 1.1 is the commit that adds this paragraph. Its layout is that of
-run gate-5, which its release run (run release-1.1, ``runs/release_run.rst``,
-``make signoff`` in a fresh clone of that commit) rebuilds. The figures of
-the clocks, scan chain lengths and supply below come from runs gate-5 and
-gate-5b on that layout. Figures marked "release run", and the sign-off state,
-are still those of release 1.0's release run until the release run of 1.1 is
-recorded. Release 1.1 differs from release 1.0 (commit
+Release 1.1 is commit 3ec8c53. Its release run (run release-1.1,
+``runs/release_run.rst``), ``make signoff`` in a fresh clone of that commit,
+rebuilt the layout of run gate-5 (equal DEF) and ran the sign-off command
+and the project's own checks on it. Every figure below comes from the release
+run unless another run is named; runs gate-5 and gate-5b on the same layout
+gave the same figures. Release 1.1 differs from release 1.0 (commit
 f902bfe) by its clock gates: every output port is the same in every cycle of
 every bench run, and the power is lower in every workload.
 
@@ -373,7 +372,8 @@ board's driver on every input and a load of 5 pF on every output
 sign-off configuration lists the output pads with the board load as the
 reason. The delay tables reach 15 pF and are used as they are. At the slow
 corner an output pad takes 3.2 to 3.9 ns to drive 5 pF and an input pad up to
-1.0 ns (release run, timing reports of the sign-off command).
+1.0 ns (release 1.0's release run, timing reports of the sign-off command;
+release 1.1 has the same pads and loads, and these were not measured again).
 
 Every budget is given at the chip's pins and counts from the rising edge of
 the named clock at its own pin. An input delay is the time after that edge at
@@ -435,7 +435,11 @@ So the readout sees ``hit_busy`` settled by 6 ns after the ``hit_clk`` edge
 at the chip, and the seed receiver sees the seed words settled 6 ns ahead of
 the next ``seed_clk`` edge at the chip. The seed outputs change 1.7 to 2.7 ns
 after the forwarded clock's edge at the pins at the slow corner and 0.4 to
-1.1 ns after it at the fast one (layout and extraction of the release run).
+1.1 ns after it at the fast one (layout and extraction of release 1.0's
+release run). In release 1.1 the divider's flop is clocked behind four more
+buffers, which move ``seed_clk`` and the seed port registers together, and
+the lag was not measured again; the sign-off command's output budgets of the
+seed port are met (release run).
 Most of the lag is the register, the scan-out mux of each ``seed_data`` bit
 and, on 10 of the 18 outputs, one to three delay cells that hold repair added
 so that each output changes after the clock edge at its pin.
@@ -767,10 +771,10 @@ rising edge, and the scan outputs change after it and are settled 10 ns before
 the next one. A full load or unload therefore takes 529 cycles, 26.45 us. The
 scan-shift run drives the inputs at the falling edge and samples the outputs
 1 ns before the rising edge. In shift and capture every clocked path meets
-setup with at least 24.1 ns to spare at the slow corner, and hold is met by
-0.018 ns at the fast corner, on the ``hit_data[10]`` input. The tightest setup
+setup with at least 23.9 ns to spare at the slow corner, and hold is met by
+0.006 ns at the fast corner, on the ``hit_valid`` input. The tightest setup
 figure of the test modes is the 10 ns bound on ``rst_n``, which reaches the
-last register 2.576 ns inside it at the slow corner and 7.012 ns inside it at
+last register 2.108 ns inside it at the slow corner and 6.834 ns inside it at
 the fast one (release run).
 
 Memory BIST
@@ -985,11 +989,11 @@ Sign-off state
 The chip is not signed off. The sign-off command of the release run ended
 SIGNOFF OPEN with 28 checks passed and one item open, which stands in
 ``signoff/pending``. Timing is the sign-off command's, with its own
-extraction, on the layout of run route-6.
+extraction, on the layout of run gate-5.
 
-``make signoff`` ended with 18 of its 19 steps passed. The step of the
-sign-off command fails on any verdict but SIGNOFF PASS. Every measurement and
-netlist run on the release layout passed, and so did every bad-input check.
+``make signoff`` ended with 21 of its 22 steps passed. The step of the sign-off command fails
+on any verdict but SIGNOFF PASS. Every measurement and netlist run on the
+release layout passed, and so did every bad-input check.
 
 .. list-table::
    :header-rows: 1
@@ -999,34 +1003,39 @@ netlist run on the release layout passed, and so did every bad-input check.
      - Measured
    * - Setup, ``func`` and ``bist``
      - 7.5 ns period, 0.25 ns uncertainty
-     - +0.352 ns slow (``hit_busy`` output), +0.944 ns slow between
-       registers, +2.475 ns typical (``func``), +3.508 ns fast
+     - +0.441 ns slow (``hit_busy`` output), +0.621 ns slow on the next path,
+       +2.396 ns typical (``func``), +3.371 ns fast
    * - Hold, ``func`` and ``bist``
      - 0.05 ns uncertainty
-     - +0.087 ns slow, +0.033 ns typical (``func``), +0.014 ns fast, each on
-       the ``hit_data[10]`` input
+     - +0.193 ns slow, +0.118 ns typical (``func``), +0.046 ns fast
    * - Setup and hold, ``shift`` and ``capture``
      - 50 ns period, ``rst_n`` within 10 ns
-     - setup +2.576 ns slow, +7.012 ns fast (the ``rst_n`` bound); hold
-       +0.063 ns slow, +0.018 ns fast
+     - setup +2.108 ns slow, +6.834 ns fast (the ``rst_n`` bound); hold
+       +0.066 ns slow, +0.006 ns fast (``hit_valid`` input)
+   * - Clock gate enables
+     - the cell's setup and hold arcs, every mode and corner
+     - setup +2.465 ns slow, hold +0.354 ns fast (``make clock-report``)
    * - Link and ``hit_busy`` budgets
      - 4.5 ns in, 4.0 ns out
-     - met, ``hit_busy`` by 0.352 ns
+     - met, ``hit_busy`` by 0.441 ns
    * - Seed port and SPI budgets
      - 6.0 ns of 15 ns, 45 ns
      - met
-   * - Port skew of the link registers
-     - 0.5 ns
-     - 0.353 ns
-   * - ``core_clk`` insertion delay and skew
+   * - Port skew of the link registers; of the test modes
+     - 0.5 ns; 1.5 ns
+     - 0.356 ns; 1.211 ns
+   * - ``core_clk`` insertion delay and skew, through the gates
      - 3.5 ns and 0.6 ns, every mode and corner
-     - 2.629 ns and 0.247 ns, slow (``make clock-report``)
+     - 2.846 ns and 0.274 ns, slow (``make clock-report``)
    * - Electrical, with 5 pF on every output
      - kit limits, output pads listed
      - 28 of 28 items
    * - Static drop, ``VDD`` and ``VSS``
      - 19.2 mV at the virus power
-     - 9.36 mV and 7.07 mV
+     - 6.35 mV and 4.74 mV
+   * - Power
+     - ``spi`` 40.0 mW, ``reference`` 80.0 mW, virus the highest
+     - 15.79, 66.22 and 71.61 mW (``make power-table``)
    * - DRC and LVS
      - no marker, every pin on its net
      - no marker in 863 rules with density, LVS 25 of 25
@@ -1041,18 +1050,24 @@ These stay open:
   each is a pin on the kit's bond pad, whose opening is TopMetal2. This is
   kept as a tool row in ``signoff/pending``, and ``make signal-layers`` finds
   no routed signal wire or via above Metal5.
-- ``hit_busy`` keeps 0.352 ns of setup slack within its 4.0 ns budget. A
+- ``hit_busy`` keeps 0.441 ns of setup slack within its 4.0 ns budget. A
   readout that needs ``hit_busy`` earlier than 4.0 ns ahead of the edge is not
   covered.
-- Hold at the fast corner has 14 ps of margin on the ``hit_data[10]`` input,
-  and the delay buffer of the busy flip-flop is chosen from the placement
-  estimate (design review, section "Weaknesses found since").
-- Three mutants survive the sign-off count, 29 of 30 caught and 18 of 20 in
-  control logic. The FIFO write gate stuck open on a full FIFO cannot be
-  reached by any input that the link allows. The BIST compare stuck at "no
-  mismatch" and the suppression of a macro read at the address being written
-  are caught only by the RTL-only bench, ``tb/run_internal.sh`` (design
+- Hold at the fast corner has 6 ps of margin on the ``hit_valid`` input in
+  shift and capture, and the delay cells of the busy flip-flop, the link's
+  test clock and the divider are chosen from the placement estimate (design
   review, section "Weaknesses found since").
+- Four mutants survive the sign-off count, 29 of 30 caught and 17 of 20 in
+  control logic. The FIFO write gate stuck open on a full FIFO cannot be
+  reached by any input that the link allows, and a lane's ``vote_valid``
+  without its reset cannot be told apart while ``core_clk`` runs during
+  reset. The BIST compare stuck at "no mismatch" and the suppression of a
+  macro read at the address being written are caught only by the RTL-only
+  bench, ``tb/run_internal.sh`` (design review, section "Weaknesses found
+  since").
+- ``scan_en`` is constant in every timing mode, so its change between shift
+  and capture is not timed; the tester must leave one test clock period
+  after it (design review, G7).
 - The supply pads share the current unevenly, and ``u_pad_vss_0`` carries
   half of its rail's current. The kit gives no current rating for its supply
   pads, and electromigration is not checked.
@@ -1071,7 +1086,7 @@ The netlist, the SPEF and the ``func`` SDC are read back into the timer at
 each corner, and the setup and hold slack of the read-back and of the timing
 models must come within 10 ps of the sign-off figures. Every RTL port must
 also be a LEF pin of the same direction. In the release run the read-back
-matched the sign-off figures to 0.1 ps and the models came within 3.9 ps.
+matched the sign-off figures to 0.0 ps and the models came within 4.2 ps.
 
 .. list-table::
    :header-rows: 1

@@ -598,8 +598,8 @@ before. The bank's address compares in D (against M, W and X) and its check
 of a read at the address being written are each qualified by the valid bit of
 the stage compared, so a held address in a stage whose valid bit is low is
 never matched. Every output port is therefore the same in every cycle as in
-release 1.0 (``make port-compare``). The
-valid bits, the queue's ``room_low`` and ``stopped``, ``command_valid``,
+release 1.0 (``make port-compare``, and in four states
+``make port-compare-4state``). The valid bits, the queue's ``room_low`` and ``stopped``, ``command_valid``,
 ``ack_toggle``, the thresholds and the other small registers stay on the
 free-running clock, as do the link, SPI and seed port domains, the hit FIFOs,
 the generators, the BIST controller, every SRAM and the read-data registers
@@ -766,7 +766,7 @@ as the only open item, a fault of the sign-off command recorded in
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 is the commit that adds this section. It adds the clock gates of Clocks, Clock
+Release 1.1 is commit 3ec8c53. It adds the clock gates of Clocks, Clock
 gating, for the power table's reason given under RTL freeze, and changes no
 output port in any cycle of any bench run (``make port-compare``, against
 release 1.0's RTL read from commit f902bfe). The gates took over the load
@@ -774,9 +774,11 @@ enables of their registers, so synthesis gives 32,539 cells against 36,589,
 and the routed standard cells cover 0.861 mm2 against 0.888 mm2. The core
 keeps its size: the layout reaches 52.3% utilization (``make utilization``),
 inside the 51 to 55% of Sizing, so the core and the die stay as derived
-there. Its release run is ``make signoff`` in a fresh clone of that commit, on the
-routed layout of run gate-5. The README gives its figures against these
-targets, and ``runs/release_run.rst`` the run itself.
+there. Its release run, ``make signoff`` in a fresh clone of that commit, rebuilt
+the routed layout of run gate-5 and gave SIGNOFF OPEN, with the routing
+check's ``top_layer`` item as the only open item, the tool row of
+``signoff/pending``. The README gives its figures against these targets,
+and ``runs/release_run.rst`` the run itself.
 
 Pads
 ~~~~

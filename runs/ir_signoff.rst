@@ -20,6 +20,7 @@ drew the maps::
    make ir-record IR_DIR=<gate-5b>/ir IR_DEF=build/flow/results/ihp-sg13g2/partridge/base/6_final.def
    make ir-maps IR_DIR=<gate-5b>/ir
 
+The release run (release-1.1) gave these tables and maps again byte for byte.
 Release 1.0's record is in this file at commit f902bfe.
 
 Drop at the virus power

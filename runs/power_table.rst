@@ -10,7 +10,8 @@ or less and ``reference`` 80.0 mW or less, and ``make power-table`` fails
 otherwise.
 
 Run gate-5, the layout of release 1.1, with the typical extraction of the
-sign-off command's run gate-5b, made as ``make signoff`` makes it::
+sign-off command's run gate-5b, made as ``make signoff`` makes it (the
+release run, release-1.1, gave this table again byte for byte)::
 
    make power-table POWER_NETLIST=build/sim/final.v \
      POWER_SPEF=build/signoff/partridge/parasitics/typ_1p20V_25C.spef

@@ -1,24 +1,25 @@
 Release run of release 1.1
 ==========================
 
-Run pre-release-1.1 is ``SIGNOFF_ARGS=--record make signoff`` in a fresh
-clone of commit 934bc90, placed beside the project checkout so that the
-sign-off command finds the locked limits and the locked testbench and
-compares them. It rebuilt the layout from the committed sources (synthesis to
-GDS in 216 s, a DEF equal to run gate-5's), ran the whole sign-off command at
-8 cores (72 minutes, most of it in DRC with the kit's extra rules), built the
-hand-off views, and ran each of the project's own checks, then each once on a
-bad input.
+Run release-1.1 is ``SIGNOFF_ARGS=--record make signoff`` in a fresh clone of
+commit 3ec8c53, placed beside the project checkout so that the sign-off
+command finds the locked limits and the locked testbench and compares them.
+It rebuilt the layout from the committed sources (synthesis to GDS in 206 s,
+a DEF equal to run gate-5's), ran the whole sign-off command at 8 cores
+(80 minutes, most of it in DRC with the kit's extra rules), built the hand-off
+views, and ran each of the project's own checks, then each once on a bad
+input.
 
-Its ``measure-fails`` step failed. The bad input of ``make ir-record`` scaled
+A first run of the same kind, run pre-release-1.1 on commit 934bc90, gave the
+same layout and the same sign-off verdict and figures, but its
+``measure-fails`` step failed. The bad input of ``make ir-record`` scaled
 every VSS drop by 3.5, which took release 1.0's 7.07 mV over the 24 mV limit
-but leaves release 1.1's 4.74 mV at 16.6 mV, so the record found the planted
+but left release 1.1's 4.74 mV at 16.6 mV, so the record found the planted
 hot spots but no drop over the limit, and the check stopped on that. The bad
 input now scales the drops so that the worst is 30 mV whatever the layout
-(commit 8f419c0), and ``make measure-fails`` on the same clone and layout then
-passed, every bad input failing for its own reason. Because the failed step
-stopped ``measure-fails`` before its last three bad inputs, the release run
-is made again on the commit with the fix.
+(commit 8f419c0), and ``make measure-fails`` on the clone and layout of
+pre-release-1.1 then passed. The release run was made again on the commit
+with the mend.
 
 Sign-off command
 ----------------
@@ -108,18 +109,22 @@ Own checks
 
 .. code-block:: text
 
-   PASS layout (216 s)            PASS netlist (1 s)             FAIL command (4337 s)
-   PASS views (73 s)              PASS port-compare (161 s)      PASS clock-report (102 s)
-   PASS utilization (6 s)         PASS signal-layers (3 s)       PASS topmetal-spacing (3 s)
-   PASS scan-sim (8 s)            PASS bist-sim (2 s)            PASS xsim (0 s)
-   PASS power-table (668 s)       PASS ir-maps (12 s)            PASS ir-record (277 s)
-   PASS gate-picture (7 s)        PASS clock-report-fails (114 s) PASS floorplan-fails (3 s)
-   PASS sim-fails (20 s)          FAIL measure-fails (78 s)      PASS views-fails (2 s)
-   PASS port-compare-fails (120 s)
-   signoff: 20 passed, 2 failed (command measure-fails)
+   PASS layout (206 s)            PASS netlist (1 s)             FAIL command (4808 s)
+   PASS views (67 s)              PASS port-compare (148 s)      PASS clock-report (132 s)
+   PASS utilization (7 s)         PASS signal-layers (7 s)       PASS topmetal-spacing (4 s)
+   PASS scan-sim (11 s)           PASS bist-sim (2 s)            PASS xsim (1 s)
+   PASS power-table (723 s)       PASS ir-maps (15 s)            PASS ir-record (268 s)
+   PASS gate-picture (11 s)       PASS clock-report-fails (149 s) PASS floorplan-fails (4 s)
+   PASS sim-fails (16 s)          PASS measure-fails (217 s)     PASS views-fails (1 s)
+   PASS port-compare-fails (125 s)
+   signoff: 21 passed, 1 failed (command)
+
+In run pre-release-1.1 the same steps gave the same results, but for
+``measure-fails``, which failed on the IR record's bad input (above).
 
 The ``command`` step fails because it passes only with SIGNOFF PASS, and the
-verdict is SIGNOFF OPEN, so ``make signoff`` exits with an error.
+verdict is SIGNOFF OPEN, so ``make signoff`` exits with an error. Every other
+step passes, each bad input included.
 
 The own checks gave the figures of the README: every output port equal to
 release 1.0 in every cycle of the 11 bench runs, ``core_clk`` insertion
@@ -130,6 +135,7 @@ Metal5, TopMetal2 spacing met, scan through all 16 chains, BIST passing on
 all 12 SRAMs, no control output unknown after reset, every workload within
 its target and the virus at 71.61 mW as the highest of 11 (``power_table.rst``),
 and the static drop of ``ir_signoff.rst``. The power table, the IR record,
-the maps and the clock report of this run equal those of runs gate-5 and
-gate-5b byte for byte. The views read back to the sign-off figures to 0.0 ps,
+the maps and the clock report of this run equal those of runs gate-5, gate-5b
+and pre-release-1.1 byte for byte, and so do its sign-off figures and
+``runs/signoff.csv``. The views read back to the sign-off figures to 0.0 ps,
 and the timing models came within 4.2 ps.

@@ -281,6 +281,17 @@ area without pads and SRAMs.
      - 0 markers; LVS 25 of 25; SIGNOFF OPEN (routing:top_layer, a tool row)
      - 32,539
      - 0.861
+   * - release-1.1
+     - 3ec8c53
+     - as pre-release-1.1, with the IR record's bad input mended; the
+       release run of release 1.1
+     - +0.441
+     - 0
+     - +0.006
+     - 0
+     - 0 markers; LVS 25 of 25; SIGNOFF OPEN (routing:top_layer, a tool row); every own check passes
+     - 32,539
+     - 0.861
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
@@ -288,12 +299,12 @@ Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 (route-3), ``signoff_run.rst`` (signoff-1), ``link_tree_closure.rst``
 (route-4 to route-6, check-4, grt-1, cts-1), ``release_run_1_0.rst``
 (pre-release, release-1.0), ``clock_gating_closure.rst`` (gate-1 to gate-5, gate-5b) and
-``release_run.rst`` (pre-release-1.1), with ``power_table.rst`` and
-``ir_signoff.rst`` from runs gate-5 and gate-5b, which pre-release-1.1 gave
+``release_run.rst`` (pre-release-1.1, release-1.1), with ``power_table.rst`` and
+``ir_signoff.rst`` from runs gate-5 and gate-5b, which the release runs gave
 again byte for byte. ``routed.png`` is the routed
 picture of ``make routed-picture`` and ``gates.png`` that of ``make
 gate-picture``, each reduced with ImageMagick
 (``convert -resize 700x -colors 128``); ``ir_vdd.png`` and ``ir_vss.png`` are
 the maps of ``make ir-maps`` on the release run's drop data. ``signoff.csv`` is
-written by the sign-off command's ``--record`` (run pre-release-1.1). Timing of route-1 is the sign-off
+written by the sign-off command's ``--record`` (run release-1.1). Timing of route-1 is the sign-off
 command's, with its own extraction.
