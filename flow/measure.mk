@@ -14,9 +14,9 @@ MEASURE_JOBS ?= 3
 GATES_DEF ?= $(RESULTS)/6_final.def
 GATES_NETLIST ?= build/sim/final.v
 
-.PHONY: topmetal-spacing utilization ir-maps ir-record power-table signal-layers gate-picture measure-fails \
-  topmetal-spacing-fails utilization-fails ir-maps-fails ir-record-fails power-table-fails signal-layers-fails \
-  gate-picture-fails
+.PHONY: topmetal-spacing utilization ir-maps ir-record em-check power-table signal-layers gate-picture measure-fails \
+  topmetal-spacing-fails utilization-fails ir-maps-fails ir-record-fails em-check-fails power-table-fails \
+  signal-layers-fails gate-picture-fails
 
 # TopMetal2 wide-line spacing, rule TM2.bR
 topmetal-spacing:
@@ -41,6 +41,11 @@ $(MEASURE_DIR)/ir_scaled/%.voltage.csv: $(IR_DIR)/%.tcl $(IR_DEF) flow/ir_solve.
 	  $(IR_SOLVE) flow/ir_solve.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	grep -E '^(Total power|Worstcase IR drop)' $(@D)/$*.log
 
+# Current of every supply wire and via at 1.25 times the virus power, from the sign-off currents
+em-check:
+	@mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/measure_em.py --ir $(IR_DIR) --def $(IR_DEF) --scale $(IR_SCALE) --rst $(MEASURE_DIR)/em_check.rst
+
 # Signal wires and vias up to Metal5, signal ports above it only on bond pads
 signal-layers:
 	$(PYTHON) scripts/check_signal_layers.py $(UTILIZATION_DEF)
@@ -56,8 +61,8 @@ gate-picture:
 	convert $(FLOW_DIR)/gates.svg -depth 8 $(FLOW_DIR)/gates.png
 
 # Bad inputs
-measure-fails: topmetal-spacing-fails utilization-fails ir-maps-fails ir-record-fails power-table-fails \
-  signal-layers-fails gate-picture-fails
+measure-fails: topmetal-spacing-fails utilization-fails ir-maps-fails ir-record-fails em-check-fails \
+  power-table-fails signal-layers-fails gate-picture-fails
 
 # Runs a check that must fail, and looks for the reason in its output
 define expect_failure
@@ -97,7 +102,9 @@ ir-maps-fails:
 	! $(PYTHON) scripts/measure_ir.py --ir $(MEASURE_DIR)/ir_bad --def $(IR_DEF) --out $(MEASURE_DIR)/ir_bad/maps
 
 # Copies of the sign-off IR folder, each with one fault: a VDD source moved onto an IOVDD bond pad, VSS
-# drop scaled to 30 mV at its worst (its log too), the same without the log, VDD power doubled in the log; and the
+# drop scaled to 30 mV at its worst (its log too), the same without the log, VDD power doubled in the log, the
+# first VDD source given half of the rail's current (the rows across its edge scaled to half of the sources'
+# current and those across the other sources' edges to the other half, so that the sum still holds); and the
 # sign-off folder itself given as the run at 1.25 times the power
 IR_BAD = $(MEASURE_DIR)/bad/ir
 BAD_RECORD = $(PYTHON) scripts/ir_record.py --def $(IR_DEF)
@@ -105,7 +112,7 @@ FIRST_SOURCE = \[list \"TopMetal2\" \[list [^]]*\]\]
 IR_FILES = VDD.voltage.csv VDD.current.csv VDD.log VDD.tcl VSS.voltage.csv VSS.current.csv VSS.log VSS.tcl
 ir-record-fails: $(IR_DEF)
 	rm -rf $(IR_BAD)
-	for case in feed drop drop_log power; do \
+	for case in feed drop drop_log power share; do \
 	  mkdir -p $(IR_BAD)/$$case; \
 	  for file in $(IR_FILES); do ln -s $(abspath $(IR_DIR))/$$file $(IR_BAD)/$$case/; done; \
 	done
@@ -127,13 +134,50 @@ ir-record-fails: $(IR_DEF)
 	  sed "s/^Worstcase IR drop: .*/Worstcase IR drop: $$worst V/" $(IR_DIR)/VSS.log > $(IR_BAD)/drop/VSS.log
 	rm $(IR_BAD)/power/VDD.log
 	awk '/^Total power/ { $$4 = sprintf("%.2e", $$4 * 2) } 1' $(IR_DIR)/VDD.log > $(IR_BAD)/power/VDD.log
+	rm $(IR_BAD)/share/VDD.current.csv
+	boxes=$$(sed -n 's/^set ::so::sources //p' $(IR_DIR)/VDD.tcl | grep -o '"-\?[0-9][0-9]*"' | tr -d '"' | tr '\n' ' '); \
+	  test -n "$$boxes" || exit 1; \
+	  awk -F, -v OFS=, -v boxes="$$boxes" ' \
+	    function inside(k, x, y) { \
+	      return x >= b[4 * k + 1] / 1000 - 0.001 && x <= b[4 * k + 3] / 1000 + 0.001 && \
+	        y >= b[4 * k + 2] / 1000 - 0.001 && y <= b[4 * k + 4] / 1000 + 0.001 } \
+	    function source(  k) { \
+	      for (k = 0; k < count; k++) if (inside(k, $$2, $$3) != inside(k, $$5, $$6)) return k; \
+	      return -1 } \
+	    BEGIN { count = split(boxes, b, " ") / 4 } \
+	    NR == FNR { if (FNR > 1 && (k = source()) >= 0) sum[k == 0] += $$7 < 0 ? -$$7 : $$7; next } \
+	    FNR > 1 && (k = source()) >= 0 { $$7 = sprintf("%.4e", $$7 * (sum[0] + sum[1]) / 2 / sum[k == 0]) } \
+	    { print } \
+	    END { exit !(sum[0] > 0 && sum[1] > 0) }' \
+	    $(IR_DIR)/VDD.current.csv $(IR_DIR)/VDD.current.csv > $(IR_BAD)/share/VDD.current.csv
 	$(call expect_failure,$(BAD_RECORD) --ir $(IR_BAD)/feed,$(IR_BAD)/feed.log,FAIL VDD: 6 sources on 5)
 	$(call expect_failure,$(BAD_RECORD) --ir $(IR_BAD)/drop,$(IR_BAD)/drop.log,FAIL VSS: .* is over 24.0 mV)
 	grep -q 'keeps less than 25%' $(IR_BAD)/drop.log
 	$(call expect_failure,$(BAD_RECORD) --ir $(IR_BAD)/drop_log,$(IR_BAD)/drop_log.log,FAIL VSS: the node voltages give)
 	$(call expect_failure,$(BAD_RECORD) --ir $(IR_BAD)/power,$(IR_BAD)/power.log,FAIL VDD: the sources carry)
+	$(call expect_failure,$(BAD_RECORD) --ir $(IR_BAD)/share,$(IR_BAD)/share.log,FAIL VDD: .* carries 50.0% of the rail)
 	$(call expect_failure,$(BAD_RECORD) --ir $(IR_DIR) --solved $(IR_DIR),$(IR_BAD)/solved.log,FAIL VDD: the solver gives)
 	grep -q 'other sources than the sign-off run' $(IR_BAD)/solved.log
+
+# Copies of the sign-off IR folder with a bad VDD.current.csv: one TopMetal2 row at 100 A, which no
+# TopMetal2 shape can carry; one Metal1 row moved off the die, where no shape holds it; and the file
+# cut off in the middle of a row. Only VDD is checked, to save time.
+EM_BAD = $(MEASURE_DIR)/bad/em
+BAD_EM = $(PYTHON) scripts/measure_em.py --def $(IR_DEF) --nets VDD
+em-check-fails: $(IR_DEF)
+	rm -rf $(EM_BAD)
+	for case in over unassigned cut; do mkdir -p $(EM_BAD)/$$case; ln -s $(abspath $(IR_DIR))/VDD.log $(EM_BAD)/$$case/; done
+	awk -F, -v OFS=, '!done && NR > 1 && $$1 == "TopMetal2" && $$4 == "TopMetal2" { $$7 = "1.000e+02"; done = 1 } \
+	  { print } END { exit !done }' $(IR_DIR)/VDD.current.csv > $(EM_BAD)/over/VDD.current.csv
+	awk -F, -v OFS=, '!done && NR > 1 && $$1 == "Metal1" && $$4 == "Metal1" { \
+	    $$3 = sprintf("%.4f", $$3 - 5000); $$6 = sprintf("%.4f", $$6 - 5000); done = 1 } \
+	  { print } END { exit !done }' $(IR_DIR)/VDD.current.csv > $(EM_BAD)/unassigned/VDD.current.csv
+	awk 'NR <= 1000 { print } NR == 1001 { printf "%s", substr($$0, 1, 20); exit }' $(IR_DIR)/VDD.current.csv \
+	  > $(EM_BAD)/cut/VDD.current.csv
+	$(call expect_failure,$(BAD_EM) --ir $(EM_BAD)/over,$(EM_BAD)/over.log,FAIL VDD: TopMetal2 carries)
+	grep -q '^EM FAIL' $(EM_BAD)/over.log
+	$(call expect_failure,$(BAD_EM) --ir $(EM_BAD)/unassigned,$(EM_BAD)/unassigned.log,FAIL VDD: 1 of .* rows have no width)
+	$(call expect_failure,$(BAD_EM) --ir $(EM_BAD)/cut,$(EM_BAD)/cut.log,could not read the inputs fully: .*cannot read the row)
 
 # The spi run's activity given as the virus run's, so that other runs draw more; the virus
 # report without its SRAM row, so that the parts miss the total; the virus run's activity and

@@ -18,6 +18,9 @@ SCALE = 1.25
 RECORD_LIMIT_PCT = 2.0
 MARGIN = 0.25
 FEEDS_PER_RAIL = 6
+# Every supply pad carries from half to twice the even share of its rail's current
+SHARE_LOW = 0.5 / FEEDS_PER_RAIL
+SHARE_HIGH = 2.0 / FEEDS_PER_RAIL
 CURRENT_TOLERANCE = 0.02
 SOLVER_TOLERANCE = 0.01
 BESIDE_UM = 60.0
@@ -43,7 +46,7 @@ class Record:
         for row in plain:
             print("  " + "  ".join(str(item).rjust(width) if index else str(item).ljust(width)
                                    for index, (item, width) in enumerate(zip(row, widths))))
-        self.rst += [f".. {title}", "", ".. list-table::", "   :header-rows: 1", ""]
+        self.rst += [f".. list-table:: {title}", "   :header-rows: 1", ""]
         for row in [headings] + rows:
             for index, item in enumerate(row):
                 self.rst.append(f"   {'* -' if index == 0 else '  -'} {item}")
@@ -255,18 +258,28 @@ def main():
             continue
         currents = source_currents(current_path, [box for _, box in sources])
         rail_ma = rail["log"]["power_w"] / SUPPLY_V * 1e3
+        total = sum(currents)
         rows = []
         fed = set()
+        outside = []
         for (layer, box), current in zip(sources, currents):
             pad = bonds.get(tuple(round(v, 3) for v in box))
             fed.add(pad)
+            share = current / total if total else 0.0
+            inside_band = SHARE_LOW <= share <= SHARE_HIGH
+            if not inside_band:
+                outside.append(f"{net}: {pad or f'the source at ({box[0]:.0f}, {box[1]:.0f})'} carries {share:.1%} "
+                               f"of the rail, outside {SHARE_LOW:.1%} to {SHARE_HIGH:.1%}")
             rows.append([pad or "none", SUPPLY_PAD_MASTERS[net.upper()] if pad else "",
                          side_of(box, layout["die"]), f"{layer} ({box[0]:.0f}, {box[1]:.0f}) to "
                          f"({box[2]:.0f}, {box[3]:.0f})", f"{current * 1e3:.1f}",
-                         f"{100 * current / sum(currents):.1f}%" if sum(currents) else "none"])
-        record.table(f"Feed points of {net}", ["Pad", "Cell", "Side", "Source (um)", "Current (mA)", "Share"], rows)
+                         f"{share:.1%}" if total else "none", "pass" if inside_band else "FAIL"])
+        record.table(f"Feed points of {net}, each within {SHARE_LOW:.1%} to {SHARE_HIGH:.1%} of the rail",
+                     ["Pad", "Cell", "Side", "Source (um)", "Current (mA)", "Share", "Verdict"], rows)
         print(f"  sum {sum(currents) * 1e3:.2f} mA, rail {rail_ma:.2f} mA ({rail['log']['power_w'] * 1e3:.1f} mW "
               f"at {SUPPLY_V:g} V)")
+        for message in outside:
+            record.fail(message)
         if None in fed or len(sources) != FEEDS_PER_RAIL or len(fed) != len(sources) or len(pads) != FEEDS_PER_RAIL:
             record.fail(f"{net}: {len(sources)} sources on {len(fed - {None})} of the rail's {len(pads)} supply pads, "
                         f"expected exactly {FEEDS_PER_RAIL} pads")
@@ -352,8 +365,12 @@ def main():
                   f"(level {tree[name]})")
 
     if args.rst:
+        title = "IR drop record"
+        head = [title, "=" * len(title), "",
+                f"Written by ``make ir-record`` from the IR folder ``{args.ir}`` and the layout ``{args.def_file}``.",
+                ""]
         with open(args.rst, "w") as out:
-            out.write("\n".join(record.rst))
+            out.write("\n".join(head + record.rst))
         print(f"\ntables: {args.rst}")
     print("FAILED" if record.failures else "PASSED")
     return 1 if record.failures else 0
