@@ -285,3 +285,5 @@ signoff:
 -include tools/sim.mk
 -include flow/measure.mk
 -include flow/views.mk
+-include flow/bonding.mk
+-include flow/port_timing.mk

@@ -48,6 +48,45 @@ if { $loaded != [dict size $watts] } {
 
 # The net's ports sit on the bond pads of its supply pads and are the only sources.
 set net [$block findNet $env(NET)]
+
+# Supply pad left unbonded: its port pins go, so the rest of the net's pads feed the grid
+if { [info exists env(OPEN_PAD)] && $env(OPEN_PAD) ne "" } {
+  set bond [$block findInst IO_BOND_$env(OPEN_PAD)]
+  if { $bond eq "NULL" } {
+    utl::error FLW 211 "No bond pad IO_BOND_$env(OPEN_PAD) in the layout."
+  }
+  set bond_net [[$bond findITerm pad] getNet]
+  if { $bond_net eq "NULL" || [$bond_net getName] ne $env(NET) } {
+    utl::error FLW 212 "$env(OPEN_PAD) is not a supply pad of $env(NET)."
+  }
+  set outline [$bond getBBox]
+  set opened 0
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      set on_pad 0
+      foreach box [$pin getBoxes] {
+        if { [$box xMin] >= [$outline xMin] && [$box yMin] >= [$outline yMin]
+             && [$box xMax] <= [$outline xMax] && [$box yMax] <= [$outline yMax] } {
+          puts "IR-OPEN $env(OPEN_PAD) [[$box getTechLayer] getName] [ord::dbu_to_microns [$box xMin]]\
+            [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+          incr on_pad
+        }
+      }
+      # A pin is removed whole, so one that reaches off the bond pad would take other sources with it.
+      if { $on_pad && $on_pad != [llength [$pin getBoxes]] } {
+        utl::error FLW 213 "A port pin of $env(NET) lies partly on IO_BOND_$env(OPEN_PAD)."
+      }
+      if { $on_pad } {
+        odb::dbBPin_destroy $pin
+        incr opened $on_pad
+      }
+    }
+  }
+  if { $opened == 0 } {
+    utl::error FLW 214 "No port of $env(NET) lies on IO_BOND_$env(OPEN_PAD)."
+  }
+}
+
 foreach port [$net getBTerms] {
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
