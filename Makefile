@@ -10,7 +10,7 @@ PYTHON ?= python3
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds clock-report clock-report-fails layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
+.PHONY: all synth floorplan place cts route gds eco clock-report clock-report-fails layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -214,6 +214,23 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash $(FLOW_DIR)/routed.def
 	  -rd output=$(SEAL_RING)
 	$(LAYOUT_ORFS) SEAL_GDS=$(SEAL_RING) do-gds
 	klayout -zz -r flow/fill.py -rd input=$(RESULTS)/6_1_merged.gds -rd output=$@
+
+# Release 1.2: the supply feed ECO on release 1.1's routed database, then the
+# GDS with pads, bond pads, seal ring and fill as above
+ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/partridge/eco
+ECO_INPUTS := $(STAMPS)/gds.hash eco/supply_feed.tcl
+$(eval $(call inputs_hash,eco,$(ECO_INPUTS)))
+
+eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash $(RESULTS)/6_final.gds
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(FLOW_DIR)/logs/ihp-sg13g2/partridge/eco
+	START_ODB=$(RESULTS)/6_final.odb ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_DEF=$(ECO_RESULTS)/6_final.def \
+	  $(PNR_SCRIPT) eco/supply_feed.tcl > $(ECO_RESULTS)/supply_feed.log 2>&1 || { tail -n 20 $(ECO_RESULTS)/supply_feed.log; exit 1; }
+	grep '^FEED' $(ECO_RESULTS)/supply_feed.log
+	cp $(RESULTS)/6_final.sdc $(RESULTS)/6_final.v $(ECO_RESULTS)/
+	$(LAYOUT_ORFS) FLOW_VARIANT=eco SEAL_GDS=$(SEAL_RING) do-gds
+	klayout -zz -r flow/fill.py -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$@
 
 # Reports on the placed design
 timing: $(FLOW_DIR)/placed_timing.rpt
