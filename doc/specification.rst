@@ -780,6 +780,23 @@ check's ``top_layer`` item as the only open item, the tool row of
 ``signoff/pending``. The README gives its figures against these targets,
 and ``runs/release_run.rst`` the run itself.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is an ECO on release 1.1's routed database that changes the supply
+feed in metal only (Power, Supply feed), as a block owner does once the base
+layers are fixed. Release 1.1's RTL, constraints and layout scripts stay as
+they are, so ``make gds`` still rebuilds its routed database, and ``make eco``
+applies ``eco/supply_feed.tcl`` to that database and streams release 1.2's
+GDS with the same pads, seal ring and fill. Release 1.2 has its own sign-off
+configuration, ``signoff/partridge_eco.toml``, with the same limits and a
+``[frozen]`` table that holds it to release 1.1's cells, places, nets, clock
+tree, pins and outline, and to its wires, vias and fill on every layer up to
+TopVia1. Every target of release 1.1 holds for release 1.2 too. The targets of
+the supply feed are the project's own checks in ``make signoff``, because
+the sign-off command gives the drop but not the shares or the current
+density.
+
 Pads
 ~~~~
 
@@ -860,6 +877,97 @@ corner, extracted parasitics) has targets of its own. The ``spi`` workload,
 in which the core waits and only register traffic runs, must draw 40.0 mW or
 less (release 1.0: 69.48 mW), the ``reference`` workload 80.0 mW or less
 (97.06 mW), and the virus must stay the highest of all workloads.
+
+Supply feed
+^^^^^^^^^^^
+
+Each rail is fed from its six pads as evenly as the pad places allow. Every
+supply pad must carry between half and twice the even share of its rail, so
+8.3% to 33.3% of the rail's current under the virus at the typical corner, as
+the sign-off command's drop solution gives it. At 1.25 times the virus power
+the worst drop of each rail must stay at or below release 1.1's (7.93 mV on
+``VDD``, 5.93 mV on ``VSS``), and no wire or via of ``VDD`` or ``VSS`` may
+carry more than half of the kit's maximum DC current (SG13G2 Process
+Specification, Maximum Current Densities, rated for 11 years at 105 C). The
+half allows for the slow corner's 125 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit's maximum
+     - Limit here
+   * - Metal1
+     - 1 mA/um, 0.36 mA for lines up to 0.36 um wide
+     - half
+   * - Metal2 to Metal5
+     - 2 mA/um, 0.6 mA for lines of 0.2 to 0.3 um
+     - half
+   * - TopMetal1, TopMetal2
+     - 15 and 16 mA/um
+     - half
+   * - Contact, Via1 to Via4
+     - 0.3 and 0.4 mA a cut
+     - half
+   * - TopVia1, TopVia2
+     - 1.4 and 10 mA a cut
+     - half
+
+In release 1.1 the shares ran from 0.9% to 49.6%. The pad ring carries the
+core supply in busses of its own (TopMetal1, Metal5 and Metal4, 18 um wide,
+in every pad and filler), and the pdn generator joined those busses to the
+core ring only on the west and east sides, every 97 to 110 um. On the north
+and south sides nothing joined them: the current of the eight north and
+south pads ran along the busses and round the corner cells to the west and
+east joints. Inside the ring, 11 of the 16 ``VSS`` TopMetal2 straps and all
+16 ``VDD`` straps stop at the last upright TopMetal1 strap on one side or
+both, short of the ring's upright side (40 ends in all). The west pads stand in the middle of
+their side and reach most of the load directly, and the two pads on either
+side of the south-east corner (``u_pad_vss_2`` and ``u_pad_vss_3``) compete
+for the same corner.
+
+Release 1.2 changes only ``VDD`` and ``VSS`` on TopMetal1, TopVia2 and
+TopMetal2, as an ECO on release 1.1's routed database
+(``eco/supply_feed.tcl``):
+
+- On the north and south sides, ``VDD`` straps 30 um wide on TopMetal2 run
+  from the pad ring's ``VDD`` bus, over the ``VSS`` bus, into the outer
+  (``VDD``) ring. Two stand on each ``VDD`` pad's own TopMetal2 pin, which the
+  pad already joins to its bus, so they need no via. The others stand in the
+  gaps between the upright TopMetal1 strap pairs and reach the bus with a
+  TopVia2 array. This gives the north and south ``VDD`` pads a path into the
+  ring of about 55 um instead of the way round the corners.
+- In the same gaps, ``VSS`` straps 30 um wide on TopMetal1 run from the
+  ``VSS`` bus under the ``VDD`` ring into the inner (``VSS``) ring, joined by a
+  TopVia2 array.
+- The ``VSS`` pad connections within 250 um of ``u_pad_vss_3`` are taken out,
+  so that its current joins the ring further north along the bus and leaves
+  the south-east corner to ``u_pad_vss_2`` as well.
+- Core TopMetal2 straps that stop short of the ring are carried on to the
+  ring's upright side of their own net, with a TopVia2 array, which lets the
+  west and east pads reach the straps they had no joint to.
+
+The changes keep clear of everything else by construction:
+
+- Signal routes end at Metal5, and the ECO adds no TopVia1, so no new via
+  stack reaches a routed signal. New TopMetal1 and TopMetal2 pass over
+  signal wires on Metal5 and below, which the extraction of the changed
+  layout times.
+- The SRAMs' own grids are Metal4 pins and Metal5 straps joined to TopMetal1
+  by TopVia1, none of which changes.
+- A new TopMetal2 shape is drawn only where no TopMetal2 of the other net
+  lies within 5 um, the wide-line spacing of rule TM2.bR, and a strap
+  extension with such a neighbour is left out. The TopMetal1 straps keep
+  6 um from the upright straps. No strap is wider than 30 um, the widest
+  metal without slits (layout rules, Metal Slits, Slt.c), and none overlaps
+  a pad's TopVia2 (only ``sg13g2_IOPadVdd`` has them at its bus).
+- Fill on TopMetal2 within 4.9 um of a strap extension is removed, and no
+  other fill changes. TopMetal1 and TopMetal2 density rises with the new
+  metal, and the DRC deck's density rules are run on the result.
+
+The ECO is judged by the project's own drop solve on the changed layout
+(``flow/ir_solve.tcl``, the sign-off loads at 1.25 times): the shares, the
+worst drops and the pad-open drops below, then by the sign-off command.
 
 The virus power is that of the bench run ``test=virus``, whose case keeps
 both FIFOs near full while every bank takes a vote each cycle with alternating
