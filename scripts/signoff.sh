@@ -3,10 +3,12 @@
 set -u
 cd "$(dirname "$0")/.."
 out=build/signoff/partridge
+eco_out=build/signoff/partridge_eco
 log_dir=build/signoff/logs
-final=build/flow/results/ihp-sg13g2/partridge/base
+base=build/flow/results/ihp-sg13g2/partridge/base
+final=build/flow/results/ihp-sg13g2/partridge/eco
 netlist=build/sim/final.v
-jobs=${SIGNOFF_JOBS:-8}
+jobs=${SIGNOFF_JOBS:-6}
 mkdir -p "$log_dir"
 passed=0
 failed=0
@@ -29,18 +31,29 @@ step() {
     fi
 }
 
-# Layout
+# Layout: release 1.1's routed database from the sources, then release 1.2's ECO on it
 step layout make gds
+step eco make eco
 step netlist make "$netlist"
 
-# Sign-off command, which passes only with its PASS verdict (OPEN also exits 0)
-step command bash -c "signoff run signoff/partridge.toml -j $jobs --out $out ${SIGNOFF_ARGS:-} | tee $log_dir/command.out; \
-    grep -q '^SIGNOFF PASS' $log_dir/command.out"
+# Sign-off command on both releases side by side. Each step passes only with
+# the PASS verdict (OPEN also exits 0).
+command() {
+    signoff run "$1" -j "$jobs" --out "$2" ${SIGNOFF_ARGS:-} > "$3" 2>&1
+    grep -q '^SIGNOFF PASS' "$3"
+}
+command signoff/partridge.toml "$out" "$log_dir/command.out" &
+base_command=$!
+command signoff/partridge_eco.toml "$eco_out" "$log_dir/command_eco.out" &
+eco_command=$!
+step command wait $base_command
+step command-eco wait $eco_command
+grep -h '^SIGNOFF' "$log_dir/command.out" "$log_dir/command_eco.out"
 
-# Hand-off views, read back against the sign-off figures
-step views make views
+# Hand-off views of release 1.2, read back against its sign-off figures
+step views make views VIEWS_RESULTS=$final VIEWS_SIGNOFF=$eco_out
 
-# Own checks on the RTL, the final layout and netlist
+# Own checks on the RTL, release 1.2's layout and the netlist
 step port-compare make port-compare
 step clock-report make clock-report
 step utilization make utilization UTILIZATION_DEF=$final/6_final.def
@@ -49,19 +62,25 @@ step topmetal-spacing make topmetal-spacing TOPMETAL_LAYOUT=$final/6_final.gds
 step scan-sim make scan-sim NETLIST_SIM=$netlist
 step bist-sim make bist-sim NETLIST_SIM=$netlist
 step xsim make xsim NETLIST_SIM=$netlist
-step power-table make power-table POWER_NETLIST=$netlist POWER_SPEF=$out/parasitics/typ_1p20V_25C.spef
-step ir-maps make ir-maps IR_DIR=$out/ir
-step ir-record make ir-record IR_DIR=$out/ir IR_DEF=$final/6_final.def
+step power-table make power-table POWER_NETLIST=$netlist POWER_SPEF=$eco_out/parasitics/typ_1p20V_25C.spef
+step ir-maps make ir-maps IR_DIR=$eco_out/ir IR_DEF=$final/6_final.def
+step ir-record make ir-record IR_DIR=$eco_out/ir IR_DEF=$final/6_final.def
+step em-check make em-check IR_DIR=$eco_out/ir IR_DEF=$final/6_final.def
+step pad-open make pad-open IR_DIR=$eco_out/ir IR_DEF=$final/6_final.def PAD_OPEN_BONDED=build/measure/ir_scaled
+step port-delays make port-delays PORT_DEF=$final/6_final.def PORT_SPEF_DIR=$eco_out/parasitics
 step gate-picture make gate-picture GATES_DEF=$final/6_final.def GATES_NETLIST=$netlist
 
 # Each own check once on a bad input
 step clock-report-fails make clock-report-fails
 step floorplan-fails make check-fails
 step sim-fails make sim-fails NETLIST_SIM=$netlist
-step measure-fails make measure-fails POWER_NETLIST=$netlist
-step views-fails make views-fails
+step measure-fails make measure-fails POWER_NETLIST=$netlist IR_DIR=$eco_out/ir IR_DEF=$final/6_final.def \
+    UTILIZATION_DEF=$final/6_final.def
+step pad-open-fails make pad-open-fails IR_DIR=$eco_out/ir IR_DEF=$final/6_final.def PAD_OPEN_BONDED=build/measure/ir_scaled
+step port-delays-fails make port-delays-fails PORT_DEF=$final/6_final.def PORT_SPEF_DIR=$eco_out/parasitics
+step views-fails make views-fails VIEWS_RESULTS=$final VIEWS_SIGNOFF=$eco_out
 step port-compare-fails make port-compare-fails
 
-grep -h '^SIGNOFF' $log_dir/command.out 2>/dev/null
+grep -h '^SIGNOFF' $log_dir/command.out $log_dir/command_eco.out 2>/dev/null
 echo "signoff: $passed passed, $failed failed${missed[*]:+ (${missed[*]})}"
 [ "$failed" -eq 0 ]
