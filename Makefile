@@ -10,7 +10,7 @@ PYTHON ?= python3
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds eco clock-report clock-report-fails layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
+.PHONY: all synth floorplan place cts route gds eco supply-picture clock-report clock-report-fails layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -248,6 +248,12 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def
 routed-picture: $(FLOW_DIR)/routed.png
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/routed.def
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# Supply metal on TopMetal1 and TopMetal2 that the ECO adds and removes
+supply-picture: $(FLOW_DIR)/supply.png
+$(FLOW_DIR)/supply.png: $(ECO_RESULTS)/6_final.gds scripts/supply_picture.py
+	$(PYTHON) scripts/supply_picture.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --svg $(FLOW_DIR)/supply.svg
+	convert $(FLOW_DIR)/supply.svg -depth 8 $@
 
 check: $(FLOW_DIR)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk
