@@ -36,27 +36,18 @@ set strap_margin [um 6.0]
 set wide_spacing [um 5.0]
 set fill_spacing [um 4.9]
 
-# Grid as routed: rings, upright TopMetal1 straps, TopMetal2 of each net
+# Grid as routed: rings and upright TopMetal1 straps
 set ring_topmetal2 [dict create]
 set ring_topmetal1 [dict create]
 set uprights {}
-set topmetal2_boxes [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach sbox [$swire getWires] {
       if { [$sbox isVia] } {
-        foreach via_box [$sbox getViaBoxes] {
-          if { [$via_box getTechLayer] eq $topmetal2 } {
-            dict lappend topmetal2_boxes $net [box_list $via_box]
-          }
-        }
         continue
       }
       set layer [$sbox getTechLayer]
       set ring [expr { [$sbox getWireShapeType] eq "RING" }]
-      if { $layer eq $topmetal2 } {
-        dict lappend topmetal2_boxes $net [box_list $sbox]
-      }
       if { $ring && $layer eq $topmetal2 } {
         set side [expr { [$sbox yMin] > $die_middle_y ? "north" : "south" }]
         dict set ring_topmetal2 $net $side [box_list $sbox]
@@ -174,19 +165,57 @@ set wires [dict create]
 foreach net {VDD VSS} {
   dict set wires $net [odb::dbSWire_create [$block findNet $net] ROUTED]
 }
+set added [dict create TopMetal1 {} TopMetal2 {}]
 proc add_box {net layer box} {
-  global wires topmetal2_boxes topmetal2
+  global wires topmetal2_boxes topmetal2 added
   odb::dbSBox_create [dict get $wires $net] $layer {*}$box STRIPE
   if { $layer eq $topmetal2 } {
     dict lappend topmetal2_boxes $net $box
   }
+  dict lappend added [$layer getName] $box
 }
+
+# An array goes only where no cut of another array lies within the cut
+# spacing, since two arrays on different grids would merge their cuts.
+set cut_spacing [um 1.06]
 proc add_via {net box} {
-  global wires
+  global wires cuts cut_spacing
+  if { [near $box $cuts $cut_spacing] } {
+    return 0
+  }
   lassign $box x0 y0 x1 y1
   set via [topvia2 [expr { $x1 - $x0 }] [expr { $y1 - $y0 }]]
   odb::dbSBox_create [dict get $wires $net] $via [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }] STRIPE
+  lappend cuts $box
+  return 1
 }
+
+# TopMetal2 of each net and every TopVia2 cut, as drawn so far
+proc top_shapes {} {
+  global block topmetal2 topvia2 topmetal2_boxes cuts
+  set topmetal2_boxes [dict create VDD {} VSS {}]
+  set cuts {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if { ![$sbox isVia] } {
+          if { [$sbox getTechLayer] eq $topmetal2 } {
+            dict lappend topmetal2_boxes $net [box_list $sbox]
+          }
+          continue
+        }
+        foreach via_box [$sbox getViaBoxes] {
+          if { [$via_box getTechLayer] eq $topmetal2 } {
+            dict lappend topmetal2_boxes $net [box_list $via_box]
+          } elseif { [$via_box getTechLayer] eq $topvia2 } {
+            lappend cuts [box_list $via_box]
+          }
+        }
+      }
+    }
+  }
+}
+top_shapes
 
 # North and south pad connections
 # The pdn generator joined the pad ring to the core ring only on the west and
@@ -256,7 +285,7 @@ set pad [$block findInst u_pad_vss_3]
 set pad_box [$pad getBBox]
 set pad_middle [expr { ([$pad_box yMin] + [$pad_box yMax]) / 2 }]
 lassign [dict get $ring_topmetal1 VSS east] ring_left - - -
-set removed 0
+set removed {}
 foreach swire [[$block findNet VSS] getSWires] {
   foreach sbox [$swire getWires] {
     if { [$sbox isVia] || [$sbox getTechLayer] ne $topmetal2 || [$sbox xMin] != $ring_left
@@ -265,19 +294,37 @@ foreach swire [[$block findNet VSS] getSWires] {
     }
     set middle [expr { ([$sbox yMin] + [$sbox yMax]) / 2 }]
     if { abs($middle - $pad_middle) <= [um 250] } {
+      lappend removed [box_list $sbox]
       odb::dbSBox_destroy $sbox
-      incr removed
     }
   }
 }
-puts "FEED $removed VSS pad connections removed beside u_pad_vss_3"
+set removed_vias 0
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach sbox [$swire getWires] {
+    if { ![$sbox isVia] } {
+      continue
+    }
+    set middle [$sbox getViaXY]
+    set via [$sbox getBlockVia]
+    if { $via ne "NULL" && [$via getTopLayer] eq $topmetal2 && [near [list {*}$middle {*}$middle] $removed 0] } {
+      odb::dbSBox_destroy $sbox
+      incr removed_vias
+    }
+  }
+}
+top_shapes
+puts "FEED [llength $removed] VSS pad connections and their $removed_vias TopVia2 arrays removed beside u_pad_vss_3"
 
 # Core TopMetal2 straps carried on to the ring
 # The pdn generator stopped many TopMetal2 straps at the last upright strap.
 # Each is carried on to the ring's upright side of its own net unless a shape
 # of the other net lies within the wide-line spacing, and fill gives way.
+set same_spacing [um 2.0]
 set extensions {}
 set skipped 0
+set bridged 0
+set joined 0
 foreach net {VDD VSS} {
   set other [expr { $net eq "VDD" ? "VSS" : "VDD" }]
   set stripes {}
@@ -304,25 +351,61 @@ foreach net {VDD VSS} {
         incr skipped
         continue
       }
+      # A same-net shape less than the 2 um spacing away is joined to it,
+      # so that no notch is left between them.
+      set bridges {}
+      lassign $box b0 c0 b1 c1
+      foreach same [dict get $topmetal2_boxes $net] {
+        lassign $same a0 d0 a1 d1
+        if { ![near $box [list $same] $same_spacing] || [near $box [list $same] 1] } {
+          continue
+        }
+        if { $a0 < $b1 && $a1 > $b0 } {
+          set low [expr { $d1 <= $c0 ? $d1 : $c1 }]
+          set high [expr { $d1 <= $c0 ? $c0 : $d0 }]
+          lappend bridges [list [expr { max($a0, $b0) }] $low [expr { min($a1, $b1) }] $high]
+        } elseif { $d0 < $c1 && $d1 > $c0 } {
+          set low [expr { $a1 <= $b0 ? $a1 : $b1 }]
+          set high [expr { $a1 <= $b0 ? $b0 : $a0 }]
+          lappend bridges [list $low [expr { max($d0, $c0) }] $high [expr { min($d1, $c1) }]]
+        } else {
+          set bridges {}
+          lappend bridges corner
+          break
+        }
+      }
+      if { "corner" in $bridges } {
+        incr skipped
+        continue
+      }
       lappend extensions $box
       add_box $net $topmetal2 $box
-      add_via $net [list $ring_left $y0 $ring_right $y1]
+      foreach bridge $bridges {
+        add_box $net $topmetal2 $bridge
+        incr bridged
+      }
+      incr joined [add_via $net [list $ring_left $y0 $ring_right $y1]]
     }
   }
 }
+puts "FEED [llength $extensions] TopMetal2 straps carried to the ring, $joined with a TopVia2 array of their own,\
+  $bridged gaps to the same net closed, $skipped left short beside the other net"
+
+# Fill on TopMetal1 and TopMetal2 gives way to the new metal by its spacing to
+# other shapes (TM1Fil.d, TM2Fil.d).
 set fills 0
 foreach fill [$block getFills] {
-  if { [$fill getTechLayer] ne $topmetal2 } {
+  set layer [[$fill getTechLayer] getName]
+  if { ![dict exists $added $layer] } {
     continue
   }
   set rect [$fill getRect]
-  if { [near [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] $extensions $fill_spacing] } {
+  if { [near [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] [dict get $added $layer] $fill_spacing] } {
     odb::dbFill_destroy $fill
     incr fills
   }
 }
-puts "FEED [llength $extensions] TopMetal2 straps carried to the ring, $skipped left short beside the other net,\
-  $fills fill shapes removed"
+puts "FEED $fills fill shapes removed"
 
 write_db $::env(ECO_ODB)
 write_def $::env(ECO_DEF)
