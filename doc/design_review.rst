@@ -345,6 +345,128 @@ passed, kept with the condition they rely on.
      - Measured on the final netlist with extracted parasitics.
      - ``make power-table``
 
+Supply feed review
+------------------
+
+The supply feed plan of release 1.2 (Specification, Power, Supply feed) was
+reviewed from the specification alone and apart from its writing, with the
+layout as measured, and P1 to P12 are its findings. P1 to P3 were
+design-rule faults of the first ECO layout, which the plan and the script
+then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - At 17 of the ring joints of the carried-on TopMetal2 straps, a new 4 x
+       5 TopVia2 array lay over the pdn generator's array of the same net on
+       another cut grid (three of them left behind by the removed pad
+       connections): 195 TV2.b markers and 220 merged cuts that are not 0.9
+       um squares, e.g. cuts 0.56 um apart at (2323.69, 1109.51).
+     - serious
+     - A new array goes only where no cut lies within 1.06 um; the extension
+       then uses the existing array. The removed pad connections take their
+       arrays with them.
+     - sign-off ``drc`` on release 1.2's GDS (TV2.a, TV2.b); the review's own
+       TV2.b count on the fixed layout: 0
+   * - P2
+     - Four strap extensions stopped 0.46 to 1.46 um short of a pad
+       connection of their own net (VDD at y 1405.54 against the stripe at
+       1397 to 1405), a TM2.b notch under 2.0 um.
+     - serious
+     - A gap of less than 2 um to the same net is closed with metal.
+     - sign-off ``drc`` (TM2.b); ``make topmetal-spacing`` covers TM2.bR only
+   * - P3
+     - The 16 south ``VSS`` TopMetal1 straps end at y 349.04 and TopMetal1
+       fill started at 351.54 above them: 82 TM1Fil.c markers (3.0 um). The
+       plan moved only TopMetal2 fill.
+     - serious
+     - Fill on TopMetal1 and TopMetal2 within 4.9 um of any new metal is
+       removed.
+     - sign-off ``drc`` (TM1Fil.c, TM2Fil.c)
+   * - P4
+     - The plan named the pad-open drops as a figure to judge the ECO by, but
+       gave no limit.
+     - moderate
+     - They are reported for the package's bonding and have no target; the
+       specification says so. Worst with one pad open at 1.25 times the virus
+       power: 5.05 mV on ``VDD`` (``u_pad_vdd_3``), 4.99 mV on ``VSS``
+       (``u_pad_vss_0``), against 10.1 and 10.4 mV in release 1.1.
+     - ``make pad-open``; integration notes
+   * - P5
+     - ``u_pad_vdd_2`` carries 8.9% of ``VDD``, 0.6 points above the band,
+       and the band holds only under the virus load; a load shifted north or
+       west could take it out.
+     - minor (holds)
+     - None in metal above TopMetal1 short of straps into the core on
+       TopMetal1. The margin is stated in the IR record.
+     - ``make ir-record`` (band per pad)
+   * - P6
+     - The new TopMetal1 and TopMetal2 pass over signal wires: 17 pad-to-core
+       nets run under the north and south ``VSS`` straps for up to 60 um on
+       Metal5 (``spi_miso``, ``seed_data[3]``), ``hit_busy``'s net 29 um on
+       Metal4, and core Metal5 for up to 148 um under the TopMetal2
+       extensions. About 3 fF at most on a net, 1 fF on ``hit_busy`` against
+       its +0.441 ns.
+     - holds
+     - Timed with parasitics extracted from the changed layout.
+     - sign-off ``slack`` and ``parasitics`` on release 1.2
+       (``signoff/partridge_eco.toml``); ``make port-delays``
+   * - P7
+     - A new TopMetal2 shape beside one of the other net: the closest
+       approach is exactly 5.000 um (each north and south ``VDD`` strap to
+       the inner ``VSS`` ring over a 30 um run), and straps are exactly 30 um
+       wide against Slt.c.
+     - holds, no margin
+     - TM2.bR flags under 5 um over more than 50 um only; the straps are
+       drawn at 30 um and the ring gap is the pdn generator's 5 um.
+     - ``make topmetal-spacing`` (TM2.bR); sign-off ``drc``
+   * - P8
+     - Density of TopMetal1 and TopMetal2 after fill: the deck checks both
+       globally (25% to 70%); 50.0% to 50.5% and 45.2% to 45.9%.
+     - holds
+     - None.
+     - sign-off ``drc`` with ``density = true``
+   * - P9
+     - A via stack landing on a routed signal: signal nets use Metal1 to
+       Metal5 only, and the ECO adds no TopVia1, so no new via reaches signal
+       metal. No ``VDD`` shape meets a ``VSS`` shape on TopMetal1, TopVia2 or
+       TopMetal2.
+     - holds
+     - None.
+     - ``make signal-layers``; sign-off ``lvs`` and ``routing``
+   * - P10
+     - Current through the ring's corners and the pad ring's corner cells: at
+       most 2.6 mA on the TopMetal1 bus (north-west, ``VDD``) and 0.5 mA on
+       Metal3 to Metal5, down from 6.4 and 1.3 mA; worst ratio to half the
+       kit's limit 0.087 on TopMetal1, 0.033 on TopVia2, 0.40 on Metal1 over
+       the whole grid.
+     - holds
+     - None.
+     - ``make em-check``
+   * - P11
+     - The worst drop beside the SRAMs and along the ``core_clk`` trunk: 4.41
+       mV ``VDD`` and 3.73 mV ``VSS`` in the channel between the FIFOs and
+       the lower banks, 3.65 mV at ``clkbuf_3_0`` on the trunk (release 1.1:
+       7.93, 5.93 and 7.28 mV).
+     - holds
+     - None.
+     - ``make ir-record`` (SRAM channels and trunk, 25% margin)
+   * - P12
+     - A supply pad left open with the pdn's pad joints gone beside
+       ``u_pad_vss_3``: the largest share left is 34.3% (``u_pad_vss_0`` with
+       ``u_pad_vss_4`` open), over the band, which applies with every pad
+       bonded.
+     - minor
+     - None; the band is a target with all pads bonded.
+     - ``make pad-open`` (currents per case)
+
 Weaknesses found since
 ----------------------
 

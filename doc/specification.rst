@@ -940,9 +940,9 @@ TopMetal2, as an ECO on release 1.1's routed database
 - In the same gaps, ``VSS`` straps 30 um wide on TopMetal1 run from the
   ``VSS`` bus under the ``VDD`` ring into the inner (``VSS``) ring, joined by a
   TopVia2 array.
-- The ``VSS`` pad connections within 250 um of ``u_pad_vss_3`` are taken out,
-  so that its current joins the ring further north along the bus and leaves
-  the south-east corner to ``u_pad_vss_2`` as well.
+- The ``VSS`` pad connections within 250 um of ``u_pad_vss_3`` are taken out
+  with their TopVia2 arrays, so that its current joins the ring further north
+  along the bus and leaves the south-east corner to ``u_pad_vss_2`` as well.
 - Core TopMetal2 straps that stop short of the ring are carried on to the
   ring's upright side of their own net, with a TopVia2 array, which lets the
   west and east pads reach the straps they had no joint to.
@@ -957,17 +957,27 @@ The changes keep clear of everything else by construction:
   by TopVia1, none of which changes.
 - A new TopMetal2 shape is drawn only where no TopMetal2 of the other net
   lies within 5 um, the wide-line spacing of rule TM2.bR, and a strap
-  extension with such a neighbour is left out. The TopMetal1 straps keep
-  6 um from the upright straps. No strap is wider than 30 um, the widest
-  metal without slits (layout rules, Metal Slits, Slt.c), and none overlaps
-  a pad's TopVia2 (only ``sg13g2_IOPadVdd`` has them at its bus).
-- Fill on TopMetal2 within 4.9 um of a strap extension is removed, and no
-  other fill changes. TopMetal1 and TopMetal2 density rises with the new
-  metal, and the DRC deck's density rules are run on the result.
+  extension with such a neighbour is left out. A gap of less than 2 um
+  (TM2.b) to a shape of its own net is closed with metal, so no notch is
+  left. The TopMetal1 straps keep 6 um from the upright straps. No strap is
+  wider than 30 um, the widest metal without slits (layout rules, Metal
+  Slits, Slt.c).
+- A new TopVia2 array goes only where no cut of another array lies within
+  1.06 um (TV2.b), since two arrays on different grids would merge their
+  cuts. Where the pdn generator's array already joins the ring, the
+  extension uses it. No new array lies over a pad's own TopVia2 (only
+  ``sg13g2_IOPadVdd`` has them at its bus).
+- Fill on TopMetal1 and TopMetal2 within 4.9 um of new metal is removed
+  (TM1Fil.d, TM2Fil.d), and no other fill changes. Density of both layers
+  rises with the new metal, and the DRC deck's density rules are run on the
+  result.
 
 The ECO is judged by the project's own drop solve on the changed layout
-(``flow/ir_solve.tcl``, the sign-off loads at 1.25 times): the shares, the
-worst drops and the pad-open drops below, then by the sign-off command.
+(``flow/ir_solve.tcl``, the sign-off loads at 1.25 times) for the shares and
+the worst drops, then by the sign-off command and the checks of ``make
+signoff``. The worst drop with each supply pad open in turn (``make
+pad-open``) is reported for the package's bonding in the integration notes.
+It has no target.
 
 The virus power is that of the bench run ``test=virus``, whose case keeps
 both FIFOs near full while every bank takes a vote each cycle with alternating
