@@ -49,41 +49,49 @@ if { $loaded != [dict size $watts] } {
 # The net's ports sit on the bond pads of its supply pads and are the only sources.
 set net [$block findNet $env(NET)]
 
-# Supply pad left unbonded: its port pins go, so the rest of the net's pads feed the grid
-if { [info exists env(OPEN_PAD)] && $env(OPEN_PAD) ne "" } {
-  set bond [$block findInst IO_BOND_$env(OPEN_PAD)]
+# One supply pad left unbonded (OPEN_PAD), or the only one bonded (ONLY_PAD): the port pins on its
+# bond pad go, or all the others do.
+set open_pad [expr { [info exists env(OPEN_PAD)] ? $env(OPEN_PAD) : "" }]
+set only_pad [expr { [info exists env(ONLY_PAD)] ? $env(ONLY_PAD) : "" }]
+if { $open_pad ne "" && $only_pad ne "" } {
+  utl::error FLW 215 "OPEN_PAD and ONLY_PAD cannot both be set."
+}
+set pad [expr { $open_pad ne "" ? $open_pad : $only_pad }]
+if { $pad ne "" } {
+  set bond [$block findInst IO_BOND_$pad]
   if { $bond eq "NULL" } {
-    utl::error FLW 211 "No bond pad IO_BOND_$env(OPEN_PAD) in the layout."
+    utl::error FLW 211 "No bond pad IO_BOND_$pad in the layout."
   }
   set bond_net [[$bond findITerm pad] getNet]
   if { $bond_net eq "NULL" || [$bond_net getName] ne $env(NET) } {
-    utl::error FLW 212 "$env(OPEN_PAD) is not a supply pad of $env(NET)."
+    utl::error FLW 212 "$pad is not a supply pad of $env(NET)."
   }
   set outline [$bond getBBox]
-  set opened 0
+  set found 0
   foreach port [$net getBTerms] {
     foreach pin [$port getBPins] {
       set on_pad 0
       foreach box [$pin getBoxes] {
         if { [$box xMin] >= [$outline xMin] && [$box yMin] >= [$outline yMin]
              && [$box xMax] <= [$outline xMax] && [$box yMax] <= [$outline yMax] } {
-          puts "IR-OPEN $env(OPEN_PAD) [[$box getTechLayer] getName] [ord::dbu_to_microns [$box xMin]]\
-            [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+          puts "[expr { $open_pad ne "" ? "IR-OPEN" : "IR-ONLY" }] $pad [[$box getTechLayer] getName]\
+            [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]\
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
           incr on_pad
         }
       }
-      # A pin is removed whole, so one that reaches off the bond pad would take other sources with it.
+      # A pin is removed or kept whole, so one that reaches off the bond pad would mix its sources with others.
       if { $on_pad && $on_pad != [llength [$pin getBoxes]] } {
-        utl::error FLW 213 "A port pin of $env(NET) lies partly on IO_BOND_$env(OPEN_PAD)."
+        utl::error FLW 213 "A port pin of $env(NET) lies partly on IO_BOND_$pad."
       }
-      if { $on_pad } {
+      incr found $on_pad
+      if { ($open_pad ne "" && $on_pad) || ($only_pad ne "" && !$on_pad) } {
         odb::dbBPin_destroy $pin
-        incr opened $on_pad
       }
     }
   }
-  if { $opened == 0 } {
-    utl::error FLW 214 "No port of $env(NET) lies on IO_BOND_$env(OPEN_PAD)."
+  if { $found == 0 } {
+    utl::error FLW 214 "No port of $env(NET) lies on IO_BOND_$pad."
   }
 }
 
