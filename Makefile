@@ -82,7 +82,8 @@ CLOCK_CTS = ODB=$(RESULTS)/4_cts.odb PARASITICS=estimated $(CLOCK_REPORT) $(PNR_
 # The extraction rules hold one process corner and extraction reads no Liberty
 # data, so the slow func session extracts once and the other routed sessions
 # read its SPEF.
-CLOCK_ROUTED = DEF=$(FLOW_DIR)/routed.def SPEF=$(CLOCK_DIR)/clock_routed.spef SINK_LIST=$(CLOCK_DIR)/clock_sinks.txt \
+CLOCK_DEF ?= $(FLOW_DIR)/routed.def
+CLOCK_ROUTED = DEF=$(CLOCK_DEF) SPEF=$(CLOCK_DIR)/clock_routed.spef SINK_LIST=$(CLOCK_DIR)/clock_sinks.txt \
   $(CLOCK_REPORT) openroad -no_splash -threads 2 -exit flow/clock_report.tcl
 CLOCK_RUNS = func:fast func:typical shift:slow shift:fast capture:slow capture:fast bist:slow bist:fast
 clock-report: $(FLOW_DIR)/cts.def
@@ -98,7 +99,7 @@ clock-report: $(FLOW_DIR)/cts.def
 	  $(CLOCK_DIR)/clock_sinks.txt $(CLOCK_DIR)/clock_cts_sinks.txt; \
 	runs=cts:func:slow; \
 	measure cts func slow FIND_SINKS=1 SINK_LIST=$(CLOCK_DIR)/clock_cts_sinks.txt $(CLOCK_CTS) & \
-	if [ -f $(FLOW_DIR)/routed.def ]; then \
+	if [ -f $(CLOCK_DEF) ]; then \
 	  runs="$$runs routed:func:slow"; \
 	  measure routed func slow PARASITICS=extracted FIND_SINKS=1 $(CLOCK_ROUTED); \
 	  wait; count=0; \

@@ -55,7 +55,7 @@ step views make views VIEWS_RESULTS=$final VIEWS_SIGNOFF=$eco_out
 
 # Own checks on the RTL, release 1.2's layout and the netlist
 step port-compare make port-compare
-step clock-report make clock-report
+step clock-report make clock-report CLOCK_DEF=$final/6_final.def
 step utilization make utilization UTILIZATION_DEF=$final/6_final.def
 step signal-layers make signal-layers UTILIZATION_DEF=$final/6_final.def
 step topmetal-spacing make topmetal-spacing TOPMETAL_LAYOUT=$final/6_final.gds
