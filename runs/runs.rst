@@ -292,19 +292,102 @@ area without pads and SRAMs.
      - 0 markers; LVS 25 of 25; SIGNOFF OPEN (routing:top_layer, a tool row); every own check passes
      - 32,539
      - 0.861
+   * - diag-1
+     - ad302d1
+     - each supply pad alone, drop solve on release 1.1 (``make supply-diagnosis``); north and south pads 162 to 488 mOhm from bus to ring, west and east 28 to 74
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32,539
+     - 0.861
+   * - feed-1 to feed-12
+     - working copies up to 8bb283f
+     - supply feed ECO on release 1.1 and drop solve at 1.25 times the virus power; feed-12 (``make eco`` of 8bb283f): VDD 4.41 mV, VSS 3.73 mV, shares 8.9% to 28.5%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32,539
+     - 0.861
+   * - eco-1
+     - 8bb283f
+     - sign-off command on feed-12 with ``signoff/partridge_eco.toml``, groups apart (timing, layout with frozen, decks)
+     - +0.440
+     - 0
+     - +0.006
+     - 0
+     - TV2.a 220, TV2.b 195, TM1Fil.c 84, TM2.b 7 (review P1 to P3); LVS 25 of 25; frozen 19 of 19; IR 3.53 mV
+     - 32,539
+     - 0.861
+   * - feed-13
+     - 38c4c50
+     - the ECO fixed after the review; drop solve and the review's rule checks on its GDS
+     - 
+     - 
+     - 
+     - 
+     - TV2.a, TV2.b, TM1Fil.c, TM2.b, TM2.bR: 0; VDD 4.19 mV, VSS 3.74 mV, shares 9.1% to 28.5%
+     - 32,539
+     - 0.861
+   * - diag-2
+     - ad302d1
+     - each supply pad alone on feed-13 (``make supply-diagnosis``); every
+       whole path 136 to 198 mOhm, bus to ring 1 to 85 mOhm
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32,539
+     - 0.861
+   * - r11-rebuild
+     - 3ec8c53
+     - ``make gds`` in a fresh clone of release 1.1's commit: its DEF byte for
+       byte (922ac45)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32,539
+     - 0.861
+   * - release-1.2
+     - 165b91e
+     - ``make signoff`` in a fresh clone: release 1.1's layout rebuilt (DEF
+       922ac45), the ECO (DEF 2f5c9e7), both sign-off configurations, every
+       own check; the release run of release 1.2
+     - +0.440
+     - 0
+     - +0.006
+     - 0
+     - 0 markers; LVS 25 of 25; SIGNOFF OPEN for both configurations
+       (routing:top_layer, a tool row), frozen 19 of 19; drop 3.35 and 2.99 mV;
+       shares 9.1% to 28.5%; 27 of 29 steps, every own check passes
+     - 32,539
+     - 0.861
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
 ``route_timing_signoff.rst`` (route-1, route-2), ``route3_closure.rst``
 (route-3), ``signoff_run.rst`` (signoff-1), ``link_tree_closure.rst``
 (route-4 to route-6, check-4, grt-1, cts-1), ``release_run_1_0.rst``
-(pre-release, release-1.0), ``clock_gating_closure.rst`` (gate-1 to gate-5, gate-5b) and
-``release_run.rst`` (pre-release-1.1, release-1.1), with ``power_table.rst`` and
-``ir_signoff.rst`` from runs gate-5 and gate-5b, which the release runs gave
-again byte for byte. ``routed.png`` is the routed
-picture of ``make routed-picture`` and ``gates.png`` that of ``make
-gate-picture``, each reduced with ImageMagick
-(``convert -resize 700x -colors 128``); ``ir_vdd.png`` and ``ir_vss.png`` are
-the maps of ``make ir-maps`` on the release run's drop data. ``signoff.csv`` is
-written by the sign-off command's ``--record`` (run release-1.1). Timing of route-1 is the sign-off
-command's, with its own extraction.
+(pre-release, release-1.0), ``clock_gating_closure.rst`` (gate-1 to gate-5,
+gate-5b), ``release_run.rst`` (pre-release-1.1, release-1.1),
+``supply_feed_eco.rst`` (diag-1, diag-2, feed-1 to feed-13, eco-1) and
+``release_run_1_2.rst`` (release-1.2). Run r11-rebuild is recorded in its
+row and in the README. ``power_table.rst`` is from run gate-5, which runs
+release-1.1 and release-1.2 gave again but for one figure
+(``release_run_1_2.rst``).
+``ir_signoff.rst`` is the record exactly as ``make ir-record`` wrote it in run
+release-1.2, and ``ir_vdd.png`` and ``ir_vss.png`` are the maps of ``make
+ir-maps`` on that run's drop data. ``routed.png`` is the routed picture of
+``make routed-picture`` (run gate-5), ``gates.png`` that of ``make
+gate-picture`` and ``supply_feed.png`` that of ``make supply-picture``, each
+reduced with ImageMagick (``convert -resize 700x -colors 128``).
+``signoff.csv`` is written by the sign-off command's ``--record``: the rows
+of ``partridge`` by run release-1.1 (release-1.2 wrote them again unchanged)
+and those of ``partridge_eco`` by run release-1.2. Timing of route-1 is the
+sign-off command's, with its own extraction.

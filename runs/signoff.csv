@@ -25,3 +25,29 @@ partridge,setup_slack_ns,0.440516
 partridge,synth_cells,32539
 partridge,timed_endpoints,104498
 partridge,wire_length_um,2.85975e+06
+partridge_eco,bench_virus_busy_fraction,0.563
+partridge_eco,bench_virus_fifo_fill_min,251
+partridge_eco,bench_virus_from_ns,10202
+partridge_eco,bench_virus_to_ns,544017
+partridge_eco,bench_virus_vote_fraction_x0,0.652
+partridge_eco,bench_virus_vote_fraction_x1,0.652
+partridge_eco,bench_virus_vote_fraction_x2,0.652
+partridge_eco,bench_virus_vote_fraction_x3,0.652
+partridge_eco,bench_virus_vote_fraction_y0,0.653
+partridge_eco,bench_virus_vote_fraction_y1,0.653
+partridge_eco,bench_virus_vote_fraction_y2,0.653
+partridge_eco,bench_virus_vote_fraction_y3,0.653
+partridge_eco,bench_vote_cycles_per_hit,4.219
+partridge_eco,cell_area_um2,860657
+partridge_eco,core_area_um2,3.07257e+06
+partridge_eco,die_area_um2,6.042e+06
+partridge_eco,excepted_endpoints,33846
+partridge_eco,exceptions,21
+partridge_eco,hold_slack_ns,0.005619
+partridge_eco,max_delays_ns,17.5
+partridge_eco,period_ns,7.5
+partridge_eco,power_mw,71.5058
+partridge_eco,setup_slack_ns,0.440224
+partridge_eco,synth_cells,32539
+partridge_eco,timed_endpoints,104498
+partridge_eco,wire_length_um,2.85975e+06
