@@ -370,10 +370,11 @@ The chip is signed off with the kit's ``sg13g2_buf_4`` (pin ``X``) as the
 board's driver on every input and a load of 5 pF on every output
 (``constraints/board.tcl``). The output pad's Liberty limit is 2.1 pF, so the
 sign-off configuration lists the output pads with the board load as the
-reason. The delay tables reach 15 pF and are used as they are. At the slow
-corner an output pad takes 3.2 to 3.9 ns to drive 5 pF and an input pad up to
-1.0 ns (release 1.0's release run, timing reports of the sign-off command;
-release 1.1 has the same pads and loads, and these were not measured again).
+reason. The delay tables reach 15 pF and are used as they are. On release
+1.2's layout an output pad takes 3.09 to 3.90 ns to drive 5 pF at the slow corner
+and 1.07 to 1.60 ns at the fast one, and an input pad 0.11 to 1.01 ns from the pin to the
+core side at the slow corner (release run, ``make port-delays``, with the
+sign-off command's extraction and its 5% derate).
 
 Every budget is given at the chip's pins and counts from the rising edge of
 the named clock at its own pin. An input delay is the time after that edge at
@@ -433,13 +434,15 @@ Functional modes (``func`` and ``bist``):
 
 So the readout sees ``hit_busy`` settled by 6 ns after the ``hit_clk`` edge
 at the chip, and the seed receiver sees the seed words settled 6 ns ahead of
-the next ``seed_clk`` edge at the chip. The seed outputs change 1.7 to 2.7 ns
-after the forwarded clock's edge at the pins at the slow corner and 0.4 to
-1.1 ns after it at the fast one (layout and extraction of release 1.0's
-release run). In release 1.1 the divider's flop is clocked behind four more
-buffers, which move ``seed_clk`` and the seed port registers together, and
-the lag was not measured again; the sign-off command's output budgets of the
-seed port are met (release run).
+the next ``seed_clk`` edge at the chip. On release 1.2's layout the seed
+outputs change 1.28 to 3.13 ns after the forwarded clock's edge at the pins at the
+slow corner and 0.28 to 1.27 ns after it at the fast one (release run, ``make
+port-delays``). These take the earliest change against the latest clock and
+the latest change against the earliest clock, as the sign-off command's hold
+and setup checks do. With clock and data at one derate the window is
+1.64 to 2.77 ns and 0.43 to 1.12 ns, which is how release 1.0's 1.7 to 2.7 and 0.4 to
+1.1 ns were read. ``hit_busy`` changes 4.58 to 5.31 ns after ``hit_clk`` at the pins
+at the slow corner.
 Most of the lag is the register, the scan-out mux of each ``seed_data`` bit
 and, on 10 of the 18 outputs, one to three delay cells that hold repair added
 so that each output changes after the clock edge at its pin.
@@ -872,9 +875,14 @@ Supply
      - 1
      - 1
 
-The core is fed from a 10 um ring on TopMetal1 and TopMetal2, joined to the
-six pads of each core rail, with a strap mesh on both layers. The static drop
-limit is 1.6% (19.2 mV) at the virus power, fed only from those pads.
+The core is fed from a 10 um ring on TopMetal1 and TopMetal2 with a strap
+mesh on both layers. The pad ring carries the core supply in busses of its
+own, inside every pad and filler cell. From release 1.2 those busses join the
+core ring on all four sides: on the west and east sides as the pdn generator
+drew it, and on the north and south sides through 30 um straps, ``VDD`` on
+TopMetal2 into the outer ring and ``VSS`` on TopMetal1 into the inner ring
+(Specification, Power, Supply feed). The static drop limit is 1.6% (19.2 mV)
+at the virus power, fed only from the six pads of each core rail.
 
 The power of every bench run was measured on the final netlist at the typical
 corner with extracted parasitics, averaged over the run (run gate-5, the
@@ -966,34 +974,253 @@ bank voted in 0.652 to 0.653 of the core cycles, against thresholds of 0.50,
 RTL, which the gates leave equal at the ports).
 
 The sign-off command's own figure for the virus workload is 71.51 mW at the
-typical corner (release 1.0: 105.84 mW), and its static drop at that power
-is 6.35 mV (0.53%) on ``VDD`` and 4.74 mV (0.40%) on ``VSS``. With every
-load at 1.25 times its power the rails solve to 7.93 and 5.93 mV, 33% and 25%
-of the 24 mV limit (run gate-5b, ``make ir-record``, recorded in
+typical corner (release 1.0: 105.84 mW). On release 1.2's layout its static
+drop at that power is 3.35 mV (0.28%) on ``VDD`` and 2.99 mV (0.25%) on
+``VSS`` (release 1.1: 6.35 and 4.74 mV). With every load at 1.25 times its
+power the rails solve to 4.19 and 3.74 mV, 17% and 16% of the 24 mV limit
+(release run release-1.2, ``make ir-record``, recorded in
 ``runs/ir_signoff.rst``).
 
-Counting all of the 71.51 mW at 1.2 V, as the specification's estimate does,
-each core rail carries 60 mA, which is 9.9 mA a pad when the six pads share
-it evenly. At 1.25 times the virus power, the margin that the drop limit
-allows for, that becomes 74 mA a rail and 12.4 mA a pad. The pads do not
-share it evenly. Without the pads' own power the core draws 65.0 mW,
-54.2 mA a rail, and the drop solution puts 20.6 mA (38%) of it on the west
-``VDD`` pad ``u_pad_vdd_0`` and 26.9 mA (50%) on the west ``VSS`` pad
-``u_pad_vss_0``, while the south ``VSS`` pad ``u_pad_vss_2`` carries 0.5 mA.
-At 1.25 times the power the west ``VSS`` pad carries about 34 mA. No run has
-measured the current of ``IOVDD``.
+Without the pads' own power the core draws 65.0 mW, 54.2 mA a rail, which
+is 9.0 mA a pad when the six pads share it evenly. Each supply pad's current
+under the virus, from the sign-off command's drop solution (release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Side
+     - Release 1.1 (mA)
+     - Release 1.2 (mA)
+     - Share of its rail
+     - At 1.25 times (mA)
+   * - ``u_pad_vdd_0``
+     - west
+     - 20.6
+     - 10.90
+     - 20.1%
+     - 13.6
+   * - ``u_pad_vdd_1``
+     - south
+     - 4.2
+     - 4.91
+     - 9.1%
+     - 6.1
+   * - ``u_pad_vdd_2``
+     - south
+     - 3.2
+     - 5.14
+     - 9.5%
+     - 6.4
+   * - ``u_pad_vdd_3``
+     - east
+     - 13.9
+     - 10.79
+     - 19.9%
+     - 13.5
+   * - ``u_pad_vdd_4``
+     - north
+     - 7.0
+     - 10.87
+     - 20.1%
+     - 13.6
+   * - ``u_pad_vdd_5``
+     - north
+     - 5.3
+     - 11.55
+     - 21.3%
+     - 14.4
+   * - ``u_pad_vss_0``
+     - west
+     - 26.9
+     - 15.46
+     - 28.5%
+     - 19.3
+   * - ``u_pad_vss_1``
+     - south
+     - 2.9
+     - 10.05
+     - 18.6%
+     - 12.6
+   * - ``u_pad_vss_2``
+     - south
+     - 0.5
+     - 5.10
+     - 9.4%
+     - 6.4
+   * - ``u_pad_vss_3``
+     - east
+     - 14.2
+     - 5.23
+     - 9.7%
+     - 6.5
+   * - ``u_pad_vss_4``
+     - north
+     - 2.0
+     - 8.80
+     - 16.3%
+     - 11.0
+   * - ``u_pad_vss_5``
+     - north
+     - 7.8
+     - 9.52
+     - 17.6%
+     - 11.9
+
+Every pad carries between 8.3% and 33.3% of its rail, the specification's
+band of half to twice the even share. The weakest, ``u_pad_vdd_1`` and
+``u_pad_vss_2``, keep about one point above it. At 1.25 times the virus
+power the worst wire or via of ``VDD`` and ``VSS`` carries 0.35 of its limit,
+which is half of the kit's maximum DC current (``make em-check``, release
+run). The worst is a Metal1 rail in the core, and the TopMetal layers stay
+under 0.13:
+
+.. list-table:: Worst current against half the kit's limit, at 1.25 times the virus power
+   :header-rows: 1
+
+   * - Layer
+     - ``VDD``
+     - ``VSS``
+   * - Metal1
+     - 0.343 at (584, 756)
+     - 0.349 at (441, 1206)
+   * - Via1
+     - 0.063 at (2322, 764)
+     - 0.055 at (1567, 654)
+   * - Metal2
+     - 0.008 at (1777, 2156)
+     - 0.008 at (123, 1429)
+   * - Via2
+     - 0.063 at (2322, 764)
+     - 0.055 at (1567, 654)
+   * - Metal3
+     - 0.085 at (2341, 728)
+     - 0.089 at (289, 1409)
+   * - Via3
+     - 0.063 at (2322, 764)
+     - 0.055 at (1567, 654)
+   * - Metal4
+     - 0.098 at (2221, 863)
+     - 0.111 at (1440, 374)
+   * - Via4
+     - 0.063 at (2322, 764)
+     - 0.055 at (1567, 654)
+   * - Metal5
+     - 0.101 at (432, 928)
+     - 0.195 at (1188, 360)
+   * - TopVia1
+     - 0.039 at (2223, 926)
+     - 0.064 at (1440, 360)
+   * - TopMetal1
+     - 0.054 at (289, 717)
+     - 0.087 at (312, 1430)
+   * - TopVia2
+     - 0.029 at (1330, 410)
+     - 0.025 at (343, 1392)
+   * - TopMetal2
+     - 0.127 at (327, 914)
+     - 0.039 at (348, 1392)
+
+The kit gives no current rating for its supply pads and their bond wires, and
+the current inside a pad cell, between its bond pad and its bus, is not in
+the drop solution, so it is not checked. Neither are the contacts, which the
+drop solution leaves out. No run has measured the current of
+``IOVDD``.
+
+For the package's bonding, the worst drop of each rail at 1.25 times the
+virus power with one supply pad left unbonded (``make pad-open``, release
+run). It is reported, not a target:
+
+.. list-table:: Worst drop with one supply pad open, at 1.25 times the virus power
+   :header-rows: 1
+
+   * - Rail
+     - Open pad
+     - Worst drop (mV)
+     - Place (um)
+     - Increase over all bonded (mV)
+   * - ``VDD``
+     - ``u_pad_vdd_0``
+     - 4.63
+     - (1490, 725)
+     - +0.44
+   * - ``VDD``
+     - ``u_pad_vdd_1``
+     - 4.30
+     - (1490, 725)
+     - +0.11
+   * - ``VDD``
+     - ``u_pad_vdd_2``
+     - 4.34
+     - (1516, 726)
+     - +0.15
+   * - ``VDD``
+     - ``u_pad_vdd_3``
+     - 4.98
+     - (1981, 1013)
+     - +0.79
+   * - ``VDD``
+     - ``u_pad_vdd_4``
+     - 4.52
+     - (1490, 725)
+     - +0.32
+   * - ``VDD``
+     - ``u_pad_vdd_5``
+     - 4.59
+     - (1516, 726)
+     - +0.40
+   * - ``VSS``
+     - ``u_pad_vss_0``
+     - 5.00
+     - (905, 1198)
+     - +1.26
+   * - ``VSS``
+     - ``u_pad_vss_1``
+     - 4.23
+     - (1625, 767)
+     - +0.49
+   * - ``VSS``
+     - ``u_pad_vss_2``
+     - 3.81
+     - (1625, 767)
+     - +0.06
+   * - ``VSS``
+     - ``u_pad_vss_3``
+     - 3.81
+     - (1625, 767)
+     - +0.07
+   * - ``VSS``
+     - ``u_pad_vss_4``
+     - 3.98
+     - (987, 1010)
+     - +0.23
+   * - ``VSS``
+     - ``u_pad_vss_5``
+     - 4.11
+     - (1540, 1001)
+     - +0.36
+
+With all pads bonded the rails solve to 4.19 and 3.74 mV. The worst case
+for each rail is the loss of a west or east pad, ``u_pad_vdd_3`` (4.98 mV)
+and ``u_pad_vss_0`` (5.00 mV), a fifth of the 24 mV limit and below release
+1.1's drop with every pad bonded. With one pad open the rest of its rail
+share the current between 6.1 and 23.3 mA a pad.
 
 Sign-off state
 --------------
 
-The chip is not signed off. The sign-off command of the release run ended
-SIGNOFF OPEN with 28 checks passed and one item open, which stands in
+The chip is not signed off. Release 1.2's release run (commit 165b91e) ran
+the sign-off command on both configurations. Release 1.1's
+(``signoff/partridge.toml``) ended SIGNOFF OPEN with 28 checks passed and
+release 1.2's (``signoff/partridge_eco.toml``) SIGNOFF OPEN with 29, its
+``[frozen]`` check among them. Each has one item open, which stands in
 ``signoff/pending``. Timing is the sign-off command's, with its own
-extraction, on the layout of run gate-5.
+extraction of release 1.2's layout.
 
-``make signoff`` ended with 21 of its 22 steps passed. The step of the sign-off command fails
-on any verdict but SIGNOFF PASS. Every measurement and netlist run on the
-release layout passed, and so did every bad-input check.
+``make signoff`` ended with 27 of its 29 steps passed. The two steps of the
+sign-off command fail on any verdict but SIGNOFF PASS. Every measurement and
+netlist run on release 1.2's layout passed, and so did every bad-input
+check.
 
 .. list-table::
    :header-rows: 1
@@ -1003,7 +1230,7 @@ release layout passed, and so did every bad-input check.
      - Measured
    * - Setup, ``func`` and ``bist``
      - 7.5 ns period, 0.25 ns uncertainty
-     - +0.441 ns slow (``hit_busy`` output), +0.621 ns slow on the next path,
+     - +0.440 ns slow (``hit_busy`` output), +0.621 ns slow on the next path,
        +2.396 ns typical (``func``), +3.371 ns fast
    * - Hold, ``func`` and ``bist``
      - 0.05 ns uncertainty
@@ -1017,13 +1244,13 @@ release layout passed, and so did every bad-input check.
      - setup +2.465 ns slow, hold +0.354 ns fast (``make clock-report``)
    * - Link and ``hit_busy`` budgets
      - 4.5 ns in, 4.0 ns out
-     - met, ``hit_busy`` by 0.441 ns
+     - met, ``hit_busy`` by 0.440 ns
    * - Seed port and SPI budgets
      - 6.0 ns of 15 ns, 45 ns
      - met
    * - Port skew of the link registers; of the test modes
      - 0.5 ns; 1.5 ns
-     - 0.356 ns; 1.211 ns
+     - 0.362 ns; 1.211 ns
    * - ``core_clk`` insertion delay and skew, through the gates
      - 3.5 ns and 0.6 ns, every mode and corner
      - 2.846 ns and 0.274 ns, slow (``make clock-report``)
@@ -1031,8 +1258,18 @@ release layout passed, and so did every bad-input check.
      - kit limits, output pads listed
      - 28 of 28 items
    * - Static drop, ``VDD`` and ``VSS``
-     - 19.2 mV at the virus power
-     - 6.35 mV and 4.74 mV
+     - 19.2 mV at the virus power; at 1.25 times no higher than release
+       1.1's 7.93 and 5.93 mV
+     - 3.35 mV and 2.99 mV; 4.19 and 3.74 mV at 1.25 times
+   * - Share of each supply pad in its rail
+     - 8.3% to 33.3%
+     - 9.1% to 21.3% (``VDD``), 9.4% to 28.5% (``VSS``)
+   * - Current density of ``VDD`` and ``VSS``, at 1.25 times the virus power
+     - half of the kit's maximum DC current
+     - 0.35 of it at worst, on a ``VSS`` Metal1 rail (``make em-check``)
+   * - Release 1.1's layout below TopMetal1
+     - unchanged
+     - ``[frozen]``, 19 of 19 items
    * - Power
      - ``spi`` 40.0 mW, ``reference`` 80.0 mW, virus the highest
      - 15.79, 66.22 and 71.61 mW (``make power-table``)
@@ -1050,7 +1287,7 @@ These stay open:
   each is a pin on the kit's bond pad, whose opening is TopMetal2. This is
   kept as a tool row in ``signoff/pending``, and ``make signal-layers`` finds
   no routed signal wire or via above Metal5.
-- ``hit_busy`` keeps 0.441 ns of setup slack within its 4.0 ns budget. A
+- ``hit_busy`` keeps 0.440 ns of setup slack within its 4.0 ns budget. A
   readout that needs ``hit_busy`` earlier than 4.0 ns ahead of the edge is not
   covered.
 - Hold at the fast corner has 6 ps of margin on the ``hit_valid`` input in
@@ -1068,9 +1305,11 @@ These stay open:
 - ``scan_en`` is constant in every timing mode, so its change between shift
   and capture is not timed; the tester must leave one test clock period
   after it (design review, G7).
-- The supply pads share the current unevenly, and ``u_pad_vss_0`` carries
-  half of its rail's current. The kit gives no current rating for its supply
-  pads, and electromigration is not checked.
+- The weakest supply pads keep about one point above the share band's 8.3%
+  (``u_pad_vdd_1`` 9.1%, ``u_pad_vss_2`` 9.4%), under the virus load. The kit
+  gives no current rating for its supply pads, and the current inside a pad
+  cell is not in the drop solution. The new straps stand at exactly 30 um
+  wide (Slt.c) and 5 um from the other net (TM2.bR).
 - The sign-off DRC does not count 857 ``Pad.fR`` markers, which lie where the
   kit's bond pad meets its I/O cell.
 

@@ -792,10 +792,18 @@ GDS with the same pads, seal ring and fill. Release 1.2 has its own sign-off
 configuration, ``signoff/partridge_eco.toml``, with the same limits and a
 ``[frozen]`` table that holds it to release 1.1's cells, places, nets, clock
 tree, pins and outline, and to its wires, vias and fill on every layer up to
-TopVia1. Every target of release 1.1 holds for release 1.2 too. The targets of
-the supply feed are the project's own checks in ``make signoff``, because
-the sign-off command gives the drop but not the shares or the current
-density.
+TopVia1. Every target of release 1.1 holds for release 1.2 too. The
+configuration holds the worst drop under the virus to release 1.1's 6.35 mV
+as a goal. The other targets of the supply feed are the project's own checks
+in ``make signoff``, because the sign-off command gives the drop but not the
+shares or the current density.
+
+Release 1.2 is commit 165b91e. Its release run, ``make signoff`` in a fresh
+clone of that commit, rebuilt release 1.1's routed layout, applied the ECO
+and gave SIGNOFF OPEN for both configurations, with the routing check's
+``top_layer`` item as the only open item of each, and ``[frozen]`` passing.
+The README gives its figures against these targets, and
+``runs/release_run_1_2.rst`` the run itself.
 
 Pads
 ~~~~
