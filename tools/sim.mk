@@ -22,11 +22,13 @@ SIM_CELLS := \
 
 .PHONY: scan-sim bist-sim xsim sim-fails port-compare-4state port-compare-4state-fails
 
-# Netlists of saved stages, without bond pads, corner cells and pad fillers
+# Netlists of saved stages and of release 1.3's layout (scan.v), without bond pads, corner
+# cells and pad fillers
 $(SIM_DIR)/placed.v: $(RESULTS)/3_place.odb
 $(SIM_DIR)/routed.v: $(RESULTS)/5_route.odb
 $(SIM_DIR)/final.v: $(RESULTS)/6_final.odb
-$(SIM_DIR)/placed.v $(SIM_DIR)/routed.v $(SIM_DIR)/final.v: flow/write_netlist.tcl
+$(SIM_DIR)/scan.v: $(SCAN_RESULTS)/6_final.odb
+$(SIM_DIR)/placed.v $(SIM_DIR)/routed.v $(SIM_DIR)/final.v $(SIM_DIR)/scan.v: flow/write_netlist.tcl
 	@mkdir -p $(@D)
 	ODB=$(filter %.odb,$^) NETLIST_OUT=$@ $(SIM_PNR) flow/write_netlist.tcl > $(@:.v=.log) 2>&1 \
 	  || { tail -n 20 $(@:.v=.log); exit 1; }
@@ -49,8 +51,10 @@ endef
 
 SCAN_FLOPS = $$(grep -c -E '^ *sg13g2_sdfrbpq?_[0-9]+ ' $(NETLIST_SIM))
 
+SCAN_PLUSARGS ?=
+
 scan-sim: $(NETLIST_SIM)
-	$(call sim_run,scan,tb/netlist/scan_shift_tb.sv,scan_shift_tb,+flops=$(SCAN_FLOPS),SCAN)
+	$(call sim_run,scan,tb/netlist/scan_shift_tb.sv,scan_shift_tb,+flops=$(SCAN_FLOPS) $(SCAN_PLUSARGS),SCAN)
 
 bist-sim: $(NETLIST_SIM)
 	$(call sim_run,bist,tb/spi_master.sv tb/netlist/bist_tb.sv,bist_tb,,BIST)
@@ -60,7 +64,8 @@ xsim: $(NETLIST_SIM)
 
 # Faults the three runs must find, each in a copy under build/sim/fault: chain 3's output
 # tied low, read bit 0 of the Y peak list's SRAM stuck at 1, and the seed clock divider
-# without its reset
+# without its reset; and a scan run on the good netlist whose test clock starts half a
+# period after rst_n rises, against the test timing rule
 FAULT_DIR := $(SIM_DIR)/fault
 FAULT_FROM ?= $(NETLIST_SIM)
 
@@ -87,6 +92,8 @@ sim-fails: $(FAULT_DIR)/scan_cut.v $(FAULT_DIR)/stuck_list_y.v $(FAULT_DIR)/sram
 	rm -f $(FAULT_DIR)/*.log
 	! $(FAULT_MAKE) scan-sim NETLIST_SIM=$(FAULT_DIR)/scan_cut.v
 	grep -q '^SCAN chain 3: no length' $(FAULT_DIR)/scan.log
+	! $(FAULT_MAKE) scan-sim SCAN_PLUSARGS=+early_clock
+	grep -q '^SCAN rule: core_clk rose 25.0 ns after rst_n changed' $(FAULT_DIR)/scan.log
 	! $(FAULT_MAKE) bist-sim NETLIST_SIM=$(FAULT_DIR)/stuck_list_y.v SIM_EXTRA=$(FAULT_DIR)/sram_stuck.v
 	grep -q '^BIST_FAIL 0x800' $(FAULT_DIR)/bist.log
 	! $(FAULT_MAKE) xsim NETLIST_SIM=$(FAULT_DIR)/reset_cut.v
