@@ -31,7 +31,14 @@ set_output_delay -clock core_clk -max 10.0 $test_outputs
 set_output_delay -clock core_clk -min 0.0 $test_outputs
 
 # In test mode rst_n bypasses the reset synchronizers and clears every flop
-# directly. It stays asynchronous to the tester clock, so it gets a bound of a
-# fifth of the period and no hold check.
+# directly. The tester changes it only with the test clock stopped, at least
+# one period (50 ns) after the last rising edge of core_clk at its pin and at
+# least one period before the next (specification, Modes); the scan
+# simulation drives it so and fails on any change closer to an edge. The
+# bound of a fifth of the period from the pin, clock latency aside, keeps its
+# recovery inside that period. No hold or removal check is needed, since the
+# last edge lies a whole period before any change, and the clock reaches the
+# flops at most 2.85 ns after its pin.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+# Hold and removal: no clock edge within a period of a change (as above)
 set_false_path -hold -from [get_ports rst_n]

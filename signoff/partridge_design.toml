@@ -1,4 +1,4 @@
-# partridge as configured for sign-off by every release: design, files,
+# partridge as configured for sign-off by releases 1.2 and 1.3: design, files,
 # platform, modes, corners, SRAMs, port loads, crossings and inserted scan.
 # The layout folder is each release's own, in its [vars].
 
@@ -126,12 +126,18 @@ reason = "chip reset, asserted asynchronously and released through a reset synch
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode rst_n bypasses the reset synchronizers and the tester releases it with the clock stopped"
+reason = "in test mode rst_n bypasses the reset synchronizers, and the tester changes it only with the test clock stopped, a period from any edge (specification, Modes)"
 
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en"]
-reason = "mode pins, held by the board or the tester for the whole of a mode"
+from = ["test_mode"]
+reason = "mode pin, held by the board or the tester for the whole of a mode; the tester changes it only in reset with the clocks stopped"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func", "shift", "bist"]
+reason = "held low by the board in func and bist, and high by the tester for the shift cycles; capture times it as a test input on core_clk"
 
 # The supplies are fed from the VDD and VSS pins that the layout puts on the
 # bond pads of the six pads of each rail, which sign-off takes as the sources
