@@ -679,11 +679,58 @@ Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``
 (Clocks, Clock gating). In ``shift`` every gate is open, so every chain shifts
 on every edge. In ``capture`` a gate follows its enable as in ``func``, so a
 gated register takes the capture edge only when its enable is high, and test
-patterns must model the gate's latch. ``scan_en`` is held constant in each
-mode, so its change between shift and capture is not timed: the test program
-must leave at least one test clock period (50 ns) between a change of
-``scan_en`` and the next capture or shift edge. In ``bist`` the gates work
-as in ``func``; the BIST controller and the macros are not gated.
+patterns must model the gate's latch. In ``bist`` the gates work as in
+``func``; the BIST controller and the macros are not gated.
+
+Test timing
+~~~~~~~~~~~
+
+The tester runs ``core_clk`` at 50 ns and times every test pin against its
+rising edge at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - When it may change
+     - How it is checked
+   * - ``hit_data``, ``hit_valid``, ``spi_cs_n``, ``spi_mosi``
+     - 0 to 10 ns after a rising edge
+     - setup and hold in ``shift`` and ``capture``, slow and fast corners
+   * - ``scan_en``
+     - 0 to 10 ns after a rising edge, like any test input: low after the
+       last shift edge of a pattern, high again after its last capture edge
+     - setup and hold at every scan flip-flop's ``SCE`` pin and every clock
+       gate's ``SCE`` pin in ``capture``, where it is free; ``shift`` holds it
+       at 1
+   * - outputs (``seed_data``, ``hit_busy``, ``seed_valid``,
+       ``trigger_accept``, ``spi_miso``)
+     - settled 10 ns before the next rising edge, held until it
+     - output delay of 10 ns (setup) and 0 ns (hold) in both test modes
+   * - ``rst_n``
+     - only with the test clock stopped: at least one period (50 ns) after
+       the last rising edge and at least one period before the next
+     - reaches every flip-flop within 10 ns of the pin (``set_max_delay``);
+       the scan simulation drives it so and fails on any change closer to
+       an edge
+   * - ``test_mode``
+     - only while ``rst_n`` is low and ``core_clk``, ``hit_clk`` and
+       ``spi_sclk`` are stopped low, at least one period before ``rst_n``
+       rises
+     - a static mode pin in timing; the scan simulation checks the rule
+
+A pattern so enters test mode with ``rst_n`` low and every clock stopped,
+sets ``test_mode``, releases ``rst_n`` and starts the test clock a period
+later. While ``test_mode`` changes, every flip-flop is held in reset (through
+the reset synchronizers in ``func``, directly in test mode), the clock muxes
+switch without an edge, since every clock is stopped, and the outputs keep
+their reset values: ``hit_busy`` high, ``seed_clk``, ``seed_valid`` and
+``trigger_accept`` low, and ``seed_data`` the last flip-flop of each chain,
+in reset too, once ``test_mode`` is high. A change of ``scan_en`` needs no
+idle period: the edge after it may be a shift or a capture edge. The
+``capture`` mode times both of its transitions against ``core_clk``, with the
+0 to 10 ns budget, 0.25 ns and 0.05 ns of uncertainty and 5% derates
+(Release 1.3).
 
 Floorplan
 ---------
@@ -804,6 +851,30 @@ and gave SIGNOFF OPEN for both configurations, with the routing check's
 ``top_layer`` item as the only open item of each, and ``[frozen]`` passing.
 The README gives its figures against these targets, and
 ``runs/release_run_1_2.rst`` the run itself.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 times ``scan_en`` and sets the test timing of ``rst_n`` and
+``test_mode`` (Modes, Test timing). In ``capture`` ``scan_en`` is a test input
+with the 0 to 10 ns budget; on release 1.2's layout its hold then failed at
+the scan flip-flops by up to 1.72 ns (slow) and 0.81 ns (fast), since it
+reached them through the pad and a few repair buffers long before the clock
+did through its tree. Release 1.3 is an ECO on release 1.2's routed database
+that delays the whole distribution at its root: five delay cells and a
+buffer between the ``scan_en`` pad and the net that the pad drove, in the
+free row under the pad (``make scan-eco``, ``eco/scan_enable.tcl``). No
+other cell moves. The router adds the new nets and the metal fill of
+Metal1 to Metal5 is laid again by the flow's rules. Release 1.1's and 1.2's
+sources stay as they are, so ``make gds`` and ``make eco`` still rebuild
+their databases. Release 1.3 has its own sign-off configuration,
+``signoff/partridge_scan.toml``, whose ``[frozen]`` table holds it to release
+1.2's ports, pins, outline, clock tree, logic apart from the added cells,
+every other cell's place, and the supply grid's TopVia1 to TopMetal2 with its
+fill. Every target of release 1.2 holds for release 1.3 too, the drop
+included (no higher than release 1.2's 4.19 and 3.74 mV at 1.25 times the
+virus), with setup and hold of ``scan_en`` positive at every sink in
+``capture`` at the slow and fast corners.
 
 Pads
 ~~~~
