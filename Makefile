@@ -10,7 +10,7 @@ PYTHON ?= python3
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds eco supply-picture clock-report clock-report-fails layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
+.PHONY: all synth floorplan place cts route gds eco scan-eco scan-picture supply-picture clock-report clock-report-fails layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -233,6 +233,31 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash $(RESULTS)/6_final.gds
 	$(LAYOUT_ORFS) FLOW_VARIANT=eco SEAL_GDS=$(SEAL_RING) do-gds
 	klayout -zz -r flow/fill.py -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$@
 
+# Release 1.3: the scan enable ECO on release 1.2's routed database (a delay
+# chain at the root of scan_en, routed, metal fill of Metal1 to Metal5 laid
+# again by the flow's rules), then the GDS as above
+SCAN_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/partridge/scan
+SCAN_INPUTS := $(STAMPS)/eco.hash eco/scan_enable.tcl flow/fastroute.tcl flow/fill_rules.json
+$(eval $(call inputs_hash,scan,$(SCAN_INPUTS)))
+
+scan-eco: $(SCAN_RESULTS)/6_final.gds
+$(SCAN_RESULTS)/6_final.gds: $(STAMPS)/scan.hash $(ECO_RESULTS)/6_final.gds
+	rm -rf $(SCAN_RESULTS)
+	mkdir -p $(SCAN_RESULTS) $(FLOW_DIR)/logs/ihp-sg13g2/partridge/scan $(FLOW_DIR)/reports/ihp-sg13g2/partridge/scan
+	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+	  rules["layers"] = {name: layer for name, layer in rules["layers"].items() if not name.startswith("Top")}; \
+	  json.dump(rules, open(sys.argv[2], "w"), indent=1)' flow/fill_rules.json $(SCAN_RESULTS)/fill_rules_metal1_5.json
+	START_ODB=$(ECO_RESULTS)/6_final.odb ECO_ODB=$(SCAN_RESULTS)/6_final.odb ECO_DEF=$(SCAN_RESULTS)/6_final.def \
+	  ECO_NETLIST=$(SCAN_RESULTS)/6_final.v FILL_RULES=$(SCAN_RESULTS)/fill_rules_metal1_5.json \
+	  ECO_REPORTS=$(FLOW_DIR)/reports/ihp-sg13g2/partridge/scan LIB_FILES="$(SLOW_LIBS)" PROJECT_ROOT=$(CURDIR) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(PNR_SCRIPT) eco/scan_enable.tcl > $(SCAN_RESULTS)/scan_enable.log 2>&1 \
+	  || { tail -n 20 $(SCAN_RESULTS)/scan_enable.log; exit 1; }
+	grep '^SCAN_ECO' $(SCAN_RESULTS)/scan_enable.log | grep -v '^SCAN_ECO removed'
+	cp $(ECO_RESULTS)/6_final.sdc $(SCAN_RESULTS)/
+	$(LAYOUT_ORFS) FLOW_VARIANT=scan SEAL_GDS=$(SEAL_RING) do-gds
+	klayout -zz -r flow/fill.py -rd input=$(SCAN_RESULTS)/6_1_merged.gds -rd output=$@
+
 # Reports on the placed design
 timing: $(FLOW_DIR)/placed_timing.rpt
 $(FLOW_DIR)/placed_timing.rpt: $(FLOW_DIR)/placed.def
@@ -255,6 +280,14 @@ supply-picture: $(FLOW_DIR)/supply.png
 $(FLOW_DIR)/supply.png: $(ECO_RESULTS)/6_final.gds scripts/supply_picture.py
 	$(PYTHON) scripts/supply_picture.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --svg $(FLOW_DIR)/supply.svg
 	convert $(FLOW_DIR)/supply.svg -depth 8 $@
+
+# The scan enable ECO's chain under its pad and its nets, highlighted. Highlights
+# need the GUI, which runs offscreen; the script ends it.
+scan-picture: $(FLOW_DIR)/scan.png
+$(FLOW_DIR)/scan.png: $(SCAN_RESULTS)/6_final.gds flow/scan_picture.tcl flow/picture_read.tcl
+	DEF=$(SCAN_RESULTS)/6_final.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -gui \
+	  flow/scan_picture.tcl > $(FLOW_DIR)/scan_picture.log 2>&1
+	test -s $@
 
 check: $(FLOW_DIR)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk
@@ -311,3 +344,4 @@ signoff:
 -include flow/views.mk
 -include flow/bonding.mk
 -include flow/port_timing.mk
+-include flow/scan_timing.mk

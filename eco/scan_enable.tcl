@@ -1,0 +1,251 @@
+# Scan enable ECO on release 1.2's routed database: a delay chain at the root
+# of the scan_en distribution, beside its pad
+#
+# In the capture mode scan_en is a test input that changes 0 to 10 ns after the
+# test clock edge at its pin. Through the pad and the repair buffers it reached
+# the scan flip-flops' SCE pins 0.80 ns after that edge at the slow corner,
+# while the clock reached them up to 2.76 ns after it: hold failed by up to
+# 1.72 ns (slow) and 0.81 ns (fast). The whole distribution is early, so the
+# delay goes at its root: the pad's output drives a chain of delay cells and a
+# buffer, placed in the free row under the pad, and the buffer drives the
+# distribution as the pad did. No other cell moves; the decap cells that the
+# chain replaces are listed in the log.
+#
+# Environment: START_ODB (release 1.2), ECO_ODB, ECO_DEF, ECO_NETLIST,
+# FILL_RULES (the flow's metal fill rules of Metal1 to Metal5), ECO_REPORTS,
+# LIB_FILES (for the netlist), PROJECT_ROOT, MIN_ROUTING_LAYER and
+# MAX_ROUTING_LAYER (for the flow's global routing layers).
+
+read_db $::env(START_ODB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# The chain, from the pad outward. Its delay is sized in the run record of the
+# ECO from the worst hold paths at the slow and fast corners.
+set chain_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+  sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+if { [info exists ::env(SCAN_CHAIN)] } {
+  set chain_masters $::env(SCAN_CHAIN)
+}
+set removable {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_1 sg13g2_fill_2}
+
+proc fail {message} {
+  puts "SCAN_ECO ERROR $message"
+  exit 1
+}
+
+# Places and statuses of every cell before the ECO
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
+    [[$inst getMaster] getName]]
+}
+
+# The pad's output and the distribution it drives
+set pad [$block findInst u_pad_scan_en]
+if { $pad eq "NULL" } { fail "no u_pad_scan_en" }
+set p2c [$pad findITerm p2c]
+set tree_net [$p2c getNet]
+set loads {}
+foreach iterm [$tree_net getITerms] {
+  if { $iterm ne $p2c } { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+}
+puts "SCAN_ECO scan_en distribution net [$tree_net getName], loads $loads"
+set pin_box [$p2c getBBox]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set pin_y [$pin_box yMin]
+
+# The row nearest the pin that covers its x, and a window in it as wide as the
+# chain, centred under the pin and aligned to the sites
+set width 0
+foreach name $chain_masters {
+  set master [$db findMaster $name]
+  if { $master eq "NULL" } { fail "no cell $name" }
+  incr width [$master getWidth]
+}
+set best ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] > $pin_y || [$box dx] < $width } {
+    continue
+  }
+  set x [expr { min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width) }]
+  set distance [expr { $pin_y - [$box yMax] + abs($x + $width / 2 - $pin_x) }]
+  if { $best eq "" || $distance < [lindex $best 0] } {
+    set best [list $distance $row $x]
+  }
+}
+if { $best eq "" } { fail "no row under the pad" }
+lassign $best distance row x
+set row_box [$row getBBox]
+set site_width [[$row getSite] getWidth]
+set x0 [expr { [$row_box xMin] + (($x - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width }]
+set x1 [expr { $x0 + $width }]
+if { $x1 > [$row_box xMax] } { fail "chain does not fit in [$row getName]" }
+set y0 [$row_box yMin]
+puts "SCAN_ECO row [$row getName] [$row getOrient], chain from x [ord::dbu_to_microns $x0] to\
+  [ord::dbu_to_microns $x1] um at y [ord::dbu_to_microns $y0] um, [ord::dbu_to_microns [lindex $best 0]] um from the pin"
+
+# Decap and fill cells in the window make way; any other cell there stops the ECO.
+set removed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [$box yMin] != $y0 || [$box xMax] <= $x0 || [$box xMin] >= $x1 } {
+    continue
+  }
+  if { [[$inst getMaster] getName] ni $removable } {
+    fail "[$inst getName] ([[$inst getMaster] getName]) lies in the chain's window"
+  }
+  lappend removed [$inst getName]
+}
+foreach name $removed {
+  odb::dbInst_destroy [$block findInst $name]
+  puts "SCAN_ECO removed $name"
+}
+
+# Metal fill of Metal1 to Metal5 is laid again after routing; TopMetal1 and
+# TopMetal2 keep theirs.
+set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set fills 0
+foreach fill [$block getFills] {
+  if { [[$fill getTechLayer] getName] in $fill_layers } {
+    odb::dbFill_destroy $fill
+    incr fills
+  }
+}
+puts "SCAN_ECO $fills metal fill shapes of Metal1 to Metal5 removed, to be laid again"
+
+# The chain: pad -> scan_en_root -> scan_en_delay_0 -> scan_en_chain_0 -> ...
+# -> scan_en_drive -> the distribution
+source $::env(PROJECT_ROOT)/flow/fastroute.tcl
+global_route -start_incremental
+
+$p2c disconnect
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set driver_net [odb::dbNet_create $block scan_en_root]
+$p2c connect $driver_net
+set x $x0
+set chain_length [llength $chain_masters]
+set new_cells {}
+for {set index 0} {$index < $chain_length} {incr index} {
+  set master [$db findMaster [lindex $chain_masters $index]]
+  set last [expr { $index == $chain_length - 1 }]
+  set name [expr { $last ? "scan_en_drive" : "scan_en_delay_$index" }]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y0
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $driver_net
+  [$inst findITerm VDD] connect $vdd
+  [$inst findITerm VSS] connect $vss
+  if { $last } {
+    set driver_net $tree_net
+  } else {
+    set driver_net [odb::dbNet_create $block scan_en_chain_$index]
+  }
+  [$inst findITerm X] connect $driver_net
+  lappend new_cells $name
+  incr x [$master getWidth]
+}
+puts "SCAN_ECO chain [join $chain_masters { -> }] ([llength $new_cells] cells)"
+
+# The distribution's first net is routed again from its new driver.
+foreach net [list $tree_net [$block findNet scan_en_root]] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Gaps that the removed cells leave beside the chain take the flow's decap and
+# fill cells, as its step before detailed routing laid them.
+filler_placement [concat sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_1 sg13g2_fill_2]
+check_placement -verbose
+if { [info exists ::env(SCAN_ECO_PLACED)] } {
+  write_db $::env(SCAN_ECO_PLACED)
+  exit
+}
+
+global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/congestion_scan_enable.rpt
+
+# Detailed routing as the flow's own step
+detailed_route -output_drc $::env(ECO_REPORTS)/scan_enable_drc.rpt -output_maze $::env(ECO_REPORTS)/maze.log \
+  -verbose 1
+# Release 1.2's supply straps on TopMetal1 and TopMetal2 overlap the busses of
+# the pads and pad fillers that they join, on the same net. The router counts
+# those as shorts against the cells' obstructions; the sign-off DRC does not.
+# Any other violation stops the ECO.
+set report [open $::env(ECO_REPORTS)/scan_enable_drc.rpt]
+set layer_counts [dict create]
+foreach line [split [read $report] \n] {
+  if { [regexp {on Layer (\S+)} $line -> layer] } {
+    dict incr layer_counts $layer
+  }
+}
+close $report
+set violations 0
+dict for {layer found} $layer_counts {
+  puts "SCAN_ECO router violations on $layer: $found"
+  if { $layer ni {TopMetal1 TopMetal2} } {
+    incr violations $found
+  }
+}
+if { $violations != 0 } { fail "detailed route left $violations violations on the routing layers" }
+foreach net [list [$block findNet scan_en_root] $tree_net] {
+  if { [$net getWire] eq "NULL" } { fail "[$net getName] has no wire" }
+}
+for {set index 0} {$index < $chain_length - 1} {incr index} {
+  if { [[$block findNet scan_en_chain_$index] getWire] eq "NULL" } { fail "scan_en_chain_$index has no wire" }
+}
+set antennas [check_antennas -report_file $::env(ECO_REPORTS)/scan_enable_antennas.log]
+puts "SCAN_ECO antenna violations: $antennas"
+
+# Metal fill of Metal1 to Metal5 by the flow's own rules
+density_fill -rules $::env(FILL_RULES)
+set fills 0
+foreach fill [$block getFills] {
+  if { [[$fill getTechLayer] getName] in $fill_layers } {
+    incr fills
+  }
+}
+puts "SCAN_ECO $fills metal fill shapes laid on Metal1 to Metal5"
+
+# Every other cell keeps its place, orientation, status and master.
+set moved 0
+set gone 0
+foreach {name state} $before {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    if { $name ni $removed } { incr gone; puts "SCAN_ECO lost $name" }
+    continue
+  }
+  set now [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] [[$inst getMaster] getName]]
+  if { $now ne $state } { incr moved; puts "SCAN_ECO changed $name: $state -> $now" }
+}
+set added 0
+set filled {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] } { continue }
+  if { [[$inst getMaster] getName] in $removable } {
+    lappend filled "[$inst getName] ([[$inst getMaster] getName])"
+  } elseif { [$inst getName] in $new_cells } {
+    incr added
+  } else {
+    fail "unexpected new cell [$inst getName]"
+  }
+}
+puts "SCAN_ECO fill cells laid in the gaps: [join $filled {, }]"
+puts "SCAN_ECO cells added $added, decap and fill removed [llength $removed], added [llength $filled],\
+  other cells changed $moved, lost $gone"
+if { $moved != 0 || $gone != 0 || $added != [llength $new_cells] } { fail "cells other than the chain changed" }
+
+write_db $::env(ECO_ODB)
+write_def $::env(ECO_DEF)
+# The netlist leaves out the physical-only cells, as the flow's final step does.
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+set ::env(REPORTS_DIR) $::env(ECO_REPORTS)
+source $::env(FLOW_HOME)/scripts/util.tcl
+write_verilog -remove_cells [find_physical_only_masters] $::env(ECO_NETLIST)
