@@ -3,7 +3,7 @@
 MEASURE_DIR := build/measure
 TOPMETAL_LAYOUT ?= $(RESULTS)/6_final.gds
 UTILIZATION_DEF ?= $(RESULTS)/6_final.def
-IR_DIR ?= build/signoff/partridge/ir
+IR_DIR ?= build/signoff/partridge_scan/ir
 IR_DEF ?= $(RESULTS)/6_final.def
 IR_SCALE := 1.25
 MEASURE_THREADS ?= 4
