@@ -30,10 +30,10 @@ set_input_delay -clock core_clk -min 0.0 $test_inputs
 set_output_delay -clock core_clk -max 10.0 $test_outputs
 set_output_delay -clock core_clk -min 0.0 $test_outputs
 
-# In test mode rst_n bypasses the reset synchronizers and clears every flop
-# directly. The tester changes it only with the test clock stopped, at least
+# In test mode rst_n bypasses the reset synchronizers and clears every flop with
+# a reset directly. The tester changes it only with the test clock stopped, at least
 # one period (50 ns) after the last rising edge of core_clk at its pin and at
-# least one period before the next (specification, Modes); the scan
+# least one period before the next (specification, Modes); the test entry
 # simulation drives it so and fails on any change closer to an edge. The
 # bound of a fifth of the period from the pin, clock latency aside, keeps its
 # recovery inside that period. No hold or removal check is needed, since the

@@ -711,22 +711,23 @@ rising edge at the pin:
      - only with the test clock stopped: at least one period (50 ns) after
        the last rising edge and at least one period before the next
      - reaches every flip-flop within 10 ns of the pin (``set_max_delay``);
-       the scan simulation drives it so and fails on any change closer to
-       an edge
+       the test entry simulation (``make entry-sim``) drives it so and
+       fails on any change closer to an edge
    * - ``test_mode``
      - only while ``rst_n`` is low and ``core_clk``, ``hit_clk`` and
        ``spi_sclk`` are stopped low, at least one period before ``rst_n``
        rises
-     - a static mode pin in timing; the scan simulation checks the rule
+     - a static mode pin in timing; the test entry simulation checks the rule
 
 A pattern so enters test mode with ``rst_n`` low and every clock stopped,
 sets ``test_mode``, releases ``rst_n`` and starts the test clock a period
-later. While ``test_mode`` changes, every flip-flop is held in reset (through
-the reset synchronizers in ``func``, directly in test mode), the clock muxes
-switch without an edge, since every clock is stopped, and the outputs keep
-their reset values: ``hit_busy`` high, ``seed_clk``, ``seed_valid`` and
-``trigger_accept`` low, and ``seed_data`` the last flip-flop of each chain,
-in reset too, once ``test_mode`` is high. A change of ``scan_en`` needs no
+later. While ``test_mode`` changes, every flip-flop with a reset is held in
+it (through the reset synchronizers in ``func``, directly in test mode), the
+clock muxes switch without an edge, since every clock is stopped, and the
+outputs keep their reset values: ``hit_busy`` high, ``seed_clk``,
+``seed_valid`` and ``trigger_accept`` low. Once ``test_mode`` is high,
+``seed_data`` shows the last flip-flop of each chain. Flip-flops without a
+reset in the RTL keep an unknown value until the chains are loaded. A change of ``scan_en`` needs no
 idle period: the edge after it may be a shift or a capture edge. The
 ``capture`` mode times both of its transitions against ``core_clk``, with the
 0 to 10 ns budget, 0.25 ns and 0.05 ns of uncertainty and 5% derates
