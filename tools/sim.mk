@@ -20,7 +20,7 @@ SIM_CELLS := \
   $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
-.PHONY: scan-sim bist-sim xsim sim-fails port-compare-4state port-compare-4state-fails
+.PHONY: scan-sim entry-sim bist-sim xsim sim-fails port-compare-4state port-compare-4state-fails
 
 # Netlists of saved stages and of release 1.3's layout (scan.v), without bond pads, corner
 # cells and pad fillers
@@ -51,10 +51,14 @@ endef
 
 SCAN_FLOPS = $$(grep -c -E '^ *sg13g2_sdfrbpq?_[0-9]+ ' $(NETLIST_SIM))
 
-SCAN_PLUSARGS ?=
-
 scan-sim: $(NETLIST_SIM)
-	$(call sim_run,scan,tb/netlist/scan_shift_tb.sv,scan_shift_tb,+flops=$(SCAN_FLOPS) $(SCAN_PLUSARGS),SCAN)
+	$(call sim_run,scan,tb/netlist/scan_shift_tb.sv,scan_shift_tb,+flops=$(SCAN_FLOPS),SCAN)
+
+# Test mode entered and reset by the test timing rules, then shifted: every chain
+# at its length, known from the reset, and the rules kept
+ENTRY_PLUSARGS ?=
+entry-sim: $(NETLIST_SIM)
+	$(call sim_run,entry,tb/netlist/test_entry_tb.sv,test_entry_tb,+flops=$(SCAN_FLOPS) $(ENTRY_PLUSARGS),ENTRY)
 
 bist-sim: $(NETLIST_SIM)
 	$(call sim_run,bist,tb/spi_master.sv tb/netlist/bist_tb.sv,bist_tb,,BIST)
@@ -64,8 +68,8 @@ xsim: $(NETLIST_SIM)
 
 # Faults the three runs must find, each in a copy under build/sim/fault: chain 3's output
 # tied low, read bit 0 of the Y peak list's SRAM stuck at 1, and the seed clock divider
-# without its reset; and a scan run on the good netlist whose test clock starts half a
-# period after rst_n rises, against the test timing rule
+# without its reset; and a test entry run on the good netlist whose test clock starts half
+# a period after rst_n rises, against the test timing rule
 FAULT_DIR := $(SIM_DIR)/fault
 FAULT_FROM ?= $(NETLIST_SIM)
 
@@ -92,8 +96,8 @@ sim-fails: $(FAULT_DIR)/scan_cut.v $(FAULT_DIR)/stuck_list_y.v $(FAULT_DIR)/sram
 	rm -f $(FAULT_DIR)/*.log
 	! $(FAULT_MAKE) scan-sim NETLIST_SIM=$(FAULT_DIR)/scan_cut.v
 	grep -q '^SCAN chain 3: no length' $(FAULT_DIR)/scan.log
-	! $(FAULT_MAKE) scan-sim SCAN_PLUSARGS=+early_clock
-	grep -q '^SCAN rule: core_clk rose 25.0 ns after rst_n changed' $(FAULT_DIR)/scan.log
+	! $(FAULT_MAKE) entry-sim ENTRY_PLUSARGS=+early_clock
+	grep -q '^ENTRY rule: core_clk rose 25.0 ns after rst_n changed' $(FAULT_DIR)/entry.log
 	! $(FAULT_MAKE) bist-sim NETLIST_SIM=$(FAULT_DIR)/stuck_list_y.v SIM_EXTRA=$(FAULT_DIR)/sram_stuck.v
 	grep -q '^BIST_FAIL 0x800' $(FAULT_DIR)/bist.log
 	! $(FAULT_MAKE) xsim NETLIST_SIM=$(FAULT_DIR)/reset_cut.v
