@@ -30,7 +30,7 @@ step placed-checks make check-placed
 step floorplan make check check-fails
 step equivalence-rtl make equivalence
 step equivalence-placed make equivalence-placed
-step netlist-sims make scan-sim bist-sim xsim
+step netlist-sims make scan-sim entry-sim bist-sim xsim
 step early signoff run signoff/partridge_scan.toml --early build/flow/placed.def -j 8 --out build/ci/early
 
 grep -h "^SIGNOFF\|^PASS\|^FAIL\|^ERROR" build/ci/function.log build/ci/early.log 2>/dev/null

@@ -63,6 +63,7 @@ step utilization make utilization UTILIZATION_DEF=$final/6_final.def
 step signal-layers make signal-layers UTILIZATION_DEF=$final/6_final.def
 step topmetal-spacing make topmetal-spacing TOPMETAL_LAYOUT=$final/6_final.gds
 step scan-sim make scan-sim NETLIST_SIM=$netlist
+step entry-sim make entry-sim NETLIST_SIM=$netlist
 step bist-sim make bist-sim NETLIST_SIM=$netlist
 step xsim make xsim NETLIST_SIM=$netlist
 step power-table make power-table POWER_NETLIST=$netlist POWER_SPEF=$out/parasitics/typ_1p20V_25C.spef
