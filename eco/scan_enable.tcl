@@ -138,8 +138,13 @@ for {set index 0} {$index < $chain_length} {incr index} {
   $inst setLocation $x $y0
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $driver_net
-  [$inst findITerm VDD] connect $vdd
-  [$inst findITerm VSS] connect $vss
+  # Supply pins join the grid's nets as special connections, as the flow's
+  # global connection makes them.
+  foreach {pin net} [list VDD $vdd VSS $vss] {
+    set iterm [$inst findITerm $pin]
+    $iterm connect $net
+    $iterm setSpecial
+  }
   if { $last } {
     set driver_net $tree_net
   } else {
