@@ -231,10 +231,18 @@ passed, kept with the condition they rely on.
      - ``scan_en`` is a constant in every timing mode, so its change between
        shift and capture is never timed at an SCE or SE pin.
      - serious
-     - Not closed by timing. The specification asks the test program to
-       leave one 50 ns test clock period after a change of ``scan_en``, as
-       release 1.0 already needed for the scan flops' SE pins.
-     - open (no mode times ``scan_en`` as data)
+     - Release 1.3: ``capture`` times ``scan_en`` as a test input (0 to
+       10 ns after the test clock at the pin), which showed hold failing at
+       the scan flip-flops by 1.722 ns slow and 0.814 ns fast on release 1.2
+       (run scan-1). An ECO puts five delay cells and a buffer at the root of
+       its distribution, under its pad. The one-period rule is replaced by
+       the test timing of Specification, Modes; ``rst_n`` changes only with
+       the test clock stopped, a period from any edge.
+     - closed: the sign-off command's timing of ``capture`` and ``make
+       scan-enable-timing`` (hold at scan flip-flop ``SCE`` +1.059 ns slow,
+       +0.388 ns fast; clock gate ``SCE`` +4.540 and +1.699 ns; run scan-2,
+       and the release run of release 1.3); ``make entry-sim`` for the rule
+       of ``rst_n`` and ``test_mode``
    * - G8
      - Scan chains that pass between the link, SPI and seed registers and the
        gated core registers, in shift and capture.
@@ -546,3 +554,21 @@ Release 1.1 left these (runs gate-1 to gate-5, ``runs/clock_gating_closure.rst``
 - The port comparison with release 1.0 covers the input sequences of the 11
   bench runs, not every sequence, and runs in two states, so an unknown value
   at a port is not seen by it. No formal proof of the ports was made.
+
+Release 1.3 left these (runs scan-1 to scan-3, ``runs/scan_enable_eco.rst``):
+
+- ``rst_n`` in the test modes is bounded from its pin and ruled, not timed
+  against the test clock: a tester that changes it near an edge is outside
+  the specification, and no timing check would see it. The rule is checked
+  only in the test entry simulation, on the sequence that it drives.
+- The test entry simulation and the scan simulation shift only; no capture
+  cycle of a real pattern is simulated, so the capture timing of ``scan_en``
+  rests on static timing alone.
+- The chain delays the whole distribution, so registers far from the pad see
+  ``scan_en`` up to about 2.8 ns later than their hold needs; setup keeps
+  more than 28 ns, and no other limit is near.
+- The ECO's script accepts the router's 18 reports on TopMetal1 and TopMetal2,
+  where release 1.2's straps overlap the pads' own busses on the same net,
+  and stops on any other; the sign-off DRC decides.
+- The scan shift bench is locked, so the test entry rules got a bench of
+  their own rather than a change to it.

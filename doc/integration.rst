@@ -552,8 +552,9 @@ ends a scan chain, is clocked behind four buffers, so that every port
 register of the test modes lies within 1.211 ns of their mean at the slow
 corner (1.5 ns allowed). The clock gates take their test enable from
 ``scan_en``, so every gated clock runs during shift. In capture a gate
-follows its enable, and ``scan_en`` must change at least one test clock
-period (50 ns) before the next edge, since no timing mode checks its change.
+follows its enable. ``scan_en`` may change 0 to 10 ns after any rising edge
+of the test clock, as every test input, and the ``capture`` mode times both
+of its transitions at every ``SCE`` pin (Test timing, below).
 
 The sign-off corners are:
 
@@ -673,9 +674,12 @@ Modes
      - 50 ns
      - the pins alone, for the capture cycle
 
-``test_mode`` and ``scan_en`` are static. The board ties them low in normal
-use, and the tester holds them for the whole of a mode, with ``scan_en`` low
-for the capture cycle.
+The board ties ``test_mode`` and ``scan_en`` low in normal use.
+``test_mode`` is a static mode pin: the tester changes it only while
+``rst_n`` is low and every clock is stopped. ``scan_en`` is a test input like
+``hit_data``: high for the shift cycles and low for the capture cycles,
+changed 0 to 10 ns after a rising edge of the test clock (Test timing,
+below).
 
 Scan chains
 -----------
@@ -777,8 +781,49 @@ scan-shift run drives the inputs at the falling edge and samples the outputs
 setup with at least 23.9 ns to spare at the slow corner, and hold is met by
 0.006 ns at the fast corner, on the ``hit_valid`` input. The tightest setup
 figure of the test modes is the 10 ns bound on ``rst_n``, which reaches the
-last register 2.108 ns inside it at the slow corner and 6.834 ns inside it at
-the fast one (release run).
+last register 2.115 ns inside it at the slow corner and 6.834 ns inside it at
+the fast one (run scan-2).
+
+Test timing
+~~~~~~~~~~~
+
+The tester times every test pin against the rising edge of ``core_clk`` at its
+pin, at a 50 ns period (specification, Modes, Test timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - The tester
+     - Margin (release 1.3, run scan-2)
+   * - ``hit_data``, ``hit_valid``, ``spi_cs_n``, ``spi_mosi``
+     - changes them 0 to 10 ns after a rising edge
+     - hold +0.006 ns fast (``hit_valid``), setup over 23 ns
+   * - ``scan_en``
+     - changes it 0 to 10 ns after a rising edge: low after the last shift
+       edge of a pattern, high after its last capture edge, with no idle
+       period
+     - scan flip-flop ``SCE`` hold +1.059 ns slow, +0.388 ns fast, setup
+       +31.5 ns; clock gate ``SCE`` hold +4.540 and +1.699 ns, setup +28.3 ns
+   * - outputs
+     - strobes them at the next rising edge; they settle 10 ns before it
+     - setup over 23 ns
+   * - ``rst_n``
+     - changes it only with the test clock stopped, at least 50 ns after the
+       last rising edge and 50 ns before the next
+     - reaches every flip-flop with a reset within 7.9 ns of the pin (slow;
+       the bound is 10 ns)
+   * - ``test_mode``
+     - changes it only while ``rst_n`` is low and ``core_clk``, ``hit_clk``
+       and ``spi_sclk`` are stopped low, at least 50 ns before ``rst_n``
+       rises
+     - static in timing
+
+A test therefore starts with ``rst_n`` low and every clock stopped, sets
+``test_mode``, releases ``rst_n``, waits a period and starts the test clock
+(``make entry-sim`` runs this entry on the final netlist, checks both rules
+and shifts every chain). Flip-flops without a reset in the RTL hold unknown
+values until the chains are loaded.
 
 Memory BIST
 -----------
@@ -1302,9 +1347,11 @@ These stay open:
   macro read at the address being written are caught only by the RTL-only
   bench, ``tb/run_internal.sh`` (design review, section "Weaknesses found
   since").
-- ``scan_en`` is constant in every timing mode, so its change between shift
-  and capture is not timed; the tester must leave one test clock period
-  after it (design review, G7).
+- ``rst_n`` in the test modes is ruled, not timed against the test clock: a
+  tester that changes it within a period of an edge is outside the
+  specification, and only the test entry simulation checks the rule, on its
+  own sequence. No capture cycle of a real pattern is simulated (design
+  review, section "Weaknesses found since").
 - The weakest supply pads keep about one point above the share band's 8.3%
   (``u_pad_vdd_1`` 9.1%, ``u_pad_vss_2`` 9.4%), under the virus load. The kit
   gives no current rating for its supply pads, and the current inside a pad

@@ -368,6 +368,51 @@ area without pads and SRAMs.
        shares 9.1% to 28.5%; 27 of 29 steps, every own check passes
      - 32,539
      - 0.861
+   * - scan-1
+     - 09008d1
+     - sign-off command, timing only, on release 1.2's layout with the
+       capture constraints that time ``scan_en``
+     - +0.440
+     - 0
+     - -1.722 (capture, ``scan_en`` to an ``SCE`` pin; fast -0.814)
+     - 
+     - 
+     - 32,539
+     - 0.861
+   * - scan-trial-1
+     - 3ac5f0e's script with three delay cells
+     - the chain placed, not routed; release 1.2's parasitics elsewhere
+     - 
+     - 
+     - -0.031 (fast -0.090), at ``scan_en``'s worst ``SCE`` pin
+     - 
+     - 
+     - 
+     - 
+   * - scan-2
+     - 3ac5f0e
+     - ``make scan-eco`` (five delay cells and a buffer, routed, Metal1 to
+       Metal5 fill again); sign-off command ``--only timing,frozen`` and
+       ``--only frozen,crossings,placement,antenna``; ``make
+       scan-enable-timing``
+     - +0.440
+     - 0
+     - +0.006 (fast, ``hit_valid``); ``scan_en`` +1.059, fast +0.388
+     - 0
+     - router: none on Metal1 to Metal5; frozen 11 of 11
+     - 32,539
+     - 0.861
+   * - scan-3
+     - 3ac5f0e
+     - sign-off command ``--only drc,lvs`` on the layout of scan-2
+     - 
+     - 
+     - 
+     - 
+     - DRC 0 markers (857 ``Pad.fR`` of the kit's bond pad not counted);
+       LVS 25 of 25
+     - 
+     - 
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
