@@ -79,7 +79,8 @@ step clock-report-fails make clock-report-fails
 step floorplan-fails make check-fails
 step sim-fails make sim-fails NETLIST_SIM=$netlist
 step measure-fails make measure-fails POWER_NETLIST=$netlist IR_DIR=$out/ir IR_DEF=$final/6_final.def \
-    UTILIZATION_DEF=$final/6_final.def
+    UTILIZATION_DEF=$final/6_final.def GATES_NETLIST=$netlist GATES_DEF=$final/6_final.def \
+    TOPMETAL_LAYOUT=$final/6_final.gds
 step pad-open-fails make pad-open-fails IR_DIR=$out/ir IR_DEF=$final/6_final.def PAD_OPEN_BONDED=build/measure/ir_scaled
 step port-delays-fails make port-delays-fails PORT_DEF=$final/6_final.def PORT_SPEF_DIR=$out/parasitics
 step views-fails make views-fails VIEWS_RESULTS=$final VIEWS_SIGNOFF=$out
