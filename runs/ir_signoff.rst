@@ -1,7 +1,7 @@
 IR drop record
 ==============
 
-Written by ``make ir-record`` from the IR folder ``build/signoff/partridge_eco/ir`` and the layout ``build/flow/results/ihp-sg13g2/partridge/eco/6_final.def``.
+Written by ``make ir-record`` from the IR folder ``build/signoff/partridge_scan/ir`` and the layout ``build/flow/results/ihp-sg13g2/partridge/scan/6_final.def``.
 
 .. list-table:: Worst drop per rail
    :header-rows: 1

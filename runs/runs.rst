@@ -413,6 +413,42 @@ area without pads and SRAMs.
        LVS 25 of 25
      - 
      - 
+   * - release-1.3
+     - f6af895
+     - ``make signoff`` in a fresh clone: release 1.1's and 1.2's layouts
+       rebuilt (DEFs 922ac45, 2f5c9e7), the scan enable ECO (DEF 2130fd2),
+       release 1.3's and 1.2's sign-off configurations, every own check; the
+       release run of release 1.3
+     - +0.440
+     - 0
+     - +0.006; ``scan_en`` +1.059, fast +0.388
+     - 0
+     - 0 markers; LVS 25 of 25; SIGNOFF OPEN (routing:top_layer, a tool row),
+       frozen 11 of 11; 30 of 33 steps, ``measure-fails`` failed on a script
+       fault
+     - 32,539
+     - 0.861
+   * - release-1.3-fix
+     - a98394e
+     - ``make measure-fails`` again in the clone of release-1.3, with release
+       1.3's netlist, DEF and GDS
+     - 
+     - 
+     - 
+     - 
+     - every bad input fails for its reason
+     - 
+     - 
+   * - r12-rebuild
+     - 165b91e
+     - ``make eco`` in a fresh clone of release 1.2's commit
+     - 
+     - 
+     - 
+     - 
+     - DEF 2f5c9e7, release 1.2's byte for byte
+     - 
+     - 
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
@@ -422,17 +458,22 @@ Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 (pre-release, release-1.0), ``clock_gating_closure.rst`` (gate-1 to gate-5,
 gate-5b), ``release_run.rst`` (pre-release-1.1, release-1.1),
 ``supply_feed_eco.rst`` (diag-1, diag-2, feed-1 to feed-13, eco-1) and
-``release_run_1_2.rst`` (release-1.2). Run r11-rebuild is recorded in its
-row and in the README. ``power_table.rst`` is from run gate-5, which runs
+``release_run_1_2.rst`` (release-1.2), ``scan_enable_eco.rst`` (scan-1,
+scan-trial-1, scan-2, scan-3) and ``release_run_1_3.rst`` (release-1.3,
+release-1.3-fix, r12-rebuild). Runs r11-rebuild and r12-rebuild are recorded
+in their rows and in the README. ``power_table.rst`` is from run gate-5, which runs
 release-1.1 and release-1.2 gave again but for one figure
 (``release_run_1_2.rst``).
 ``ir_signoff.rst`` is the record exactly as ``make ir-record`` wrote it in run
-release-1.2, and ``ir_vdd.png`` and ``ir_vss.png`` are the maps of ``make
+release-1.3, and ``ir_vdd.png`` and ``ir_vss.png`` are the maps of ``make
 ir-maps`` on that run's drop data. ``routed.png`` is the routed picture of
 ``make routed-picture`` (run gate-5), ``gates.png`` that of ``make
-gate-picture`` and ``supply_feed.png`` that of ``make supply-picture``, each
-reduced with ImageMagick (``convert -resize 700x -colors 128``).
+gate-picture``, ``supply_feed.png`` that of ``make supply-picture`` and
+``scan_enable.png`` that of ``make scan-picture`` (the layout of scan-2 and
+release-1.3), each reduced with ImageMagick (``convert -resize 700x -colors
+128``).
 ``signoff.csv`` is written by the sign-off command's ``--record``: the rows
-of ``partridge`` by run release-1.1 (release-1.2 wrote them again unchanged)
-and those of ``partridge_eco`` by run release-1.2. Timing of route-1 is the
+of ``partridge`` by run release-1.1 (release-1.2 wrote them again unchanged),
+and those of ``partridge_eco`` and ``partridge_scan`` by run release-1.3,
+release 1.2's under the constraints that time ``scan_en``. Timing of route-1 is the
 sign-off command's, with its own extraction.

@@ -42,12 +42,38 @@ partridge_eco,cell_area_um2,860657
 partridge_eco,core_area_um2,3.07257e+06
 partridge_eco,die_area_um2,6.042e+06
 partridge_eco,excepted_endpoints,33846
-partridge_eco,exceptions,21
-partridge_eco,hold_slack_ns,0.005619
+partridge_eco,exceptions,20
+partridge_eco,hold_slack_ns,-1.72211
 partridge_eco,max_delays_ns,17.5
 partridge_eco,period_ns,7.5
 partridge_eco,power_mw,71.5058
 partridge_eco,setup_slack_ns,0.440224
 partridge_eco,synth_cells,32539
-partridge_eco,timed_endpoints,104498
+partridge_eco,timed_endpoints,113097
 partridge_eco,wire_length_um,2.85975e+06
+partridge_scan,bench_virus_busy_fraction,0.563
+partridge_scan,bench_virus_fifo_fill_min,251
+partridge_scan,bench_virus_from_ns,10202
+partridge_scan,bench_virus_to_ns,544017
+partridge_scan,bench_virus_vote_fraction_x0,0.652
+partridge_scan,bench_virus_vote_fraction_x1,0.652
+partridge_scan,bench_virus_vote_fraction_x2,0.652
+partridge_scan,bench_virus_vote_fraction_x3,0.652
+partridge_scan,bench_virus_vote_fraction_y0,0.653
+partridge_scan,bench_virus_vote_fraction_y1,0.653
+partridge_scan,bench_virus_vote_fraction_y2,0.653
+partridge_scan,bench_virus_vote_fraction_y3,0.653
+partridge_scan,bench_vote_cycles_per_hit,4.219
+partridge_scan,cell_area_um2,860753
+partridge_scan,core_area_um2,3.07257e+06
+partridge_scan,die_area_um2,6.042e+06
+partridge_scan,excepted_endpoints,33846
+partridge_scan,exceptions,20
+partridge_scan,hold_slack_ns,0.005619
+partridge_scan,max_delays_ns,17.5
+partridge_scan,period_ns,7.5
+partridge_scan,power_mw,71.5057
+partridge_scan,setup_slack_ns,0.440224
+partridge_scan,synth_cells,32539
+partridge_scan,timed_endpoints,113097
+partridge_scan,wire_length_um,2.85977e+06
