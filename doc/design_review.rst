@@ -240,8 +240,8 @@ passed, kept with the condition they rely on.
        the test clock stopped, a period from any edge.
      - closed: the sign-off command's timing of ``capture`` and ``make
        scan-enable-timing`` (hold at scan flip-flop ``SCE`` +1.059 ns slow,
-       +0.388 ns fast; clock gate ``SCE`` +4.540 and +1.699 ns; run scan-2,
-       and the release run of release 1.3); ``make entry-sim`` for the rule
+       +0.388 ns fast; clock gate ``SCE`` +4.540 and +1.699 ns; runs scan-2
+       and release-1.3); ``make entry-sim`` for the rule
        of ``rst_n`` and ``test_mode``
    * - G8
      - Scan chains that pass between the link, SPI and seed registers and the

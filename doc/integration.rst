@@ -1254,18 +1254,21 @@ share the current between 6.1 and 23.3 mA a pad.
 Sign-off state
 --------------
 
-The chip is not signed off. Release 1.2's release run (commit 165b91e) ran
-the sign-off command on both configurations. Release 1.1's
-(``signoff/partridge.toml``) ended SIGNOFF OPEN with 28 checks passed and
-release 1.2's (``signoff/partridge_eco.toml``) SIGNOFF OPEN with 29, its
-``[frozen]`` check among them. Each has one item open, which stands in
-``signoff/pending``. Timing is the sign-off command's, with its own
-extraction of release 1.2's layout.
+The chip is not signed off. Release 1.3's release run (commit f6af895, run
+release-1.3) ran the sign-off command on release 1.3's configuration
+(``signoff/partridge_scan.toml``), which ended SIGNOFF OPEN with 29 checks
+passed, its ``[frozen]`` check among them, and one item open, which stands in
+``signoff/pending``. Release 1.2's configuration, run on release 1.2's layout
+under the same constraints, ended SIGNOFF OPEN with 28 passed and its two
+``scan_en`` hold misses pending beside that item. Timing is the sign-off
+command's, with its own extraction of release 1.3's layout.
 
-``make signoff`` ended with 27 of its 29 steps passed. The two steps of the
+``make signoff`` ended with 30 of its 33 steps passed. The two steps of the
 sign-off command fail on any verdict but SIGNOFF PASS. Every measurement and
-netlist run on release 1.2's layout passed, and so did every bad-input
-check.
+netlist run on release 1.3's layout passed, and so did every bad-input
+check; the step of the measurement checks' bad inputs failed on a fault of
+the sign-off script (a netlist it no longer builds), and passed once that was
+mended (commit a98394e, run release-1.3-fix).
 
 .. list-table::
    :header-rows: 1
@@ -1284,6 +1287,11 @@ check.
      - 50 ns period, ``rst_n`` within 10 ns
      - setup +2.108 ns slow, +6.834 ns fast (the ``rst_n`` bound); hold
        +0.066 ns slow, +0.006 ns fast (``hit_valid`` input)
+   * - ``scan_en`` in ``capture``, every sink
+     - 0 to 10 ns after the test clock at the pin
+     - scan flip-flop ``SCE`` hold +1.059 ns slow, +0.388 ns fast; clock gate
+       ``SCE`` hold +4.540 and +1.699 ns; setup at least +28.3 ns (``make
+       scan-enable-timing``)
    * - Clock gate enables
      - the cell's setup and hold arcs, every mode and corner
      - setup +2.465 ns slow, hold +0.354 ns fast (``make clock-report``)
@@ -1312,19 +1320,20 @@ check.
    * - Current density of ``VDD`` and ``VSS``, at 1.25 times the virus power
      - half of the kit's maximum DC current
      - 0.35 of it at worst, on a ``VSS`` Metal1 rail (``make em-check``)
-   * - Release 1.1's layout below TopMetal1
+   * - Release 1.2's layout where the scan enable ECO does not change it
      - unchanged
-     - ``[frozen]``, 19 of 19 items
+     - ``[frozen]``, 11 of 11 items; 6 cells added
    * - Power
      - ``spi`` 40.0 mW, ``reference`` 80.0 mW, virus the highest
      - 15.79, 66.22 and 71.61 mW (``make power-table``)
    * - DRC and LVS
      - no marker, every pin on its net
-     - no marker in 863 rules with density, LVS 25 of 25
+     - no marker in the main, extra and density decks, LVS 25 of 25
    * - Netlist runs
      - 
-     - scan through all 16 chains, BIST passes on all 12 SRAMs, no control
-       output unknown after reset (``make scan-sim bist-sim xsim``)
+     - scan through all 16 chains, test entry by its rules, BIST passes on
+       all 12 SRAMs, no control output unknown after reset (``make scan-sim
+       entry-sim bist-sim xsim``)
 
 These stay open:
 

@@ -877,6 +877,13 @@ included (no higher than release 1.2's 4.19 and 3.74 mV at 1.25 times the
 virus), with setup and hold of ``scan_en`` positive at every sink in
 ``capture`` at the slow and fast corners.
 
+Release 1.3 is commit f6af895. Its release run, ``make signoff`` in a fresh
+clone of that commit, rebuilt release 1.1's and 1.2's layouts, applied the
+ECO and gave SIGNOFF OPEN for release 1.3's configuration, with the routing
+check's ``top_layer`` item as the only open item and ``[frozen]`` passing.
+The README gives its figures against these targets, and
+``runs/release_run_1_3.rst`` the run itself.
+
 Pads
 ~~~~
 
