@@ -190,3 +190,7 @@ wrote in this run: release 1.3's (``partridge_scan``) new, and release 1.2's
 Not run or not checked: a capture cycle of a real pattern; crosstalk on the
 new nets; the current inside the pad cells and the contacts, which the drop
 solution leaves out.
+
+The landing checks (``make ci`` through ``.ci/run``, with an empty HOME, in a
+fresh clone) passed 10 of 10 on commit 2c0c640 and again on 5250fcc, which
+carry the test entry simulation and release 1.3's configuration.
