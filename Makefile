@@ -7,10 +7,17 @@ RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/partridge/base
 STAMPS := $(FLOW_DIR)/stamps
 PYTHON ?= python3
 
+# Core clock period in ns, read by the functional constraints. The layout is
+# made at 150 MHz whatever CORE_PERIOD says; CORE_PERIOD = 7.5 times the
+# measurements at 133.3 MHz.
+LAYOUT_PERIOD := 6.667
+CORE_PERIOD ?= $(LAYOUT_PERIOD)
+export CORE_PERIOD
+
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds eco scan-eco scan-picture supply-picture clock-report clock-report-fails layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
+.PHONY: all synth floorplan place cts route gds final scan-picture path-classes clock-report clock-report-fails layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -21,12 +28,12 @@ synth: $(NETLIST)
 define inputs_hash
 $(STAMPS)/$(1).hash: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ cat $(2); echo "$(NETLIST) $(SDC) $(THREADS)"; } | sha256sum > $$@.new
+	@{ cat $(2); echo "$(NETLIST) $(SDC) $(THREADS) $(LAYOUT_PERIOD)"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/flow.mk flow/pads.tcl flow/tracks.tcl \
-  flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
+  flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_feed.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place.hash flow/layout.mk flow/post_cts.tcl
 ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/post_global_route.tcl flow/fill_cells.tcl flow/bond_pads.tcl
@@ -216,47 +223,57 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash $(FLOW_DIR)/routed.def
 	$(LAYOUT_ORFS) SEAL_GDS=$(SEAL_RING) do-gds
 	klayout -zz -r flow/fill.py -rd input=$(RESULTS)/6_1_merged.gds -rd output=$@
 
-# Release 1.2: the supply feed ECO on release 1.1's routed database, then the
-# GDS with pads, bond pads, seal ring and fill as above
-ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/partridge/eco
-ECO_INPUTS := $(STAMPS)/gds.hash eco/supply_feed.tcl
-$(eval $(call inputs_hash,eco,$(ECO_INPUTS)))
+# Last stage: the scan enable's delay chain on the routed database, then the
+# GDS with pads, bond pads, seal ring and fill as above. The chain grows from
+# SCAN_EN_FIRST_CELLS delay cells, one at a time, until scan_en holds by
+# SCAN_EN_HOLD_MARGIN at every sink in the capture mode at the slow and fast
+# corners, on the routed trial extracted as sign-off extracts it.
+FINAL_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/partridge/final
+FINAL_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/partridge/final
+FINAL_INPUTS := $(STAMPS)/gds.hash eco/scan_enable.tcl flow/fastroute.tcl flow/fill_rules.json flow/extract.tcl \
+  flow/scan_enable_timing.tcl constraints/capture.sdc constraints/test.tcl constraints/board.tcl
+$(eval $(call inputs_hash,final,$(FINAL_INPUTS)))
+SCAN_EN_FIRST_CELLS ?= 3
+SCAN_EN_LAST_CELLS ?= 9
+SCAN_EN_HOLD_MARGIN ?= 0.25
 
-eco: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash $(RESULTS)/6_final.gds
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS) $(FLOW_DIR)/logs/ihp-sg13g2/partridge/eco
-	START_ODB=$(RESULTS)/6_final.odb ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_DEF=$(ECO_RESULTS)/6_final.def \
-	  $(PNR_SCRIPT) eco/supply_feed.tcl > $(ECO_RESULTS)/supply_feed.log 2>&1 || { tail -n 20 $(ECO_RESULTS)/supply_feed.log; exit 1; }
-	grep '^FEED' $(ECO_RESULTS)/supply_feed.log
-	cp $(RESULTS)/6_final.sdc $(RESULTS)/6_final.v $(ECO_RESULTS)/
-	$(LAYOUT_ORFS) FLOW_VARIANT=eco SEAL_GDS=$(SEAL_RING) do-gds
-	klayout -zz -r flow/fill.py -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$@
-
-# Release 1.3: the scan enable ECO on release 1.2's routed database (a delay
-# chain at the root of scan_en, routed, metal fill of Metal1 to Metal5 laid
-# again by the flow's rules), then the GDS as above
-SCAN_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/partridge/scan
-SCAN_INPUTS := $(STAMPS)/eco.hash eco/scan_enable.tcl flow/fastroute.tcl flow/fill_rules.json
-$(eval $(call inputs_hash,scan,$(SCAN_INPUTS)))
-
-scan-eco: $(SCAN_RESULTS)/6_final.gds
-$(SCAN_RESULTS)/6_final.gds: $(STAMPS)/scan.hash $(ECO_RESULTS)/6_final.gds
-	rm -rf $(SCAN_RESULTS)
-	mkdir -p $(SCAN_RESULTS) $(FLOW_DIR)/logs/ihp-sg13g2/partridge/scan $(FLOW_DIR)/reports/ihp-sg13g2/partridge/scan
+final: $(FINAL_RESULTS)/6_final.gds
+$(FINAL_RESULTS)/6_final.gds: $(STAMPS)/final.hash $(RESULTS)/6_final.gds
+	rm -rf $(FINAL_RESULTS) $(FINAL_REPORTS)
+	mkdir -p $(FINAL_RESULTS) $(FINAL_REPORTS) $(FLOW_DIR)/logs/ihp-sg13g2/partridge/final
 	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
 	  rules["layers"] = {name: layer for name, layer in rules["layers"].items() if not name.startswith("Top")}; \
-	  json.dump(rules, open(sys.argv[2], "w"), indent=1)' flow/fill_rules.json $(SCAN_RESULTS)/fill_rules_metal1_5.json
-	START_ODB=$(ECO_RESULTS)/6_final.odb ECO_ODB=$(SCAN_RESULTS)/6_final.odb ECO_DEF=$(SCAN_RESULTS)/6_final.def \
-	  ECO_NETLIST=$(SCAN_RESULTS)/6_final.v FILL_RULES=$(SCAN_RESULTS)/fill_rules_metal1_5.json \
-	  ECO_REPORTS=$(FLOW_DIR)/reports/ihp-sg13g2/partridge/scan LIB_FILES="$(SLOW_LIBS)" PROJECT_ROOT=$(CURDIR) \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  $(PNR_SCRIPT) eco/scan_enable.tcl > $(SCAN_RESULTS)/scan_enable.log 2>&1 \
-	  || { tail -n 20 $(SCAN_RESULTS)/scan_enable.log; exit 1; }
-	grep '^SCAN_ECO' $(SCAN_RESULTS)/scan_enable.log | grep -v '^SCAN_ECO removed'
-	cp $(ECO_RESULTS)/6_final.sdc $(SCAN_RESULTS)/
-	$(LAYOUT_ORFS) FLOW_VARIANT=scan SEAL_GDS=$(SEAL_RING) do-gds
-	klayout -zz -r flow/fill.py -rd input=$(SCAN_RESULTS)/6_1_merged.gds -rd output=$@
+	  json.dump(rules, open(sys.argv[2], "w"), indent=1)' flow/fill_rules.json $(FINAL_RESULTS)/fill_rules_metal1_5.json
+	@cells=$(SCAN_EN_FIRST_CELLS); \
+	while :; do \
+	  trial=$(FINAL_RESULTS)/trial_$$cells; mkdir -p $$trial; \
+	  START_ODB=$(RESULTS)/6_final.odb ECO_ODB=$$trial/6_final.odb ECO_DEF=$$trial/6_final.def \
+	    ECO_NETLIST=$$trial/6_final.v FILL_RULES=$(FINAL_RESULTS)/fill_rules_metal1_5.json \
+	    ECO_REPORTS=$$trial LIB_FILES="$(SLOW_LIBS)" PROJECT_ROOT=$(CURDIR) SCAN_EN_DELAY_CELLS=$$cells \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	    $(PNR_SCRIPT) eco/scan_enable.tcl > $$trial/scan_enable.log 2>&1 \
+	    || { tail -n 20 $$trial/scan_enable.log; exit 1; }; \
+	  DEF=$$trial/6_final.def SPEF=$$trial/extracted.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl > $$trial/extract.log 2>&1 \
+	    || { tail -n 20 $$trial/extract.log; exit 1; }; \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do ln -sf extracted.spef $$trial/$$corner.spef; done; \
+	  $(MAKE) --no-print-directory scan-enable-timing SCAN_TIMING_ODB=$$trial/6_final.odb \
+	    SCAN_TIMING_SPEF_DIR=$$trial SCAN_TIMING_DIR=$$trial/timing > $$trial/timing.log 2>&1; \
+	  worst=$$(awk '$$1 == "SCAN_EN" && $$3 == "hold" && $$5 == "endpoints" { print $$8 }' $$trial/timing/*.log \
+	    | sort -g | head -n 1); \
+	  echo "scan_en chain of $$cells delay cells: worst hold $${worst:-none} ns at its sinks (margin $(SCAN_EN_HOLD_MARGIN))"; \
+	  corners=$$(grep -l '^SCAN_EN [A-Za-z0-9_]* hold scan_flop_SCE ' $$trial/timing/*.log | wc -l); \
+	  [ -n "$$worst" ] && [ $$corners -eq 2 ] || { cat $$trial/timing.log; exit 1; }; \
+	  if awk -v worst=$$worst -v margin=$(SCAN_EN_HOLD_MARGIN) 'BEGIN { exit !(worst >= margin) }'; then break; fi; \
+	  [ $$cells -lt $(SCAN_EN_LAST_CELLS) ] || { echo "no chain up to $(SCAN_EN_LAST_CELLS) cells holds"; exit 1; }; \
+	  cells=$$((cells + 1)); \
+	done; \
+	grep '^SCAN_ECO' $$trial/scan_enable.log | grep -v '^SCAN_ECO removed'; \
+	cp $$trial/6_final.odb $$trial/6_final.def $$trial/6_final.v $(FINAL_RESULTS)/; \
+	echo $$cells > $(FINAL_RESULTS)/scan_en_delay_cells.txt
+	cp $(RESULTS)/6_final.sdc $(FINAL_RESULTS)/
+	$(LAYOUT_ORFS) FLOW_VARIANT=final SEAL_GDS=$(SEAL_RING) do-gds
+	klayout -zz -r flow/fill.py -rd input=$(FINAL_RESULTS)/6_1_merged.gds -rd output=$@
 
 # Reports on the placed design
 timing: $(FLOW_DIR)/placed_timing.rpt
@@ -275,17 +292,11 @@ routed-picture: $(FLOW_DIR)/routed.png
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/routed.def
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-# Supply metal on TopMetal1 and TopMetal2 that the ECO adds and removes
-supply-picture: $(FLOW_DIR)/supply.png
-$(FLOW_DIR)/supply.png: $(ECO_RESULTS)/6_final.gds scripts/supply_picture.py
-	$(PYTHON) scripts/supply_picture.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --svg $(FLOW_DIR)/supply.svg
-	convert $(FLOW_DIR)/supply.svg -depth 8 $@
-
-# The scan enable ECO's chain under its pad and its nets, highlighted. Highlights
+# The scan enable's delay chain near its pad and its nets, highlighted. Highlights
 # need the GUI, which runs offscreen; the script ends it.
 scan-picture: $(FLOW_DIR)/scan.png
-$(FLOW_DIR)/scan.png: $(SCAN_RESULTS)/6_final.gds flow/scan_picture.tcl flow/picture_read.tcl
-	DEF=$(SCAN_RESULTS)/6_final.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -gui \
+$(FLOW_DIR)/scan.png: $(FINAL_RESULTS)/6_final.gds flow/scan_picture.tcl flow/picture_read.tcl
+	DEF=$(FINAL_RESULTS)/6_final.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -gui \
 	  flow/scan_picture.tcl > $(FLOW_DIR)/scan_picture.log 2>&1
 	test -s $@
 
@@ -345,3 +356,23 @@ signoff:
 -include flow/bonding.mk
 -include flow/port_timing.mk
 -include flow/scan_timing.mk
+
+# Worst setup and hold by class of path (SRAM read data, SRAM inputs, ports,
+# crossings, registers by unit) at one corner: make path-classes
+# PATH_STAGE=place|cts|routed PATH_CORNER=slow|fast. The routed stage reads
+# the SPEF that make layout-timing extracts.
+PATH_STAGE ?= place
+PATH_CORNER ?= slow
+PATH_ODB_place = $(RESULTS)/3_place.odb
+PATH_ODB_cts = $(RESULTS)/4_cts.odb
+path-classes:
+	@libs="$(SLOW_LIBS)"; [ $(PATH_CORNER) = slow ] || libs="$(FAST_LIBS)"; \
+	case $(PATH_STAGE) in \
+	  place) run="ODB=$(PATH_ODB_place) CLOCKS=ideal PARASITICS=placement $(PNR_SCRIPT)" ;; \
+	  cts) run="ODB=$(PATH_ODB_cts) CLOCKS=propagated PARASITICS=placement $(PNR_SCRIPT)" ;; \
+	  routed) run="DEF=$(FLOW_DIR)/routed.def SPEF=$(FLOW_DIR)/timing_routed.spef CLOCKS=propagated PARASITICS=spef \
+	    openroad -no_splash -threads $(THREADS) -exit" ;; \
+	esac; \
+	env LIB_FILES="$$libs" SDC_FILE=$(SDC) PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $$run flow/path_classes.tcl > $(FLOW_DIR)/path_classes_$(PATH_STAGE)_$(PATH_CORNER).rpt 2>&1; \
+	status=$$?; grep '^CLASS\|^Error\|ERROR' $(FLOW_DIR)/path_classes_$(PATH_STAGE)_$(PATH_CORNER).rpt; exit $$status

@@ -4,8 +4,12 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
+# The core period is that of the speed grade: 7.5 ns at 133.3 MHz, 6.667 ns
+# at 150 MHz. Every bound below that follows the core clock is given in it.
+set core_period $::env(CORE_PERIOD)
+
 # Pad clocks, mutually asynchronous
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name hit_clk -period 10.0 [get_ports hit_clk]
 create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
 
@@ -53,8 +57,8 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # two-flop synchronizers. Each path is bounded by one core period so that the
 # bits of a pointer arrive within one cycle of each other, and hold is not
 # checked because the clocks have no phase relation.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hit_clk] -to [get_clocks core_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hit_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hit_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hit_clk]
 set_false_path -hold -from [get_clocks hit_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hit_clk]
 
@@ -62,13 +66,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hit_clk]
 # synchronizers, and the address and data they qualify are held for several
 # cycles of the receiving clock. One core period bounds every such path, and
 # hold is not checked between these unrelated clocks.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 
 # rst_n is asserted asynchronously and released through the reset synchronizers,
 # and it clears the SPI request registers directly. The bound of one core
 # period keeps its spread small, and hold has no meaning for an unclocked input.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,19 +1,20 @@
-# Scan enable ECO on release 1.2's routed database: a delay chain at the root
-# of the scan_en distribution, beside its pad
+# Scan enable delay chain on the routed database, beside the scan_en pad
 #
 # In the capture mode scan_en is a test input that changes 0 to 10 ns after the
-# test clock edge at its pin. Through the pad and the repair buffers it reached
-# the scan flip-flops' SCE pins 0.80 ns after that edge at the slow corner,
-# while the clock reached them up to 2.76 ns after it: hold failed by up to
-# 1.72 ns (slow) and 0.81 ns (fast). The whole distribution is early, so the
-# delay goes at its root: the pad's output drives a chain of delay cells and a
-# buffer, placed in the free row under the pad, and the buffer drives the
-# distribution as the pad did. No other cell moves; the decap cells that the
-# chain replaces are listed in the log.
+# test clock edge at its pin. Through the pad and the repair buffers it reaches
+# the scan flip-flops' SCE pins well before the clock does, which reaches them
+# through the tree and the clock gates 2.5 to 3 ns after its pin, so hold
+# fails by up to about 1.7 ns at the slow corner and 0.8 ns at the fast one.
+# The whole distribution is early, so the delay goes at its root: the pad's
+# output drives a chain of delay cells and a buffer, placed in free rows near
+# the pad, and the buffer drives the distribution as the pad did. No other
+# cell moves; the decap and fill cells that the chain replaces are listed in
+# the log. The number of delay cells is chosen by the flow from the routed
+# and extracted layout at the slow and fast corners (SCAN_EN_DELAY_CELLS).
 #
-# Environment: START_ODB (release 1.2), ECO_ODB, ECO_DEF, ECO_NETLIST,
-# FILL_RULES (the flow's metal fill rules of Metal1 to Metal5), ECO_REPORTS,
-# LIB_FILES (for the netlist), PROJECT_ROOT, MIN_ROUTING_LAYER and
+# Environment: START_ODB, ECO_ODB, ECO_DEF, ECO_NETLIST, FILL_RULES (the
+# flow's metal fill rules of Metal1 to Metal5), ECO_REPORTS, LIB_FILES (for the
+# netlist), PROJECT_ROOT, SCAN_EN_DELAY_CELLS, MIN_ROUTING_LAYER and
 # MAX_ROUTING_LAYER (for the flow's global routing layers).
 
 read_db $::env(START_ODB)
@@ -21,13 +22,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# The chain, from the pad outward. Its delay is sized in the run record of the
-# ECO from the worst hold paths at the slow and fast corners.
-set chain_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
-  sg13g2_dlygate4sd3_1 sg13g2_buf_4}
-if { [info exists ::env(SCAN_CHAIN)] } {
-  set chain_masters $::env(SCAN_CHAIN)
-}
+# The chain, from the pad outward
+set chain_masters [concat [lrepeat $::env(SCAN_EN_DELAY_CELLS) sg13g2_dlygate4sd3_1] sg13g2_buf_4]
 set removable {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_1 sg13g2_fill_2}
 
 proc fail {message} {
@@ -56,13 +52,21 @@ set pin_box [$p2c getBBox]
 set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
 set pin_y [$pin_box yMin]
 
-# The row nearest the pin that covers its x, and a window in it as wide as the
-# chain, centred under the pin and aligned to the sites
+# The free window nearest the pin, as wide as the chain and aligned to the
+# sites, in a row below the pin. Only decap and fill cells may lie in it.
 set width 0
 foreach name $chain_masters {
   set master [$db findMaster $name]
   if { $master eq "NULL" } { fail "no cell $name" }
   incr width [$master getWidth]
+}
+set fixed_cells [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $removable } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
 }
 set best ""
 foreach row [$block getRows] {
@@ -70,24 +74,43 @@ foreach row [$block getRows] {
   if { [$box yMax] > $pin_y || [$box dx] < $width } {
     continue
   }
-  set x [expr { min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width) }]
-  set distance [expr { $pin_y - [$box yMax] + abs($x + $width / 2 - $pin_x) }]
-  if { $best eq "" || $distance < [lindex $best 0] } {
-    set best [list $distance $row $x]
+  set site_width [[$row getSite] getWidth]
+  set taken [expr { [dict exists $fixed_cells [$box yMin]] ? [dict get $fixed_cells [$box yMin]] : {} }]
+  set taken [lsort -integer -index 0 $taken]
+  set gaps {}
+  set left [$box xMin]
+  foreach span $taken {
+    lassign $span low high
+    if { $high <= $left } { continue }
+    if { $low > $left } { lappend gaps [list $left $low] }
+    set left [expr { max($left, $high) }]
+  }
+  lappend gaps [list $left [$box xMax]]
+  foreach gap $gaps {
+    lassign $gap low high
+    set low [expr { [$box xMin] + (($low - [$box xMin] + $site_width - 1) / $site_width) * $site_width }]
+    if { $high - $low < $width } { continue }
+    set x [expr { $pin_x - $width / 2 }]
+    set x [expr { [$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width }]
+    set x [expr { min(max($x, $low), $high - $width) }]
+    set x [expr { [$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width }]
+    if { $x < $low } { incr x $site_width }
+    if { $x + $width > $high } { continue }
+    set distance [expr { $pin_y - [$box yMax] + abs($x + $width / 2 - $pin_x) }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $row $x]
+    }
   }
 }
-if { $best eq "" } { fail "no row under the pad" }
-lassign $best distance row x
+if { $best eq "" } { fail "no free window below the pad" }
+lassign $best distance row x0
 set row_box [$row getBBox]
-set site_width [[$row getSite] getWidth]
-set x0 [expr { [$row_box xMin] + (($x - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width }]
 set x1 [expr { $x0 + $width }]
-if { $x1 > [$row_box xMax] } { fail "chain does not fit in [$row getName]" }
 set y0 [$row_box yMin]
 puts "SCAN_ECO row [$row getName] [$row getOrient], chain from x [ord::dbu_to_microns $x0] to\
-  [ord::dbu_to_microns $x1] um at y [ord::dbu_to_microns $y0] um, [ord::dbu_to_microns [lindex $best 0]] um from the pin"
+  [ord::dbu_to_microns $x1] um at y [ord::dbu_to_microns $y0] um, [ord::dbu_to_microns $distance] um from the pin"
 
-# Decap and fill cells in the window make way; any other cell there stops the ECO.
+# Decap and fill cells in the window make way.
 set removed {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -167,17 +190,13 @@ foreach net [list $tree_net [$block findNet scan_en_root]] {
 # fill cells, as its step before detailed routing laid them.
 filler_placement [concat sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_1 sg13g2_fill_2]
 check_placement -verbose
-if { [info exists ::env(SCAN_ECO_PLACED)] } {
-  write_db $::env(SCAN_ECO_PLACED)
-  exit
-}
 
 global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/congestion_scan_enable.rpt
 
 # Detailed routing as the flow's own step
 detailed_route -output_drc $::env(ECO_REPORTS)/scan_enable_drc.rpt -output_maze $::env(ECO_REPORTS)/maze.log \
   -verbose 1
-# Release 1.2's supply straps on TopMetal1 and TopMetal2 overlap the busses of
+# The supply feed's straps on TopMetal1 and TopMetal2 overlap the busses of
 # the pads and pad fillers that they join, on the same net. The router counts
 # those as shorts against the cells' obstructions; the sign-off DRC does not.
 # Any other violation stops the ECO.

@@ -47,8 +47,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_PLACE_HALO = 40 40
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 
-# Power grid
+# Power grid, and the supply feed from the north and south pad busses drawn
+# on the generated grid
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_feed.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -1,17 +1,18 @@
 # The project's own measurements, beside the sign-off command's
 
 MEASURE_DIR := build/measure
-TOPMETAL_LAYOUT ?= $(RESULTS)/6_final.gds
-UTILIZATION_DEF ?= $(RESULTS)/6_final.def
-IR_DIR ?= build/signoff/partridge_scan/ir
-IR_DEF ?= $(RESULTS)/6_final.def
+TOPMETAL_LAYOUT ?= $(FINAL_RESULTS)/6_final.gds
+UTILIZATION_DEF ?= $(FINAL_RESULTS)/6_final.def
+IR_DIR ?= build/signoff/partridge_150/ir
+IR_DEF ?= $(FINAL_RESULTS)/6_final.def
 IR_SCALE := 1.25
 MEASURE_THREADS ?= 4
 IR_SOLVE ?= openroad -no_splash -threads $(MEASURE_THREADS) -exit
 POWER_NETLIST ?= build/synth/partridge.v
 POWER_SPEF ?=
+POWER_DIR ?= $(MEASURE_DIR)/power
 MEASURE_JOBS ?= 3
-GATES_DEF ?= $(RESULTS)/6_final.def
+GATES_DEF ?= $(FINAL_RESULTS)/6_final.def
 GATES_NETLIST ?= build/sim/final.v
 
 .PHONY: topmetal-spacing utilization ir-maps ir-record em-check power-table signal-layers gate-picture measure-fails \
@@ -53,7 +54,7 @@ signal-layers:
 # Power of each bench run
 power-table:
 	$(PYTHON) scripts/measure_power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  --out $(MEASURE_DIR)/power --jobs $(MEASURE_JOBS)
+	  --out $(POWER_DIR) --jobs $(MEASURE_JOBS)
 
 # Clock gates and the flip-flops behind them, over the routed layout
 gate-picture:
@@ -190,21 +191,21 @@ BAD_TARGET = $(MEASURE_DIR)/bad/power_target
 BAD_MODEL = $(MEASURE_DIR)/bad/power_model
 BAD_MODEL_POWER = $(PYTHON) scripts/measure_power.py --netlist $(BAD_MODEL)/netlist.v --out $(BAD_MODEL)
 power-table-fails:
-	@test -f $(MEASURE_DIR)/power/test=virus.saif || { echo "run make power-table first"; exit 1; }
+	@test -f $(POWER_DIR)/test=virus.saif || { echo "run make power-table first"; exit 1; }
 	@mkdir -p $(BAD_TABLE) $(BAD_GROUPS)
-	for saif in $(abspath $(MEASURE_DIR))/power/*.saif; do ln -sf $$saif $(BAD_TABLE)/; done
-	ln -sf $(abspath $(MEASURE_DIR))/power/test=spi.saif $(BAD_TABLE)/test=virus.saif
+	for saif in $(abspath $(POWER_DIR))/*.saif; do ln -sf $$saif $(BAD_TABLE)/; done
+	ln -sf $(abspath $(POWER_DIR))/test=spi.saif $(BAD_TABLE)/test=virus.saif
 	$(call expect_failure,$(BAD_POWER) --out $(BAD_TABLE) --power-only,$(BAD_TABLE)/check.log,more than the test=virus run)
-	for file in $(abspath $(MEASURE_DIR))/power/*.saif $(abspath $(MEASURE_DIR))/power/*.power.rpt; do \
+	for file in $(abspath $(POWER_DIR))/*.saif $(abspath $(POWER_DIR))/*.power.rpt; do \
 	  ln -sf $$file $(BAD_GROUPS)/; done
 	rm $(BAD_GROUPS)/test=virus.power.rpt
-	grep -v '^Macro ' $(MEASURE_DIR)/power/test=virus.power.rpt > $(BAD_GROUPS)/test=virus.power.rpt
+	grep -v '^Macro ' $(POWER_DIR)/test=virus.power.rpt > $(BAD_GROUPS)/test=virus.power.rpt
 	$(call expect_failure,$(BAD_POWER) --out $(BAD_GROUPS) --reuse-reports,$(BAD_GROUPS)/check.log,parts add to)
 	@mkdir -p $(BAD_TARGET)
-	for file in $(abspath $(MEASURE_DIR))/power/*.saif $(abspath $(MEASURE_DIR))/power/*.power.rpt; do \
+	for file in $(abspath $(POWER_DIR))/*.saif $(abspath $(POWER_DIR))/*.power.rpt; do \
 	  ln -sf $$file $(BAD_TARGET)/; done
-	ln -sf $(abspath $(MEASURE_DIR))/power/test=virus.saif $(BAD_TARGET)/test=spi.saif
-	ln -sf $(abspath $(MEASURE_DIR))/power/test=virus.power.rpt $(BAD_TARGET)/test=spi.power.rpt
+	ln -sf $(abspath $(POWER_DIR))/test=virus.saif $(BAD_TARGET)/test=spi.saif
+	ln -sf $(abspath $(POWER_DIR))/test=virus.power.rpt $(BAD_TARGET)/test=spi.power.rpt
 	$(call expect_failure,$(BAD_POWER) --out $(BAD_TARGET) --reuse-reports,$(BAD_TARGET)/check.log,spi draws .* over its)
 	@mkdir -p $(BAD_MODEL)
 	sed '0,/^\(\s*\)sg13g2_slgcp_1 /s//\1sg13g2_sighold /' $(POWER_NETLIST) > $(BAD_MODEL)/netlist.v

@@ -1,7 +1,7 @@
 # Seed port lag and pad delays of the final layout, with sign-off's parasitics
 
-PORT_DEF ?= $(RESULTS)/6_final.def
-PORT_SPEF_DIR ?= build/signoff/partridge_scan/parasitics
+PORT_DEF ?= $(FINAL_RESULTS)/6_final.def
+PORT_SPEF_DIR ?= build/signoff/partridge_150/parasitics
 PORT_SDC ?= constraints/func.sdc
 PORT_DIR ?= $(MEASURE_DIR)/ports
 PORT_THREADS ?= 2

@@ -1,8 +1,8 @@
 # scan_en at every sink and rst_n's bound in the capture mode, on a routed
 # layout with the sign-off command's parasitics: make scan-enable-timing
 
-SCAN_TIMING_ODB ?= $(SCAN_RESULTS)/6_final.odb
-SCAN_TIMING_SPEF_DIR ?= build/signoff/partridge_scan/parasitics
+SCAN_TIMING_ODB ?= $(FINAL_RESULTS)/6_final.odb
+SCAN_TIMING_SPEF_DIR ?= build/signoff/partridge_150/parasitics
 SCAN_TIMING_SDC ?= constraints/capture.sdc
 SCAN_TIMING_DIR ?= $(MEASURE_DIR)/scan_enable
 SCAN_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -32,20 +32,23 @@ endef
 scan-enable-timing:
 	$(call scan_timing_runs,$(SCAN_TIMING_SPEF_DIR),$(SCAN_TIMING_ODB),$(SCAN_TIMING_SDC),scan-enable-timing,$(SCAN_TIMING_DIR))
 
-# Bad inputs: release 1.2's layout with its own parasitics, where scan_en's hold
-# fails at the scan flip-flops, and release 1.3's with the capture constraints
-# of release 1.2, which held scan_en at 0 so that no path leaves it.
+# Bad inputs: the routed layout before the delay chain, extracted, where
+# scan_en's hold fails at the scan flip-flops, and the final layout with
+# capture constraints that hold scan_en at 0, so that no path leaves it.
 SCAN_TIMING_BAD = $(SCAN_TIMING_DIR)/bad
-SCAN_TIMING_OLD_SPEF_DIR ?= build/signoff/partridge_eco/parasitics
 scan-enable-timing-fails:
-	@mkdir -p $(SCAN_TIMING_BAD)
+	@mkdir -p $(SCAN_TIMING_BAD)/no_chain
 	@{ sed 's/^set_input_delay .*scan_en.*$$//' $(SCAN_TIMING_SDC); echo 'set_case_analysis 0 [get_ports scan_en]'; } \
 	  > $(SCAN_TIMING_BAD)/held.sdc
-	! $(MAKE) --no-print-directory scan-enable-timing SCAN_TIMING_ODB=$(ECO_RESULTS)/6_final.odb \
-	  SCAN_TIMING_SPEF_DIR=$(SCAN_TIMING_OLD_SPEF_DIR) SCAN_TIMING_DIR=$(SCAN_TIMING_BAD)/release_1_2 \
-	  > $(SCAN_TIMING_BAD)/release_1_2.log 2>&1
-	grep -q '^SCAN_EN slow_1p08V_125C FAIL hold of scan_flop_SCE: -' $(SCAN_TIMING_BAD)/release_1_2.log
-	grep -q '^SCAN_EN fast_1p32V_m40C FAIL hold of scan_flop_SCE: -' $(SCAN_TIMING_BAD)/release_1_2.log
+	DEF=$(RESULTS)/6_final.def SPEF=$(SCAN_TIMING_BAD)/no_chain/extracted.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	  > $(SCAN_TIMING_BAD)/no_chain/extract.log 2>&1
+	for corner in $(SCAN_TIMING_CORNERS); do ln -sf extracted.spef $(SCAN_TIMING_BAD)/no_chain/$$corner.spef; done
+	! $(MAKE) --no-print-directory scan-enable-timing SCAN_TIMING_ODB=$(RESULTS)/6_final.odb \
+	  SCAN_TIMING_SPEF_DIR=$(SCAN_TIMING_BAD)/no_chain SCAN_TIMING_DIR=$(SCAN_TIMING_BAD)/no_chain/timing \
+	  > $(SCAN_TIMING_BAD)/no_chain.log 2>&1
+	grep -q '^SCAN_EN slow_1p08V_125C FAIL hold of scan_flop_SCE: -' $(SCAN_TIMING_BAD)/no_chain.log
+	grep -q '^SCAN_EN fast_1p32V_m40C FAIL hold of scan_flop_SCE: -' $(SCAN_TIMING_BAD)/no_chain.log
 	! $(MAKE) --no-print-directory scan-enable-timing SCAN_TIMING_SDC=$(SCAN_TIMING_BAD)/held.sdc \
 	  SCAN_TIMING_DIR=$(SCAN_TIMING_BAD)/held > $(SCAN_TIMING_BAD)/held.log 2>&1
 	grep -q '^SCAN_EN slow_1p08V_125C FAIL setup: no timed path from scan_en' $(SCAN_TIMING_BAD)/held.log

@@ -1,7 +1,7 @@
 # Hand-off views of the final layout: make views views-fails
 
 VIEWS_RESULTS ?= $(RESULTS)
-VIEWS_SIGNOFF ?= build/signoff/partridge_scan
+VIEWS_SIGNOFF ?= build/signoff/partridge_150
 VIEWS_DIR ?= build/views
 VIEWS_TOLERANCE_PS ?= 10
 

@@ -24,14 +24,14 @@ step() {
 
 step cases python3 model/gen_cases.py --check
 step internal-bench bash tb/run_internal.sh build/ci/internal
-step function signoff run signoff/partridge_scan.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
+step function signoff run signoff/partridge_150.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 step place make place
 step placed-checks make check-placed
 step floorplan make check check-fails
 step equivalence-rtl make equivalence
 step equivalence-placed make equivalence-placed
 step netlist-sims make scan-sim entry-sim bist-sim xsim
-step early signoff run signoff/partridge_scan.toml --early build/flow/placed.def -j 8 --out build/ci/early
+step early signoff run signoff/partridge_150.toml --early build/flow/placed.def -j 8 --out build/ci/early
 
 grep -h "^SIGNOFF\|^PASS\|^FAIL\|^ERROR" build/ci/function.log build/ci/early.log 2>/dev/null
 echo "ci: $passed passed, $failed failed"

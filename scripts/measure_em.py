@@ -681,7 +681,7 @@ def rst_table(title, headings, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--ir", default="build/signoff/partridge_scan/ir", help="sign-off IR folder")
+    parser.add_argument("--ir", default="build/signoff/partridge_150/ir", help="sign-off IR folder")
     parser.add_argument("--def", dest="def_file", required=True, help="final layout")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--scale", type=float, default=SCALE, help="power over the sign-off run's")

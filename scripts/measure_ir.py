@@ -274,7 +274,7 @@ def drop_map(net, nodes, drops, worst_index, scale_mv, limit_mv, pixel_um, layou
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--ir", default="build/signoff/partridge_scan/ir", help="folder of NET.voltage.csv")
+    parser.add_argument("--ir", default="build/signoff/partridge_150/ir", help="folder of NET.voltage.csv")
     parser.add_argument("--def", dest="def_file", help="layout whose core, SRAMs and feed pads are drawn")
     parser.add_argument("--out", default="build/measure/ir")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])

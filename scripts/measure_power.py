@@ -21,6 +21,9 @@ CELL_LIBERTY = [f"{FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_
 SRAM_DIR = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram"
 SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 WORKLOAD = "test=virus"
+# Targets at the 133.3 MHz grade. A faster grade keeps the same energy a cycle,
+# so its targets scale with the clock (45 and 90 mW at 150 MHz).
+TARGET_PERIOD_NS = 7.5
 TARGETS_MW = {"test=spi": 40.0, "test=reference": 80.0}
 DUT = "dut"
 
@@ -574,13 +577,18 @@ def main():
     parser.add_argument("--before", default="runs/power_release_1_0.csv", help="figures of release 1.0")
     parser.add_argument("--out", default="build/measure/power")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--period-ns", type=float, default=float(os.environ.get("CORE_PERIOD", "0")),
+                        help="core clock period of the grade (default CORE_PERIOD, else design.json)")
     parser.add_argument("--power-only", action="store_true", help="reuse the activity of an earlier run")
     parser.add_argument("--reuse-reports", action="store_true",
                         help="reuse the activity and power reports of an earlier run")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
-    period_ns = design["clocks"][0]["period_ns"]
+    period_ns = args.period_ns or design["clocks"][0]["period_ns"]
+    for name in TARGETS_MW:
+        TARGETS_MW[name] = round(TARGETS_MW[name] * TARGET_PERIOD_NS / period_ns, 1)
+    print(f"core clock {period_ns:g} ns, targets " + ", ".join(f"{name} {mw:.1f} mW" for name, mw in TARGETS_MW.items()))
     os.makedirs(args.out, exist_ok=True)
     runs = design["bench"]["plusargs"]
     netlist = os.path.abspath(args.netlist)

@@ -2,11 +2,11 @@
 # Whole sign-off: the layout from the committed sources, the sign-off command and the project's own checks
 set -u
 cd "$(dirname "$0")/.."
-eco_out=build/signoff/partridge_eco
-out=build/signoff/partridge_scan
+out=build/signoff/partridge
+out_150=build/signoff/partridge_150
 log_dir=build/signoff/logs
-final=build/flow/results/ihp-sg13g2/partridge/scan
-netlist=build/sim/scan.v
+final=build/flow/results/ihp-sg13g2/partridge/final
+netlist=build/sim/final.v
 jobs=${SIGNOFF_JOBS:-6}
 mkdir -p "$log_dir"
 passed=0
@@ -30,35 +30,32 @@ step() {
     fi
 }
 
-# Layout: release 1.1's routed database from the sources, release 1.2's ECO on
-# it, and release 1.3's ECO on that
+# Layout: the 150 MHz flow from RTL to the routed database, the scan enable's
+# delay chain, and the GDS
 step layout make gds
-step eco make eco
-step scan-eco make scan-eco
+step final make final
 step netlist make "$netlist"
 
-# Sign-off command on release 1.3 and, under the same constraints, on release
-# 1.2, side by side. Each step passes only with the PASS verdict (OPEN also
-# exits 0).
+# Sign-off command on the one layout at both grades, side by side. Each step
+# passes only with the PASS verdict (OPEN also exits 0).
 command() {
     signoff run "$1" -j "$jobs" --out "$2" ${SIGNOFF_ARGS:-} > "$3" 2>&1
     grep -q '^SIGNOFF PASS' "$3"
 }
-command signoff/partridge_scan.toml "$out" "$log_dir/command.out" &
-scan_command=$!
-command signoff/partridge_eco.toml "$eco_out" "$log_dir/command_eco.out" &
-eco_command=$!
-step command wait $scan_command
-step command-eco wait $eco_command
-grep -h '^SIGNOFF' "$log_dir/command.out" "$log_dir/command_eco.out"
+command signoff/partridge_150.toml "$out_150" "$log_dir/command_150.out" &
+command_150=$!
+command signoff/partridge.toml "$out" "$log_dir/command.out" &
+command_133=$!
+step command-150 wait $command_150
+step command wait $command_133
+grep -h '^SIGNOFF' "$log_dir/command_150.out" "$log_dir/command.out"
 
-# Hand-off views of release 1.3, read back against its sign-off figures
-step views make views VIEWS_RESULTS=$final VIEWS_SIGNOFF=$out
+# Hand-off views at each grade, read back against that grade's sign-off figures
+step views-150 make views VIEWS_RESULTS=$final VIEWS_SIGNOFF=$out_150 VIEWS_DIR=build/views/150 CORE_PERIOD=6.667
+step views make views VIEWS_RESULTS=$final VIEWS_SIGNOFF=$out VIEWS_DIR=build/views/133 CORE_PERIOD=7.5
 
-# Own checks on the RTL, release 1.3's layout and its netlist
-step scan-enable-timing make scan-enable-timing SCAN_TIMING_SPEF_DIR=$out/parasitics
+# Own checks on the RTL, the final layout and its netlist
 step port-compare make port-compare
-step clock-report make clock-report CLOCK_DEF=$final/6_final.def
 step utilization make utilization UTILIZATION_DEF=$final/6_final.def
 step signal-layers make signal-layers UTILIZATION_DEF=$final/6_final.def
 step topmetal-spacing make topmetal-spacing TOPMETAL_LAYOUT=$final/6_final.gds
@@ -66,28 +63,45 @@ step scan-sim make scan-sim NETLIST_SIM=$netlist
 step entry-sim make entry-sim NETLIST_SIM=$netlist
 step bist-sim make bist-sim NETLIST_SIM=$netlist
 step xsim make xsim NETLIST_SIM=$netlist
-step power-table make power-table POWER_NETLIST=$netlist POWER_SPEF=$out/parasitics/typ_1p20V_25C.spef
-step ir-maps make ir-maps IR_DIR=$out/ir IR_DEF=$final/6_final.def
-step ir-record make ir-record IR_DIR=$out/ir IR_DEF=$final/6_final.def
-step em-check make em-check IR_DIR=$out/ir IR_DEF=$final/6_final.def
-step pad-open make pad-open IR_DIR=$out/ir IR_DEF=$final/6_final.def PAD_OPEN_BONDED=build/measure/ir_scaled
-step port-delays make port-delays PORT_DEF=$final/6_final.def PORT_SPEF_DIR=$out/parasitics
 step gate-picture make gate-picture GATES_DEF=$final/6_final.def GATES_NETLIST=$netlist
 
-# Each own check once on a bad input
+# Own checks whose figures follow the clock, at each grade
+for grade in 150 133; do
+    if [ $grade = 150 ]; then period=6.667; dir=$out_150; else period=7.5; dir=$out; fi
+    step scan-enable-timing-$grade make scan-enable-timing SCAN_TIMING_SPEF_DIR=$dir/parasitics \
+        SCAN_TIMING_DIR=build/measure/scan_enable_$grade CORE_PERIOD=$period
+    step clock-report-$grade make clock-report CLOCK_DEF=$final/6_final.def CLOCK_DIR=build/flow/clock_$grade \
+        CORE_PERIOD=$period
+    step power-table-$grade make power-table POWER_NETLIST=$netlist POWER_SPEF=$dir/parasitics/typ_1p20V_25C.spef \
+        POWER_DIR=build/measure/power_$grade CORE_PERIOD=$period
+    step ir-maps-$grade make ir-maps IR_DIR=$dir/ir IR_DEF=$final/6_final.def CORE_PERIOD=$period
+    step ir-record-$grade make ir-record IR_DIR=$dir/ir IR_DEF=$final/6_final.def CORE_PERIOD=$period
+    step em-check-$grade make em-check IR_DIR=$dir/ir IR_DEF=$final/6_final.def CORE_PERIOD=$period
+    step pad-open-$grade make pad-open IR_DIR=$dir/ir IR_DEF=$final/6_final.def PAD_OPEN_BONDED=build/measure/ir_scaled \
+        CORE_PERIOD=$period
+    step port-delays-$grade make port-delays PORT_DEF=$final/6_final.def PORT_SPEF_DIR=$dir/parasitics \
+        PORT_DIR=build/measure/ports_$grade CORE_PERIOD=$period
+done
+
+# Each own check once on a bad input, at each grade where the figure follows the clock
 step clock-report-fails make clock-report-fails
 step floorplan-fails make check-fails
 step sim-fails make sim-fails NETLIST_SIM=$netlist
-step measure-fails make measure-fails POWER_NETLIST=$netlist IR_DIR=$out/ir IR_DEF=$final/6_final.def \
-    UTILIZATION_DEF=$final/6_final.def GATES_NETLIST=$netlist GATES_DEF=$final/6_final.def \
-    TOPMETAL_LAYOUT=$final/6_final.gds
-step pad-open-fails make pad-open-fails IR_DIR=$out/ir IR_DEF=$final/6_final.def PAD_OPEN_BONDED=build/measure/ir_scaled
-step port-delays-fails make port-delays-fails PORT_DEF=$final/6_final.def PORT_SPEF_DIR=$out/parasitics
-step views-fails make views-fails VIEWS_RESULTS=$final VIEWS_SIGNOFF=$out
+step views-fails make views-fails VIEWS_RESULTS=$final VIEWS_SIGNOFF=$out_150 VIEWS_DIR=build/views/150 CORE_PERIOD=6.667
 step port-compare-fails make port-compare-fails
-step scan-enable-timing-fails make scan-enable-timing-fails SCAN_TIMING_SPEF_DIR=$out/parasitics \
-    SCAN_TIMING_OLD_SPEF_DIR=$eco_out/parasitics
+for grade in 150 133; do
+    if [ $grade = 150 ]; then period=6.667; dir=$out_150; else period=7.5; dir=$out; fi
+    step measure-fails-$grade make measure-fails POWER_NETLIST=$netlist IR_DIR=$dir/ir IR_DEF=$final/6_final.def \
+        UTILIZATION_DEF=$final/6_final.def GATES_NETLIST=$netlist GATES_DEF=$final/6_final.def \
+        TOPMETAL_LAYOUT=$final/6_final.gds POWER_DIR=build/measure/power_$grade CORE_PERIOD=$period
+    step pad-open-fails-$grade make pad-open-fails IR_DIR=$dir/ir IR_DEF=$final/6_final.def \
+        PAD_OPEN_BONDED=build/measure/ir_scaled CORE_PERIOD=$period
+    step port-delays-fails-$grade make port-delays-fails PORT_DEF=$final/6_final.def PORT_SPEF_DIR=$dir/parasitics \
+        PORT_DIR=build/measure/ports_$grade CORE_PERIOD=$period
+    step scan-enable-timing-fails-$grade make scan-enable-timing-fails SCAN_TIMING_SPEF_DIR=$dir/parasitics \
+        SCAN_TIMING_DIR=build/measure/scan_enable_$grade CORE_PERIOD=$period
+done
 
-grep -h '^SIGNOFF' $log_dir/command.out $log_dir/command_eco.out 2>/dev/null
+grep -h '^SIGNOFF' $log_dir/command_150.out $log_dir/command.out 2>/dev/null
 echo "signoff: $passed passed, $failed failed${missed[*]:+ (${missed[*]})}"
 [ "$failed" -eq 0 ]

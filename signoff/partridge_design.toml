@@ -1,6 +1,7 @@
-# partridge as configured for sign-off by releases 1.2 and 1.3: design, files,
-# platform, modes, corners, SRAMs, port loads, crossings and inserted scan.
-# The layout folder is each release's own, in its [vars].
+# partridge as configured for sign-off at both speed grades: design, files,
+# platform, corners, SRAMs, port loads, crossings and inserted scan. The modes,
+# which carry the grade's core period, and the layout folder stand in each
+# grade's own file.
 
 design = "design.json"
 
@@ -18,26 +19,6 @@ lef = [
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
-
-# Modes. The test modes and BIST are timed at the slow and fast corners only.
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
 # Pad views, beside the cells of each corner
 [[corner]]

@@ -1,7 +1,10 @@
-# Supply feed ECO on release 1.1's routed database: TopMetal1, TopVia2 and
-# TopMetal2 only
+# Supply feed from the north and south pad busses, drawn on the grid as
+# built: TopMetal1, TopVia2 and TopMetal2 only
 
-read_db $::env(START_ODB)
+# The flow sources this step inside a procedure, so the names that the
+# procedures below share are declared global.
+global block tech topmetal1 topvia2 topmetal2 via_rule cut cut_pitch enclosure wires topmetal2_boxes cuts \
+  cut_spacing
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set topmetal1 [$tech findLayer TopMetal1]
@@ -34,9 +37,8 @@ proc near {box boxes distance} {
 set strap_width [um 30.0]
 set strap_margin [um 6.0]
 set wide_spacing [um 5.0]
-set fill_spacing [um 4.9]
 
-# Grid as routed: rings and upright TopMetal1 straps
+# Grid as generated: rings and upright TopMetal1 straps
 set ring_topmetal2 [dict create]
 set ring_topmetal1 [dict create]
 set uprights {}
@@ -165,14 +167,12 @@ set wires [dict create]
 foreach net {VDD VSS} {
   dict set wires $net [odb::dbSWire_create [$block findNet $net] ROUTED]
 }
-set added [dict create TopMetal1 {} TopMetal2 {}]
 proc add_box {net layer box} {
-  global wires topmetal2_boxes topmetal2 added
+  global wires topmetal2_boxes topmetal2
   odb::dbSBox_create [dict get $wires $net] $layer {*}$box STRIPE
   if { $layer eq $topmetal2 } {
     dict lappend topmetal2_boxes $net $box
   }
-  dict lappend added [$layer getName] $box
 }
 
 # An array goes only where no cut of another array lies within the cut
@@ -390,22 +390,3 @@ foreach net {VDD VSS} {
 }
 puts "FEED [llength $extensions] TopMetal2 straps carried to the ring, $joined with a TopVia2 array of their own,\
   $bridged gaps to the same net closed, $skipped left short beside the other net"
-
-# Fill on TopMetal1 and TopMetal2 gives way to the new metal by its spacing to
-# other shapes (TM1Fil.d, TM2Fil.d).
-set fills 0
-foreach fill [$block getFills] {
-  set layer [[$fill getTechLayer] getName]
-  if { ![dict exists $added $layer] } {
-    continue
-  }
-  set rect [$fill getRect]
-  if { [near [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] [dict get $added $layer] $fill_spacing] } {
-    odb::dbFill_destroy $fill
-    incr fills
-  }
-}
-puts "FEED $fills fill shapes removed"
-
-write_db $::env(ECO_ODB)
-write_def $::env(ECO_DEF)
