@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE ?= /usr/local/bin/laypnr
 THREADS := 8
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = CORE_PERIOD=$(LAYOUT_PERIOD) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
   OPENROAD_EXE=$(PNR_EXE) \

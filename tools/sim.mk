@@ -22,13 +22,12 @@ SIM_CELLS := \
 
 .PHONY: scan-sim entry-sim bist-sim xsim sim-fails port-compare-4state port-compare-4state-fails
 
-# Netlists of saved stages and of release 1.3's layout (scan.v), without bond pads, corner
-# cells and pad fillers
+# Netlists of saved stages and of the final layout, without bond pads, corner cells and pad
+# fillers
 $(SIM_DIR)/placed.v: $(RESULTS)/3_place.odb
 $(SIM_DIR)/routed.v: $(RESULTS)/5_route.odb
-$(SIM_DIR)/final.v: $(RESULTS)/6_final.odb
-$(SIM_DIR)/scan.v: $(SCAN_RESULTS)/6_final.odb
-$(SIM_DIR)/placed.v $(SIM_DIR)/routed.v $(SIM_DIR)/final.v $(SIM_DIR)/scan.v: flow/write_netlist.tcl
+$(SIM_DIR)/final.v: $(FINAL_RESULTS)/6_final.odb
+$(SIM_DIR)/placed.v $(SIM_DIR)/routed.v $(SIM_DIR)/final.v: flow/write_netlist.tcl
 	@mkdir -p $(@D)
 	ODB=$(filter %.odb,$^) NETLIST_OUT=$@ $(SIM_PNR) flow/write_netlist.tcl > $(@:.v=.log) 2>&1 \
 	  || { tail -n 20 $(@:.v=.log); exit 1; }

@@ -11,12 +11,12 @@ FORCE:
 # rewritten only when that changes, so a file that is merely touched reruns nothing.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS); gatesyn --version; echo threads $(SYNTH_THREADS); } | sha256sum > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); gatesyn --version; echo threads $(SYNTH_THREADS) core period $(LAYOUT_PERIOD); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
 
 $(SYNTH_DIR)/partridge.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	CORE_PERIOD=$(LAYOUT_PERIOD) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
 	@touch $@
