@@ -151,7 +151,8 @@ clock-report: $(FLOW_DIR)/cts.def
 	mv $$table.new $$table; \
 	[ $$failed -eq 0 ]
 
-# Bad inputs: a skew limit of 0.1 ns; copies of the func constraints in which one clock gate's
+# Bad inputs: a skew limit of 0.1 ns; a macro required 0.3 ns ahead of its read
+# registers; copies of the func constraints in which one clock gate's
 # enable gets 8 ns more setup uncertainty, its gating check is disabled, or every gate enable is
 # a false path; and sink lists without the gates or without the registers of that gate's module.
 # The gate is one without brackets in its name, which the timer would take as wildcards.
@@ -165,6 +166,11 @@ clock-report-fails: $(FLOW_DIR)/cts.def
 	  > $(CLOCK_BAD)/skew.log 2>&1; \
 	  status=$$?; grep '^CLOCK .* runs within the limits' $(CLOCK_BAD)/skew.log; \
 	  test $$status -ne 0 && grep -q 'CLOCK FAIL .*, skew .* over 0.100 ns' $(CLOCK_BAD)/skew.log
+	CLOCK_MAX_SRAM_LATE=-0.3 $(MAKE) --no-print-directory -o $(FLOW_DIR)/cts.def clock-report CLOCK_DIR=$(CLOCK_BAD)/sram \
+	  > $(CLOCK_BAD)/sram.log 2>&1; \
+	  status=$$?; grep '^CLOCK .* runs within the limits' $(CLOCK_BAD)/sram.log; \
+	  test $$status -ne 0 && grep -q 'CLOCK FAIL .*, u_core.*u_macro clocked .* after its earliest read register, over -0.300 ns' \
+	    $(CLOCK_BAD)/sram.log
 	sinks=$(CLOCK_BAD)/skew/clock_cts_sinks.txt; \
 	  gate=$$(sed -n '/\[/d; s|^gate \(.*\)/CLK$$|\1|p' $$sinks | head -n 1); \
 	  test -n "$$gate" || { echo "no clock gate in $$sinks"; exit 1; }; \

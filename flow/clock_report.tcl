@@ -368,38 +368,65 @@ puts [format "sinks %d" $count]
 puts [format "latest %.3f ns at %s" $latest $latest_pin]
 puts [format "earliest %.3f ns at %s" $earliest $earliest_pin]
 
-# SRAM clock against its read-data registers
-if { $mode == "func" } {
-  foreach sram [get_cells -filter "is_memory"] {
-    set sram_arrival ""
-    foreach pin [get_pins -of_objects $sram -filter "is_register_clock"] {
-      if { [core_clk_reaches $pin] } {
-        set arrival [get_property $pin arrival_max_rise]
-        if { $sram_arrival == "" || $arrival > $sram_arrival } {
-          set sram_arrival $arrival
+# SRAM clocks against each other and against the read-data registers
+# The read data is timed from the functional clock pin alone, and the BIST
+# clock pin of the read port has no arc to it, so the two must arrive together. At
+# 150 MHz the FIFOs' read leaves about 0.5 ns (Specification, Timing budgets),
+# so a macro may come at most 0.1 ns after the earliest register that takes
+# its read data, although the skew limit would allow 0.6 ns.
+set max_pin_spread 0.1
+set max_sram_late 0.1
+if { [info exists ::env(CLOCK_MAX_SRAM_LATE)] } {
+  set max_sram_late $::env(CLOCK_MAX_SRAM_LATE)
+}
+foreach sram [get_cells -filter "is_memory"] {
+  # Read ports are those whose data reaches a register
+  set register_arrival ""
+  set read_ports {}
+  foreach output [get_pins -of_objects $sram -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if { ![dict exists $registers [get_full_name $cell]] } {
+        continue
+      }
+      lappend read_ports [string index [get_property $output lib_pin_name] 0]
+      foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if { $register_arrival == "" || $arrival < $register_arrival } {
+          set register_arrival $arrival
         }
       }
     }
-    set register_arrival ""
-    foreach output [get_pins -of_objects $sram -filter "direction == output"] {
-      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        if { ![dict exists $registers [get_full_name $cell]] } {
-          continue
-        }
-        foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
-          set arrival [get_property $clock_pin arrival_max_rise]
-          if { $register_arrival == "" || $arrival < $register_arrival } {
-            set register_arrival $arrival
-          }
-        }
-      }
-    }
-    if { $sram_arrival == "" || $register_arrival == "" } {
+  }
+  set earliest_pin ""
+  set latest_pin ""
+  foreach pin [get_pins -of_objects $sram -filter "is_register_clock"] {
+    if { [string index [get_property $pin lib_pin_name] 0] ni $read_ports || ![core_clk_reaches $pin] } {
       continue
     }
-    puts [format "sram %s clock %.3f ns, earliest read register %.3f ns, lead %+.3f ns" \
-      [get_full_name $sram] $sram_arrival $register_arrival [expr { $register_arrival - $sram_arrival }]]
+    set arrival [get_property $pin arrival_max_rise]
+    if { $latest_pin == "" || $arrival > $latest_pin } {
+      set latest_pin $arrival
+    }
+    if { $earliest_pin == "" || $arrival < $earliest_pin } {
+      set earliest_pin $arrival
+    }
+  }
+  if { $latest_pin == "" || $register_arrival == "" } {
+    lappend failures "[get_full_name $sram] has no read clock pin or read register on core_clk"
+    continue
+  }
+  set lead [expr { $register_arrival - $latest_pin }]
+  set spread [expr { $latest_pin - $earliest_pin }]
+  puts [format "sram %s read clock %.3f ns, its pins within %.3f ns, earliest read register %.3f ns, lead %+.3f ns" \
+    [get_full_name $sram] $latest_pin $spread $register_arrival $lead]
+  if { -$lead > $max_sram_late } {
+    lappend failures [format "%s clocked %.3f ns after its earliest read register, over %.3f ns" \
+      [get_full_name $sram] [expr { -$lead }] $max_sram_late]
+  }
+  if { $spread > $max_pin_spread } {
+    lappend failures [format "%s read clock pins %.3f ns apart, over %.3f ns" [get_full_name $sram] $spread \
+      $max_pin_spread]
   }
 }
 
@@ -410,7 +437,7 @@ if { $latest > $max_insertion } {
 if { $skew > $max_skew } {
   lappend failures [format "skew %.3f ns over %.3f ns" $skew $max_skew]
 }
-set verdict [expr { $latest > $max_insertion || $skew > $max_skew ? "fail" : "pass" }]
+set verdict [expr { [llength $failures] > 0 ? "fail" : "pass" }]
 puts [format "core_clk %s %s insertion max %.3f min %.3f mean %.3f ns, skew %.3f ns, %s" \
   $mode $corner $latest $earliest $mean $skew $verdict]
 foreach failure $failures {
