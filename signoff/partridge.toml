@@ -3,6 +3,7 @@
 include = ["signoff/partridge.limits.toml", "signoff/partridge_design.toml"]
 
 [vars]
+design = "design.json"
 layout = "build/flow/results/ihp-sg13g2/partridge/final"
 
 # Modes, with the grade's core period for the functional constraints. The test

@@ -2,6 +2,7 @@
 include = ["signoff/partridge_150.limits.toml", "signoff/partridge_design.toml"]
 
 [vars]
+design = "design_150.json"
 layout = "build/flow/results/ihp-sg13g2/partridge/final"
 
 # Modes, with the grade's core period for the functional constraints. The test

@@ -3,7 +3,9 @@
 # which carry the grade's core period, and the layout folder stand in each
 # grade's own file.
 
-design = "design.json"
+# The design description of the grade, whose first clock sets the period at
+# which the bench runs
+design = "$design"
 
 [files]
 synth = "build/synth/partridge.v"
