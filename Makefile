@@ -17,7 +17,7 @@ export CORE_PERIOD
 -include tools/synth.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route gds final scan-picture path-classes clock-report clock-report-fails layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
+.PHONY: all synth floorplan place cts route gds final final-picture scan-picture path-classes clock-report clock-report-fails layout-timing timing picture routed-picture check check-fails check-placed port-compare port-compare-fails ci signoff clean views views-fails FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -33,7 +33,8 @@ $(STAMPS)/$(1).hash: $(2) FORCE
 endef
 
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk tools/flow.mk flow/pads.tcl flow/tracks.tcl \
-  flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_feed.tcl
+  flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_feed.tcl \
+  flow/layer_rc.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place.hash flow/layout.mk flow/post_cts.tcl
 ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/post_global_route.tcl flow/fill_cells.tcl flow/bond_pads.tcl
@@ -236,7 +237,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash $(FLOW_DIR)/routed.def
 # corners, on the routed trial extracted as sign-off extracts it.
 FINAL_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/partridge/final
 FINAL_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/partridge/final
-FINAL_INPUTS := $(STAMPS)/gds.hash eco/scan_enable.tcl flow/fastroute.tcl flow/fill_rules.json flow/extract.tcl \
+FINAL_INPUTS := $(STAMPS)/gds.hash eco/scan_enable.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/fill_rules.json flow/extract.tcl \
   flow/scan_enable_timing.tcl constraints/capture.sdc constraints/test.tcl constraints/board.tcl
 $(eval $(call inputs_hash,final,$(FINAL_INPUTS)))
 SCAN_EN_FIRST_CELLS ?= 3
@@ -262,7 +263,10 @@ $(FINAL_RESULTS)/6_final.gds: $(STAMPS)/final.hash $(RESULTS)/6_final.gds
 	  DEF=$$trial/6_final.def SPEF=$$trial/extracted.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl > $$trial/extract.log 2>&1 \
 	    || { tail -n 20 $$trial/extract.log; exit 1; }; \
-	  for corner in slow_1p08V_125C fast_1p32V_m40C; do ln -sf extracted.spef $$trial/$$corner.spef; done; \
+	  sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $$trial/extracted.spef > $$trial/slow_1p08V_125C.spef; \
+	  sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $$trial/extracted.spef > $$trial/fast_1p32V_m40C.spef; \
+	  grep -q '^\*C_UNIT 1.12 PF$$' $$trial/slow_1p08V_125C.spef && grep -q '^\*C_UNIT 0.88 PF$$' $$trial/fast_1p32V_m40C.spef \
+	    || { echo "no C_UNIT line in $$trial/extracted.spef"; exit 1; }; \
 	  $(MAKE) --no-print-directory scan-enable-timing SCAN_TIMING_ODB=$$trial/6_final.odb \
 	    SCAN_TIMING_SPEF_DIR=$$trial SCAN_TIMING_DIR=$$trial/timing > $$trial/timing.log 2>&1; \
 	  worst=$$(awk '$$1 == "SCAN_EN" && $$3 == "hold" && $$5 == "endpoints" { print $$8 }' $$trial/timing/*.log \
@@ -297,6 +301,11 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def
 routed-picture: $(FLOW_DIR)/routed.png
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/routed.def
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# The final layout, for the README
+final-picture: $(FLOW_DIR)/final.png
+$(FLOW_DIR)/final.png: $(FINAL_RESULTS)/6_final.gds
+	DEF=$(FINAL_RESULTS)/6_final.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # The scan enable's delay chain near its pad and its nets, highlighted. Highlights
 # need the GUI, which runs offscreen; the script ends it.

@@ -43,7 +43,10 @@ scan-enable-timing-fails:
 	DEF=$(RESULTS)/6_final.def SPEF=$(SCAN_TIMING_BAD)/no_chain/extracted.spef \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl \
 	  > $(SCAN_TIMING_BAD)/no_chain/extract.log 2>&1
-	for corner in $(SCAN_TIMING_CORNERS); do ln -sf extracted.spef $(SCAN_TIMING_BAD)/no_chain/$$corner.spef; done
+	sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(SCAN_TIMING_BAD)/no_chain/extracted.spef \
+	  > $(SCAN_TIMING_BAD)/no_chain/slow_1p08V_125C.spef
+	sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(SCAN_TIMING_BAD)/no_chain/extracted.spef \
+	  > $(SCAN_TIMING_BAD)/no_chain/fast_1p32V_m40C.spef
 	! $(MAKE) --no-print-directory scan-enable-timing SCAN_TIMING_ODB=$(RESULTS)/6_final.odb \
 	  SCAN_TIMING_SPEF_DIR=$(SCAN_TIMING_BAD)/no_chain SCAN_TIMING_DIR=$(SCAN_TIMING_BAD)/no_chain/timing \
 	  > $(SCAN_TIMING_BAD)/no_chain.log 2>&1
