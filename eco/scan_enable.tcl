@@ -240,8 +240,12 @@ set moved 0
 set gone 0
 foreach {name state} $before {
   set inst [$block findInst $name]
+  if { $name in $removed } {
+    continue
+  }
   if { $inst eq "NULL" } {
-    if { $name ni $removed } { incr gone; puts "SCAN_ECO lost $name" }
+    incr gone
+    puts "SCAN_ECO lost $name"
     continue
   }
   set now [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] [[$inst getMaster] getName]]
@@ -249,8 +253,9 @@ foreach {name state} $before {
 }
 set added 0
 set filled {}
+# The filler placement may give a new cell the name of one that made way.
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] } { continue }
+  if { [dict exists $before [$inst getName]] && [$inst getName] ni $removed } { continue }
   if { [[$inst getMaster] getName] in $removable } {
     lappend filled "[$inst getName] ([[$inst getMaster] getName])"
   } elseif { [$inst getName] in $new_cells } {
