@@ -88,6 +88,7 @@ foreach row [$block getRows] {
   lappend gaps [list $left [$box xMax]]
   foreach gap $gaps {
     lassign $gap low high
+    set high [expr { min($high, [$box xMax]) }]
     set low [expr { [$box xMin] + (($low - [$box xMin] + $site_width - 1) / $site_width) * $site_width }]
     if { $high - $low < $width } { continue }
     set x [expr { $pin_x - $width / 2 }]
