@@ -572,3 +572,350 @@ Release 1.3 left these (runs scan-1 to scan-3, ``runs/scan_enable_eco.rst``):
   and stops on any other; the sign-off DRC decides.
 - The scan shift bench is locked, so the test entry rules got a bench of
   their own rather than a change to it.
+
+150 MHz grade review
+--------------------
+
+The plan of the 150 MHz grade (Specification, Clocks, Speed grades, and
+Release 2.0) was reviewed before its layout exists, from the specification
+and the integration notes alone, with figures worked from the kit's Liberty
+tables and release 1.3's measured figures. Rows H1 to H15 are its findings.
+Rows marked "holds" are cases that the plan passed, kept with the condition
+they rely on. H1, H3, H7, H11 and H13 are faults of the plan that need a
+change before the 150 MHz layout is made. None of the runs in the last column
+has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A FIFO read at the slow corner. The macro gives rising data 5.331 ns
+       after its clock (5.597 ns derated) and the read register needs
+       0.302 ns, which leaves 0.518 ns of the 6.417 ns. The tree may still
+       clock any two sinks 0.6 ns apart, so a FIFO macro clocked 0.6 ns after
+       its read register misses by 0.082 ns, and by 0.182 ns when 1 ns of
+       their clock paths is not shared. The peak lists end at +0.053 and
+       -0.047 ns, the banks at +0.107 and +0.007 ns. With release 1.3's skew
+       of 0.274 ns all against a FIFO and 1 ns not shared, 0.144 ns is left.
+       The plan says that a macro must not be clocked after its register, but
+       no limit, tree setting or report holds the tree to it. The slow
+       corner's clock transition, longer than the 0.192 ns read from the
+       tables, costs about 0.02 ns more at 0.35 ns.
+     - serious
+     - Each macro's clock pin and its read-data registers hang on one leaf
+       buffer, so only that leaf's wires are not shared. The clock report
+       gives for each of the 12 macros its clock arrival less the latest
+       arrival at its read-data registers, and fails above 0.1 ns at any
+       corner, which keeps about 0.4 ns at the FIFOs. The 0.6 ns limit stays
+       for the other sinks.
+     - ``make clock-report`` at both grades (macro against its read
+       registers); the sign-off command's timing check under
+       ``signoff/partridge_150.toml`` (SRAM read paths, slow corner)
+   * - H2
+     - A hit read from the FIFO in cycle c is registered in c+1, passes the
+       lane stages in c+2 and c+3, the crossbar and bank read (R) in c+4, and
+       D, M and W in c+5 to c+7. Slope group 3 is written at the edge that
+       ends c+10, ten cycles after the read, as the counter's 4(n - 1) + 11
+       checks. The count is in cycles and holds at any period, and with
+       release 1.1's RTL no stage can be added. The plan watches the lane
+       first stage and the queue entries, but two paths of this chain end at
+       a macro's setup rather than a flip-flop's. In R the crossbar's bypass
+       and the compare with the address in W decide the bank's read enable
+       (setup up to 0.447 ns), and the generator's read rule drives the
+       FIFO's read enable. Both lose the full 0.833 ns, and the plan gives
+       neither a figure.
+     - moderate
+     - Add both to the classes to watch, with the BIST bus from the
+       controller near the north pads to the FIFOs in the south row (about
+       1.4 mm), which meets the macros' BIST pins at the core period. The
+       cycle count needs no change.
+     - the sign-off command's timing check under
+       ``signoff/partridge_150.toml`` (``func`` and ``bist``, slow corner);
+       bench group at 6.667 ns, ``test=no_conflict``
+   * - H3
+     - The plan starts from release 1.3's +0.785 ns between registers and
+       expects about -0.05 ns at 6.667 ns. The integration notes give
+       +0.621 ns at the slow corner for the path after ``hit_busy`` in
+       ``func`` and ``bist``, and neither document names its clock. If it is
+       a core-clock path, such as a macro's read or input or the BIST bus, it
+       becomes -0.212 ns. That is four times the gap that the growth
+       allowance of 0.083 mm2 was judged against, and it must be closed by
+       sizing and buffers alone.
+     - serious
+     - Time release 1.3's routed database under the 150 MHz configuration
+       before the new layout is made. The plan then gives the failing
+       classes, their worst slack and the clock of the +0.621 ns path in
+       place of the subtraction.
+     - the sign-off command's timing check under
+       ``signoff/partridge_150.toml``, on release 1.3's layout and then on
+       the 150 MHz layout; ``make utilization``
+   * - H4
+     - The seed port at 75 MHz has 13.334 - 6 - 0.25 = 7.084 ns. Release
+       1.3's latest change, 3.13 ns after ``seed_clk`` at the pins at the
+       slow corner, leaves 3.95 ns, and 1.27 ns at the fast corner leaves
+       5.81 ns. Hold is 0.28 - 0.05 = 0.23 ns at the fast corner at either
+       period. At 5 pF the output pad rises in about 3.40 ns and falls in
+       3.25 ns at the slow corner, so ``seed_clk`` is high for about 6.52 ns
+       of each period, with transitions of about 2.1 ns.
+     - holds
+     - None. The 150 MHz layout repairs the hold of the seed outputs again,
+       so both figures are measured on it.
+     - ``make port-delays`` at both grades; the sign-off command's timing
+       check under ``signoff/partridge_150.toml`` (seed port, slow and fast)
+   * - H5
+     - A Gray pointer must not have two bits in flight at once. The read
+       pointer moves at most once in four core cycles (26.7 ns at 150 MHz)
+       and the write pointer at most once a link cycle (10 ns). The bound of
+       6.667 ns without clock latency stays below both, even with the launch
+       tree's skew of 0.274 ns added. ``BUSY_MARGIN`` is counted in the link
+       domain from its synchronized read pointer and the receiver's pipeline,
+       which the core period does not enter. The core sees a write after its
+       two flip-flops in 13.3 ns instead of 15 ns, and a faster core only
+       frees entries sooner.
+     - holds
+     - None. The bound is tighter than the pointers need.
+     - the sign-off command's timing check under
+       ``signoff/partridge_150.toml`` (crossing bounds); bench group at
+       6.667 ns, ``test=fifo_full``
+   * - H6
+     - The SPI request toggle changes at most once a frame (3.25 us with the
+       gap), the acknowledge once a request, and the BIST-active level once a
+       BIST run. Each is a held level, so no pulse width depends on the
+       ratio. A read answer has the eight turnaround bits (800 ns), of which
+       the core's synchronizer, the register read and the acknowledge take
+       about five core cycles (33 ns) and two ``spi_sclk`` edges. The first
+       flip-flop of a core-side synchronizer has 0.833 ns less to resolve,
+       and without the kit's data no failure rate follows at either grade.
+     - holds
+     - None.
+     - the sign-off command's timing check under
+       ``signoff/partridge_150.toml`` (crossing and ``rst_n`` bounds); bench
+       group at 6.667 ns, ``test=spi`` and ``test=bist``
+   * - H7
+     - The macros' Liberty tables give the read data an arc only from the
+       functional clock pin of a port (``B_CLK``, or ``A_CLK`` of the
+       single-port macro), and none from a BIST clock pin. The march reads
+       through the BIST port, so in ``bist`` its read into the wrapper's
+       registers is timed from ``B_CLK`` while the macro is clocked at
+       ``B_BIST_CLK``. The plan does not say that the two pins share a net.
+       A BIST clock pin reached later than the functional one takes that
+       delay unseen off the 0.518 ns of H1. At 0.52 ns, inside the tree's
+       0.6 ns, a good FIFO fails BIST at the slow corner at 150 MHz while
+       sign-off shows the read met.
+     - serious
+     - Each wrapper clocks the functional and BIST clock pins of its read
+       port from one net at the macro. The clock report fails when the two
+       pins of a port differ by more than 0.01 ns at any corner.
+     - ``make clock-report`` at both grades (both clock pins of each read
+       port); ``make bist-sim`` on the final netlist at a core period of
+       6.667 ns
+   * - H8
+     - The kit's tables give each macro clock pin a minimum pulse width of
+       0.4 ns and no minimum period. At the slow corner the access alone
+       takes 5.33 ns, which leaves 1.34 ns of the 6.667 ns cycle against
+       2.17 ns at 7.5 ns, and the banks and the march read and write a macro
+       in every cycle. No check of sign-off would show a macro that cannot
+       cycle at 6.667 ns.
+     - moderate
+     - The plan names it as an open item of the 150 MHz grade. BIST at
+       6.667 ns on the tester at low supply and high temperature is the only
+       measurement of it.
+     - no run before silicon; an open item of the release run of release
+       2.0
+   * - H9
+     - The worst gate enable kept +2.465 ns at the slow corner at 7.5 ns, so
+       about +1.632 ns at 6.667 ns. The gate's setup arc (0.04 to 0.37 ns at
+       the slow corner) and its lead (about 0.3 ns of ``sg13g2_slgcp_1`` into
+       a subtree root, then the subtree) do not depend on the period, but the
+       lead is that of release 1.3's tree. A 150 MHz tree with one more level
+       under the largest groups (260 and 272 flip-flops) lengthens it by that
+       level. The seed counter's enable, ``seed_sent``, starts in the seed
+       port behind the divider register and its buffer, and loses that delay
+       as well.
+     - holds
+     - None. The lead of each gate and the worst enable are reported at both
+       grades.
+     - ``make clock-report`` at both grades (gate enable setup per mode and
+       corner)
+   * - H10
+     - Drawn in the grid step, the supply feed equals release 1.2's metal
+       only if the step meets the same grid. The 40 strap ends, the gaps
+       between the upright TopMetal1 strap pairs and the pad connections
+       beside ``u_pad_vss_3`` follow from the pdn generator and the macro
+       places. If the 150 MHz floorplan moves a macro, or a later step
+       rebuilds or reconnects the grid, shapes drawn at release 1.2's
+       coordinates leave notches, metal near the other net or straps that
+       join nothing. A lost feed shows only in the shares (release 1.1's
+       ``u_pad_vss_2`` carried 0.5 mA). Fill needs no removal, since it is
+       laid later with its clearance to the straps, and signal routes end at
+       Metal5 below the new metal.
+     - minor
+     - The step finds the ends and gaps in the grid that it is given and
+       stops when it finds other than 40 ends. No later step changes the
+       grid.
+     - ``make ir-record`` and ``make em-check`` at both grades; ``make
+       topmetal-spacing``; the sign-off command's DRC and LVS under both
+       configurations
+   * - H11
+     - On release 1.2's tree ``scan_en`` hold at the scan flip-flops failed
+       by 1.72 ns slow and 0.81 ns fast, and release 1.3's five delay cells
+       and buffer turned that into +1.059 and +0.388 ns. The base flow times
+       ``scan_en`` in ``capture`` from the start and repairs hold under the
+       capture constraints (G8), so repair meets that hold at 8,458
+       flip-flop and 141 gate ``SCE`` pins before the chain exists, since the
+       plan sizes the chain on the routed database. Three
+       ``sg13g2_dlygate4sd3_1`` (16.3 um2, about 0.29 ns each at the fast
+       corner) on a repaired net come to about 0.014 mm2 at one net in 30
+       sinks and 0.42 mm2 at every sink, against a growth allowance of
+       0.083 mm2. The chain also stood in a free row under the pad, which a
+       full placement need not leave. A chain sized after routing follows the
+       150 MHz tree. Its cells slow 2.3 times from the fast to the slow
+       corner against 2.1 times for the tree, so sizing for the fast corner
+       leaves more at the slow one, with setup over 28 ns at the 50 ns test
+       clock of both grades.
+     - serious
+     - The flow puts release 1.3's chain at the root of ``scan_en`` before
+       the first hold repair, in a row kept free under the pad, and resizes
+       it after routing at the slow and fast corners. Hold repair is kept off
+       the scan enable net, and the stage fails when it finds a repair cell
+       there.
+     - ``make scan-enable-timing`` on the 150 MHz layout; the sign-off
+       command's timing check in ``capture`` at slow and fast; ``make
+       utilization``
+   * - H12
+     - The 150 MHz targets of 45.0 and 90.0 mW take 40.0 and 80.0 mW as an
+       energy a core cycle (300 and 600 pJ), which eases them by 12.5%. The
+       estimates, ``spi`` 17.8 and ``reference`` 74.5 mW, already meet 40.0
+       and 80.0 mW, the latter with 7% to spare. They err high by the link,
+       SPI and pads, which keep their clocks (4.8 to 6.5 mW of pads), and low
+       by the stronger cells of the 150 MHz netlist, up to a tenth more cell
+       area.
+     - minor
+     - Keep 40.0 and 80.0 mW at both grades and report the energy a cycle
+       beside them. No target needs easing for the faster grade.
+     - ``make power-table`` at both grades
+   * - H13
+     - A virus event takes 754 core cycles (496 of votes and 258 of scan)
+       and 249 link words (124 hits a view and the end-of-event word). At
+       6.667 ns that is 5,027 ns or 502.7 link cycles, so with both FIFOs
+       full at most 0.495 of the offered edges can take a word, and
+       ``hit_busy`` is high at about 0.505 of them against the threshold of
+       0.50. The same count gives 0.560 at 7.5 ns, where the run reached
+       0.563. The plan keeps its thresholds 4 to 11% under what the run
+       reaches, and this one would be 1% under, so a few edges at the ends
+       of the window decide whether the virus meets its definition. The fill
+       (240 words) and vote share (0.60) are counted in words and core cycles
+       and hold, because the link's 100 million words a second stay above
+       the 75 million that the core takes.
+     - serious
+     - The busy threshold is set per grade, 0.45 at 6.667 ns (about 11%
+       under 0.505) and 0.50 at 7.5 ns. The virus power stands for the
+       150 MHz grade only once its run at 6.667 ns passes.
+     - bench group at 6.667 ns, ``test=virus``; ``make power-table`` at both
+       grades
+   * - H14
+     - Scaled by 1.125 from release 1.3, the drop at 1.25 times the virus is
+       4.71 mV on ``VDD`` and 4.21 mV on ``VSS``, 20% and 18% of 24 mV and
+       under release 1.1's 7.93 and 5.93 mV, and the worst current density
+       0.39 of its limit. A drop solved from the activity of the 7.5 ns run
+       would take 11% less current than the 150 MHz grade draws, and the
+       larger cells of the new layout could add a tenth (about 5.2 mV).
+     - holds
+     - None, provided the 150 MHz configuration solves the drop from the
+       virus run at 6.667 ns.
+     - the sign-off command's drop under ``signoff/partridge_150.toml``;
+       ``make ir-record`` and ``make em-check`` at both grades
+   * - H15
+     - Specification, Resets, and the integration notes give the 40 ns of
+       ``rst_n`` as five ``core_clk`` periods, which is true at 7.5 ns only.
+       At 6.667 ns it is six. The rule that matters, the core reset released
+       two ``core_clk`` edges after ``rst_n`` so that every gate's latch has
+       taken its enable, is counted in edges and holds at both grades.
+     - minor
+     - Give the minimum as 40 ns with both clocks running, at least five
+       ``core_clk`` periods at either grade.
+     - specification; bench group at 6.667 ns, ``test=resets``
+
+Outcome of the 150 MHz review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows were taken up as follows. Figures of the release run are in
+``runs/release_run_2_0.rst`` once it has landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - ID
+     - What was done, and the run that covers it
+   * - H1
+     - ``make clock-report`` now fails when an SRAM comes more than 0.1 ns after
+       the earliest register that takes its read data, or when its read
+       port's functional and BIST clock pins are more than 0.1 ns apart, in
+       every mode and corner, and fails on its bad input (a 0.3 ns lead
+       required). The tree keeps the read-data leaves behind their macro by
+       the buffers of the clock tree step. On the first 150 MHz layout the
+       latest macro came 0.042 ns after its read register (FIFO X), and the
+       FIFO read kept +0.338 ns of setup on sign-off's extraction (run
+       grade-rc-1).
+   * - H2
+     - Both macro-input paths are a class of ``make path-classes`` (SRAM
+       inputs). The bank's memory enable missed by 0.016 ns on sign-off's SPEF
+       of the first layout and met once the flow's estimates took sign-off's
+       values (runs grade-signoff-1 and grade-rc-1).
+   * - H3
+     - The +0.621 ns path was the ``hit_data[15]`` input, a link path, so the
+       subtraction holds for core paths. The 150 MHz layout was timed class by
+       class at placement and after routing instead (runs grade-place-1 and
+       grade-route-1); the read mux's miss came from the estimates (H2).
+   * - H4
+     - Covered by ``make port-delays`` at both grades and the sign-off timing
+       check under both configurations in the release run.
+   * - H5, H6
+     - No change. The sign-off timing check covers the one-period bounds at
+       6.667 ns, and the bench's ``fifo_full``, ``spi`` and ``bist`` runs at
+       6.667 ns passed (run grade-signoff-1).
+   * - H7
+     - The read port's functional and BIST clock pins share ``core_clk`` and
+       arrived 0.000 ns apart on the first layout; the clock report now checks
+       it (H1). ``make bist-sim`` runs the locked BIST bench at its own 7.5 ns
+       clock, and the bench's ``bist`` run at 6.667 ns is the sign-off
+       command's.
+   * - H8
+     - Open. Nothing before silicon checks a macro's cycle time at 6.667 ns.
+   * - H9
+     - Covered by ``make clock-report`` at both grades in the release run
+       (gate enable setup +1.600 ns at 6.667 ns on the first layout).
+   * - H10
+     - The supply feed step finds the busses, rings and straps in the grid it
+       is given, and stops when a side has no supply pad. Its counts were those
+       of release 1.2's ECO (36 ``VDD`` and 32 ``VSS`` straps, 30 TopMetal2
+       straps carried to the ring). ``make ir-record`` and ``make em-check``
+       at both grades cover the feed in the release run.
+   * - H11
+     - No change needed. The flow repairs hold under the func and shift
+       constraints, which hold ``scan_en`` by case analysis, so no repair
+       cell lands on the scan enable net; the chain's first trial of three
+       cells still missed hold by 0.166 ns on the first layout (run
+       grade-final-1). The stage searches rows near the pad for a window of
+       decap and fill cells.
+   * - H12
+     - The grade's targets stay at 45.0 and 90.0 mW as the specification
+       gives them (the same energy a cycle). ``make power-table`` reports
+       each workload at both grades against its grade's targets.
+   * - H13
+     - The locked bench keeps its thresholds. At 6.667 ns the virus met them
+       with ``hit_busy`` high on 0.507 of the link edges (threshold 0.50),
+       which stays an open item for its small margin (run grade-signoff-1).
+   * - H14
+     - The 150 MHz configuration solves the drop from the virus run at
+       6.667 ns, because it reads ``design_150.json``.
+   * - H15
+     - The specification and the integration notes now give 40 ns as five
+       core periods at 133.3 MHz and six at 150 MHz.

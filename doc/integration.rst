@@ -3,12 +3,12 @@ partridge integration notes
 
 partridge is a flat IHP SG13G2 die of 2,650 x 2,280 um with 68 pads, 48 for
 signals and 20 for supplies. The tower's readout sends it hit words on a
-100 MHz link, it sends seeds out on a 66.7 MHz port with a forwarded clock,
-and a 10 MHz SPI slave gives access to its registers and its memory BIST. The
-formats of the hit word, the seed words, the SPI frame and the registers are
-in the specification (sections "Hit word and events", "Seed port" and "SPI and
-registers"), and the link and port protocols are in the interface page. They
-are not repeated here.
+100 MHz link, it sends seeds out on a 66.7 MHz port with a forwarded clock
+(75 MHz in the 150 MHz grade), and a 10 MHz SPI slave gives access to its
+registers and its memory BIST. The formats of the hit word, the seed words,
+the SPI frame and the registers are in the specification (sections "Hit word
+and events", "Seed port" and "SPI and registers"), and the link and port
+protocols are in the interface page. They are not repeated here.
 
 Release 1.1 is commit 3ec8c53. Its release run (run release-1.1,
 ``runs/release_run.rst``), ``make signoff`` in a fresh clone of that commit,
@@ -18,6 +18,10 @@ run unless another run is named; runs gate-5 and gate-5b on the same layout
 gave the same figures. Release 1.1 differs from release 1.0 (commit
 f902bfe) by its clock gates: every output port is the same in every cycle of
 every bench run, and the power is lower in every workload.
+
+Release 2.0, which is in progress, adds a 150 MHz grade of the same die
+(Clocks). Its figures below are derived from release 1.3's layout and are
+estimates until the 150 MHz layout is measured.
 
 Pads
 ----
@@ -410,7 +414,8 @@ Functional modes (``func`` and ``bist``):
      - out
      - chip, ``seed_div_clk`` rising
      - receiver, next ``seed_clk`` rising
-     - output delay 6.0 ns of the 15 ns period, 0 minimum
+     - output delay 6.0 ns of the 15 ns period (13.334 ns at 150 MHz),
+       0 minimum
    * - ``spi_cs_n``, ``spi_mosi``
      - in
      - master
@@ -447,6 +452,38 @@ Most of the lag is the register, the scan-out mux of each ``seed_data`` bit
 and, on 10 of the 18 outputs, one to three delay cells that hold repair added
 so that each output changes after the clock edge at its pin.
 
+At the 150 MHz grade the seed receiver runs at 75 MHz. ``seed_clk`` is
+forwarded at 13.334 ns, and the seed words must still be settled 6 ns ahead
+of its next edge at the chip. The lag comes from cells and pads and not from
+the period. With release 1.3's figures the words stay valid from the latest
+change after one edge to the earliest change after the next, and the window
+shrinks only by the 1.666 ns of the shorter period (run release-1.3, ``make
+port-delays``):
+
+.. list-table:: Seed data window at the pins, release 1.3's layout
+   :header-rows: 1
+
+   * - Corner
+     - Data changes after ``seed_clk``
+     - Settled before the next edge, 66.7 MHz
+     - Settled before the next edge, 75 MHz
+     - Held after the edge
+   * - slow
+     - 1.28 to 3.13 ns
+     - 11.87 ns
+     - 10.20 ns
+     - 1.28 ns
+   * - fast
+     - 0.28 to 1.27 ns
+     - 13.73 ns
+     - 12.06 ns
+     - 0.28 ns
+
+Against the 6 ns that the receiver and its traces may take, that leaves
+4.20 ns at the slow corner at 75 MHz, before uncertainty. The 150 MHz layout
+is measured again with ``make port-delays``. The hit link and SPI keep their
+clocks and budgets at both grades.
+
 Test modes (``shift`` and ``capture``), with ``core_clk`` at 50 ns:
 
 .. list-table::
@@ -482,43 +519,55 @@ Clocks
 
    * - Clock
      - Source
-     - Period
+     - Period, 133.3 MHz grade
+     - Period, 150 MHz grade
      - Drives
      - In test mode
    * - ``core_clk``
      - pad, west side, southwest corner
      - 7.5 ns (133.3 MHz)
+     - 6.667 ns (150 MHz)
      - everything but the link input, the SPI shift logic and the seed port
      - 50 ns, every flip-flop
    * - ``hit_clk``
      - pad, west side
+     - 10 ns (100 MHz)
      - 10 ns (100 MHz)
      - link receiver and the FIFO write ports
      - replaced by ``core_clk``
    * - ``spi_sclk``
      - pad, north side, runs only in a frame
      - 100 ns (10 MHz)
+     - 100 ns (10 MHz)
      - SPI shift logic
      - replaced by ``core_clk``
    * - ``seed_div_clk``
      - ``core_clk`` divided by 2 on chip
      - 15 ns (66.7 MHz)
+     - 13.334 ns (75 MHz)
      - seed port registers
      - replaced by ``core_clk``
    * - ``seed_clk``
      - ``seed_div_clk`` forwarded through its output pad
      - 15 ns
+     - 13.334 ns
      - the board's seed receiver
      - ``core_clk`` forwarded
+
+The two grades are one die from one layout, tested at two speeds. A board
+built for the 150 MHz grade drives ``core_clk`` at 6.667 ns and receives
+seeds at 75 MHz, and nothing else at its pins changes: the link, SPI and
+test clocks, every port budget and the supply are those of the 133.3 MHz
+grade.
 
 ``core_clk``, ``hit_clk`` and ``spi_sclk`` are mutually asynchronous, so the
 board needs no phase relation between them. Every crossing between them is a
 two-flop synchronizer, held data qualified by a synchronized toggle, a reset
 or static configuration. The constraints bound each crossing path by one core
-period (7.5 ns) and check no hold across it. ``seed_div_clk`` and
-``seed_clk`` are synchronous to ``core_clk``. ``spi_sclk`` is low between
-frames (SPI mode 0). Note that the SPI registers sit in the core domain, so
-``core_clk`` must run for any SPI access.
+period (7.5 ns, or 6.667 ns at 150 MHz) and check no hold across it.
+``seed_div_clk`` and ``seed_clk`` are synchronous to ``core_clk``.
+``spi_sclk`` is low between frames (SPI mode 0). Note that the SPI registers
+sit in the core domain, so ``core_clk`` must run for any SPI access.
 
 The routed ``core_clk`` tree reaches the registers 2.846 ns after the pad at
 the slow corner, 1.904 ns at the typical and 1.355 ns at the fast one, with a
@@ -530,9 +579,10 @@ their groups have nothing to load (specification, section "Clock gating").
 The figures above are measured at the registers and SRAMs through the
 gates. A gate is reached earlier than its registers by its own delay and the
 subtree below it, and its enable keeps at least 2.465 ns of setup slack at
-the slow corner and 0.354 ns of hold slack at the fast one. The gates are
-internal: a board sees no change at any pin, and every output is the same in
-every cycle as in release 1.0 for the bench's input sequences.
+the slow corner (about 1.63 ns at 6.667 ns) and 0.354 ns of hold slack at the
+fast one. The gates are internal: a board sees no change at any pin, and
+every output is the same in every cycle as in release 1.0 for the bench's
+input sequences.
 
 The link domain has a shallow tree of its own below the link clock mux, with
 a root buffer, three branch buffers and 19 leaf buffers, and the mux stands
@@ -596,7 +646,8 @@ Resets and power-up
      - asynchronous, whole chip
      - through a two-flop ``reset_sync`` in the core and in the link domain,
        each free on the second rising edge of its clock after ``rst_n`` rises
-     - 40 ns low (four ``hit_clk``, five ``core_clk`` periods)
+     - 40 ns low (four ``hit_clk`` periods, and five ``core_clk`` periods at
+       133.3 MHz or six at 150 MHz)
    * - ``spi_cs_n`` high
      - asynchronous, SPI bit counter and shift register only
      - at the fall of ``spi_cs_n``
@@ -656,12 +707,12 @@ Modes
    * - ``func``
      - 0
      - 0
-     - 7.5 ns
+     - 7.5 ns, or 6.667 ns at 150 MHz
      - the pins alone
    * - ``bist``
      - 0
      - 0
-     - 7.5 ns
+     - as ``func``
      - writing 1 to ``CONTROL`` bit 0 over SPI (see Memory BIST)
    * - ``shift``
      - 1
@@ -788,7 +839,10 @@ Test timing
 ~~~~~~~~~~~
 
 The tester times every test pin against the rising edge of ``core_clk`` at its
-pin, at a 50 ns period (specification, Modes, Test timing):
+pin, at a 50 ns period (specification, Modes, Test timing). The tester's
+clocks and budgets are the same at both grades: ``core_clk`` runs at 50 ns in
+shift and capture, and only the functional tests, BIST among them, run at the
+grade's core clock.
 
 .. list-table::
    :header-rows: 1
@@ -1171,6 +1225,19 @@ the current inside a pad cell, between its bond pad and its bus, is not in
 the drop solution, so it is not checked. Neither are the contacts, which the
 drop solution leaves out. No run has measured the current of
 ``IOVDD``.
+
+The power of the 150 MHz grade has not been measured. Nearly all of it is
+dynamic, so we estimate it by scaling release 1.3's figures by 150/133.3,
+which errs high because the link and SPI keep their clocks. The virus then
+draws about 80.6 mW, ``reference`` 74.5 mW and ``spi`` 17.8 mW, against
+targets of 90.0 and 45.0 mW at that grade (specification, section "Power").
+Without the pads the core draws about 73.1 mW, 60.9 mA a rail and 10.2 mA a
+pad when the six pads share it evenly, or 76.1 mA a rail at 1.25 times. The
+drop scales with it to about 3.77 mV on ``VDD`` and 3.36 mV on ``VSS`` under
+the virus, and 4.71 and 4.21 mV at 1.25 times. The busiest pad,
+``u_pad_vss_0``, would carry about 17.4 mA under the virus and 21.7 mA at
+1.25 times, and the worst wire or via about 0.39 of its limit. These are
+estimates until the 150 MHz layout is measured.
 
 For the package's bonding, the worst drop of each rail at 1.25 times the
 virus power with one supply pad left unbonded (``make pad-open``, release

@@ -7,7 +7,7 @@ accumulator of 16 slope bins by 64 intercept bins per view, finds the 3x3 local
 maxima after each event, pairs X peaks with Y peaks whose layer ranges overlap,
 and sends the pairs out as seeds with a trigger-accept. It is one flat chip in
 IHP SG13G2 with 68 pads, 12 SRAM macros and about 36,000 cells, clocked at
-133.3 MHz.
+133.3 MHz, or at 150 MHz in the faster of its two speed grades.
 
 The chip is one level, ``partridge``. The RTL top ``partridge`` holds the pads
 and one instance ``u_core`` of ``partridge_core``, which holds everything else.
@@ -62,7 +62,7 @@ Y paths are identical up to the pairing.
      - Holds up to ``PAIR_ENTRIES`` Y peaks and streams the X list past them.
    * - ``seed_output``
      - 1
-     - Seed FIFO, the 66.7 MHz seed port, ``seed_clk`` and
+     - Seed FIFO, the seed port at half the core clock, ``seed_clk`` and
        ``trigger_accept``.
    * - ``spi_slave``, ``register_file``
      - 1 each
@@ -448,33 +448,68 @@ Clocks
 
    * - Clock
      - Source
-     - Period
+     - Period, 133.3 MHz grade
+     - Period, 150 MHz grade
      - Domain
    * - ``core_clk``
      - pad, southwest corner
      - 7.5 ns
+     - 6.667 ns
      - everything but the link input, SPI shift logic and seed port
    * - ``hit_clk``
      - pad
+     - 10 ns
      - 10 ns
      - ``hit_receiver``, FIFO write ports
    * - ``spi_sclk``
      - pad, runs only in a frame
      - 100 ns
+     - 100 ns
      - ``spi_slave`` shift logic
    * - ``seed_div_clk``
      - ``core_clk`` divided by 2
      - 15 ns
+     - 13.334 ns
      - seed port registers
    * - ``seed_clk``
      - ``seed_div_clk`` on the output pad
      - 15 ns
+     - 13.334 ns
      - forwarded clock
 
 The three pad clocks are mutually asynchronous. The crossings are the FIFO
 pointers (Gray code, two flip-flops), the SPI request and acknowledge toggles
 (held data qualified by a synchronized toggle), the BIST-active level into the
 link domain (two flip-flops), the resets, and the static configuration.
+
+Speed grades
+~~~~~~~~~~~~
+
+The chip has two speed grades, with ``core_clk`` at 133.3 MHz or 150 MHz and
+the seed clocks at half that, 66.7 or 75 MHz. Both grades are the same die
+from one layout, tested at two speeds. The core period is the only
+constraint that differs between them. The link, SPI and test clocks, the
+uncertainties and derates, the port budgets, the drop limit, the cell
+ceiling, the layers, the outline and the pads are the same at both grades,
+and the seed port keeps its 6 ns output delay, now out of 13.334 ns. The
+limits of the grades are ``signoff/partridge.limits.toml`` and
+``signoff/partridge_150.limits.toml``.
+
+The functional constraints (``constraints/functional.tcl``, read by the
+``func`` and ``bist`` modes) take the core period from the environment
+variable ``CORE_PERIOD``, 7.5 or 6.667 ns. Each sign-off configuration sets
+it in the variables of its modes. Synthesis and layout always run at the
+layout's period, 6.667 ns (``LAYOUT_PERIOD`` in the Makefile), and the make
+variable ``CORE_PERIOD`` (6.667 unless given) sets the period of the
+measurements, so ``CORE_PERIOD=7.5`` times the one layout at 133.3 MHz. The core clock
+and every exception that follows it, the one-period bounds on the crossings
+and on ``rst_n``, are written once in terms of it, and the seed clocks follow
+through their generated clocks. No constraint file is kept for one grade
+alone. The test modes keep their 50 ns clock at both grades. Each
+configuration also names its design description, ``design.json`` at
+133.3 MHz and ``design_150.json`` at 150 MHz, which differ only in the core
+clock's period, because the testbench, its gate-level runs and the virus's
+power run at the period of that file's first clock.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -632,8 +667,8 @@ Resets
 
 ``rst_n`` is the chip reset. It is asserted asynchronously and released
 through a ``reset_sync`` in the core and link domains. It must be low for at
-least 40 ns (four ``hit_clk`` periods, five ``core_clk`` periods) with both
-clocks running, and must be released while ``spi_cs_n`` is high. While it is low, and until the core has
+least 40 ns (four ``hit_clk`` periods, five ``core_clk`` periods at 133.3 MHz
+and six at 150 MHz) with both clocks running, and must be released while ``spi_cs_n`` is high. While it is low, and until the core has
 finished its clear-only scan, no event is processed. While the link domain is
 in reset ``hit_busy`` is high, so no word transfers. While the core domain is
 in reset the seed port sends nothing.
@@ -785,6 +820,20 @@ The pad ring starts 140 um inside the die edge (70 um of seal ring and 70 um
 of bond pad), the pads are 180 um deep, and the core ring needs 30 um more, so
 the die is the core plus 350 um on each side: 2,650 x 2,280 um.
 
+The 150 MHz grade keeps this outline. Release 1.3's layout reached 52.3%
+(``make utilization``, run release-1.3), inside the band of 51 to 55%, and
+the 150 MHz netlist can only grow from there, where synthesis and repair
+choose stronger cells and add buffers for the shorter period. One point of
+utilization is 0.031 mm2 of the 3.081 mm2 core, and the 2.7 points up to 55%
+leave 0.083 mm2 for growth, about a tenth of the 0.861 mm2 of routed standard
+cells. For scale, moving all 8,458 scan flip-flops from ``sg13g2_sdfrbpq_1``
+(63.5 um2) to ``sg13g2_sdfrbpq_2`` (72.6 um2) would add 0.077 mm2, and
+0.083 mm2 holds about 5,700 ``sg13g2_buf_4`` buffers (14.5 um2 each). A
+layout above 55% would need a larger core, and with it a new die and pad
+ring, which is why the growth must stay within that allowance. The 150 MHz
+layout reaches 52.24% (``make utilization``, run grade-final-1), against
+52.3% for release 1.3, so the outline stays.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -884,6 +933,33 @@ check's ``top_layer`` item as the only open item and ``[frozen]`` passing.
 The README gives its figures against these targets, and
 ``runs/release_run_1_3.rst`` the run itself.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 adds the 150 MHz grade (Clocks, Speed grades). It lays the chip
+out once, at 150 MHz, from release 1.1's RTL, and signs that one layout off
+at both grades: ``signoff/partridge.toml`` against the limits of the
+133.3 MHz grade and ``signoff/partridge_150.toml`` against those of the
+150 MHz grade. Both share ``signoff/partridge_design.toml`` and differ only
+in their limits and in the core period of their modes.
+
+The base flow takes in the two ECOs. Release 1.2's supply feed is drawn by
+the grid step (Power, Supply feed), and release 1.3's delay chain at the root
+of ``scan_en`` becomes a stage of the flow, sized on the routed database at
+the slow and fast corners. Releases 1.0 to 1.3 stay buildable from their own
+commits, with their own sign-off configurations.
+
+The 150 MHz layout needed no RTL change: every class of path met at
+placement and after routing (``runs/grade_150_layout.rst``). The first
+sign-off run found the register read mux 0.079 ns short, because the flow's
+parasitic estimates left out sign-off's via resistances and its capacitance
+scaling at the slow and fast corners. The flow now estimates with those
+values (``flow/layer_rc.tcl``), and the layout meets 150 MHz by 0.338 ns on an
+extraction made as sign-off makes it (run grade-rc-1). The figures of the
+150 MHz grade under Timing budgets and Power are derived from the kit's
+Liberty tables and release 1.3's layout, and the README gives the measured
+ones.
+
 Pads
 ~~~~
 
@@ -944,6 +1020,120 @@ branches.
 The skew among the tree's register and SRAM clock pins must stay at or under
 0.6 ns. Both figures hold at every corner and in every mode.
 
+150 MHz grade
+^^^^^^^^^^^^^
+
+At 6.667 ns a core-clock path has 6.417 ns after the setup uncertainty,
+0.833 ns less than at 7.5 ns. The figures below are at the slow corner with
+the 5% derate. They come from the kit's Liberty tables or from release 1.3's
+layout (run release-1.3), which the 150 MHz layout replaces. They show where
+the margin goes, not what the new layout reaches.
+
+The read from an SRAM into the register at its pins is the tightest path. We
+read the macros' tables at a clock transition of 0.192 ns, above the
+0.106 ns that the tree gives at the typical corner, and at a load of 5.1 fF
+on each data output, the D pin of one scan flip-flop (2.6 fF) and a short
+wire. Both are points of the tables, and the access changes by less than
+0.03 ns between clock transitions of 0.107 and 0.192 ns. The scan flip-flop
+``sg13g2_sdfrbpq_1`` then needs 0.302 ns of setup. That is interpolated at a
+data transition of 0.070 ns, the macro's rising output at 5.1 fF, and a clock
+transition of 0.192 ns, between the table's values of 0.318, 0.222, 0.489 and
+0.392 ns at transitions of 0.0186 and 0.516 ns. The rising output is the
+slower edge at every macro.
+
+.. list-table:: SRAM read paths at the slow corner
+   :header-rows: 1
+
+   * - Macro
+     - Read by
+     - Access, rise and fall (ns)
+     - Rise, derated (ns)
+     - Left at 6.667 ns (ns)
+     - Left at 7.5 ns (ns)
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - FIFOs, port B
+     - 5.331, 5.218
+     - 5.597
+     - 0.518
+     - 1.351
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - banks, port B
+     - 5.151, 5.037
+     - 5.408
+     - 0.707
+     - 1.540
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - peak lists
+     - 5.202, 5.088
+     - 5.462
+     - 0.653
+     - 1.486
+
+At the FIFOs, 6.417 - 5.597 - 0.302 = 0.518 ns is left. No logic may
+therefore stand between a macro's output and its first register, as the
+wrappers already keep it, and the macro's clock must not arrive after that
+register's clock. The tree's skew limit of 0.6 ns does not cover this pair
+any more, since a FIFO clocked 0.6 ns after its read register would miss by
+0.08 ns. The derates also take 0.1 ns for every 1 ns of clock path that the
+macro and its register do not share. Into the macros the setup is small, at
+most 0.447 ns at the memory enable and 0.435 ns at the write enable, and
+negative at the address and data pins, which need 0.70 to 0.92 ns of hold
+instead. Those are ordinary register paths, and their hold does not depend on
+the grade.
+
+Between registers release 1.3 kept +0.785 ns of setup slack at 7.5 ns. The
+shorter period takes 0.833 ns from every core-clock path, which leaves about
+-0.05 ns before the 150 MHz netlist is synthesized and repaired for its own
+period. The
+classes to watch are the two that missed when the chip was first placed (run
+place-1): the first stage of the vote lanes, through the height lookup into
+the first multiply stage, and the entries of the bank vote queues. The paths
+from the core into the seed port registers are also timed at one core
+period, because ``seed_div_clk`` rises on every second core edge. The clock
+gate enables lose the gate's lead on a shorter period, and release 1.3's
++2.465 ns becomes about +1.63 ns.
+
+The tree keeps its limits of 3.5 ns of insertion delay and 0.6 ns of skew.
+Release 1.3's tree reached 2.846 ns and 0.274 ns, 43% and 4.1% of the
+6.667 ns period against 38% and 3.7% of 7.5 ns. The insertion delay enters
+no budget of the core domain directly, since that domain has no port in
+function and the crossings are bounded without clock latency. It counts
+through the derates on the part of the tree that two registers do not share,
+and that part must not grow at the faster grade.
+
+The seed port keeps its launch from ``seed_div_clk`` and its 6 ns output
+delay. The data trails the forwarded clock by the flip-flop and mux delay,
+about 1.3 ns, against a budget of 13.334 - 6 - 0.25 = 7.084 ns instead of
+8.75 ns. On release 1.3's layout, with the hold repair's delay cells and the
+derates taken against each other, the seed outputs changed 1.28 to 3.13 ns
+after ``seed_clk`` at the pins at the slow corner and 0.28 to 1.27 ns at the
+fast one (``make port-delays``). That would leave 3.95 ns and 5.81 ns of
+setup at 75 MHz.
+Hold, 0.28 - 0.05 = 0.23 ns at the fast corner, does not depend on the
+period.
+
+The crossings keep their form at the new ratio of 1.5 core cycles to a link
+cycle, 1.33 before: the FIFO's Gray pointers through two flip-flops on each
+side, the SPI request and acknowledge toggles and the BIST-active level. The
+constraints bound every crossing path and ``rst_n`` by one core period
+without clock latency, and with ``CORE_PERIOD`` the bound tightens from 7.5
+to 6.667 ns. The bits of a pointer launched in the core domain must arrive
+within one core cycle of each other, which is why the bound follows the core
+period and not the link's. The write pointer passes the core's two
+flip-flops in 13.3 ns instead of 15 ns. The link domain sees the read pointer
+as before, through its own two flip-flops, and ``BUSY_MARGIN``, which is
+counted there, holds unchanged. A faster core only frees FIFO entries
+sooner. An SPI read still has its eight turnaround bits of 100 ns, of which
+the core side uses a few cycles. The first flip-flop of a core-side
+synchronizer has 0.833 ns less to resolve. The kit gives no metastability
+data, and no failure rate is derived for either grade.
+
+The ``hit_busy`` output, the link inputs and the rest of the link domain run
+on ``hit_clk`` at 10 ns at both grades, and no core-clock path enters their
+budgets. ``hit_busy`` kept +0.440 ns of its 5.75 ns on release 1.3's layout.
+The 150 MHz layout builds its own link tree and the figure is measured again,
+but the grade does not change the budget.
+
 Power
 ~~~~~
 
@@ -964,6 +1154,52 @@ corner, extracted parasitics) has targets of its own. The ``spi`` workload,
 in which the core waits and only register traffic runs, must draw 40.0 mW or
 less (release 1.0: 69.48 mW), the ``reference`` workload 80.0 mW or less
 (97.06 mW), and the virus must stay the highest of all workloads.
+
+The targets stand for an energy a core cycle, 300 pJ for ``spi`` and 600 pJ
+for ``reference``. At 150 MHz they scale with the clock, to
+40 x 150/133.3 = 45.0 mW and 80 x 150/133.3 = 90.0 mW. The virus must stay
+the highest workload at each grade. The power has not been measured at
+150 MHz. Leakage is 0.01 mW of the virus's 71.61 mW, nearly all the rest is
+dynamic and scales about with the clock, and the estimate below scales
+release 1.3's figures (``make power-table``, run release-1.3) by 1.125. It
+errs high, because the link domain, SPI and the link pads keep their clocks.
+
+.. list-table:: Power targets and estimates by grade (mW)
+   :header-rows: 1
+
+   * - Workload
+     - Target, 133.3 MHz
+     - Release 1.3, 133.3 MHz
+     - Target, 150 MHz
+     - Estimate, 150 MHz
+   * - ``spi``
+     - 40.0
+     - 15.79
+     - 45.0
+     - 17.8
+   * - ``reference``
+     - 80.0
+     - 66.22
+     - 90.0
+     - 74.5
+   * - virus
+     - the highest
+     - 71.61
+     - the highest
+     - 80.6
+
+The static drop at 1.25 times the 150 MHz virus power must stay within the
+same 24 mV. Without the pads the virus draws 65.0 mW in the core at
+133.3 MHz (the sign-off command's 71.51 mW less 6.46 mW of pads), about
+73.1 mW at 150 MHz, and the drop scales with that current. Release 1.3's
+drop under the virus, 3.35 mV on ``VDD`` and 2.99 mV on ``VSS``, and 4.19 and
+3.74 mV at 1.25 times (``make ir-record``, run release-1.3), so becomes about
+3.77 and 3.36 mV, and 4.71 and 4.21 mV at 1.25 times. That is 20% and 18% of
+the limit, and below the ceiling of release 1.1's 7.93 and 5.93 mV that
+Supply feed sets. The shares of the supply pads are ratios, which a load
+that scales evenly leaves as they are, and the worst current density rises
+from 0.35 to about 0.39 of its limit. The band of 8.3% to 33.3% and the half
+of the kit's limit therefore hold at both grades.
 
 Supply feed
 ^^^^^^^^^^^
@@ -1066,6 +1302,15 @@ signoff``. The worst drop with each supply pad open in turn (``make
 pad-open``) is reported for the package's bonding in the integration notes.
 It has no target.
 
+From release 2.0 the same metal is drawn by the flow's grid step, by
+``flow/supply_feed.tcl`` right after ``flow/pdn.tcl`` and before placement:
+the north and south straps, the ``VSS`` pad connections taken out beside
+``u_pad_vss_3``, and the TopMetal2 straps carried on to the ring, with their
+TopVia2 arrays and the same spacing rules. The fill and the router see the
+new metal from the start. No fill is taken out afterwards, because the fill
+is laid later and keeps its own spacing to the straps. ``eco/supply_feed.tcl``
+stays as it is, to rebuild release 1.2.
+
 The virus power is that of the bench run ``test=virus``, whose case keeps
 both FIFOs near full while every bank takes a vote each cycle with alternating
 data. It sends 96 events of 124 hits a view on layers of height zero, so each
@@ -1107,6 +1352,12 @@ the banks for 258 of the 754 cycles of an event, so a bank votes in at most
 0.66 of the cycles. The thresholds sit 4 to 11% below what the run reaches.
 The reference case, for comparison, keeps ``hit_busy`` high at 0.83 of its
 edges but lets a FIFO fall to 194 words and votes in 0.17 of the cycles.
+
+At 150 MHz the core takes words faster, and the virus keeps ``hit_busy`` high
+at fewer edges. If the accepted share of 0.437 grows with the clock to 0.49,
+the busy fraction falls to about 0.51, just above its threshold of 0.50. The
+virus run must therefore be checked at a core period of 6.667 ns before its
+power stands for the 150 MHz grade.
 
 Unit interfaces
 ---------------
@@ -1156,6 +1407,31 @@ The rotation ``r(s)``, the queue depth and the read rule of the generators
 were chosen with the cycle model (``model/cycle_model.py``) on the reference
 event set, against the goal of ``vote_cycles_per_hit`` at most 5.0.
 
+The figure is counted in core cycles, and the hit rate of a view follows the
+core clock. A view reads at most one hit every four cycles, and on the
+reference event set it takes 4.219 cycles a hit while voting (bench on the
+RTL, run release-1.3). Peak scans are left out of both rates.
+
+.. list-table:: Hit rate of one view
+   :header-rows: 1
+
+   * - Grade
+     - Peak, 4 cycles a hit
+     - Sustained, 4.219 cycles a hit
+     - Sustained at the goal, 5.0 cycles a hit
+   * - 133.3 MHz
+     - 33.3 MHz
+     - 31.6 MHz
+     - 26.7 MHz
+   * - 150 MHz
+     - 37.5 MHz
+     - 35.6 MHz
+     - 30.0 MHz
+
+The link carries 100 million words a second for both views, more than the
+75 million hits a second that the two views take at their peak at 150 MHz.
+The core, not the link, sets the rate at both grades.
+
 Reference event set
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1195,7 +1471,8 @@ stops once the marker is at the head of its queue and its pipeline is empty.
 The scan of both views starts when all eight banks have stopped and pairing
 has released the lists, and takes 262 cycles. Pairing time is estimated from
 its passes and matches. The link is taken to keep both FIFOs from running
-empty, and a run with the link modelled at full rate gives the same figure.
+empty, and a run with the link modelled at full rate gives the same figure,
+at the core period of either grade.
 
 With the rotation, depth and read rule of this specification the model gives
 4.18 for X and 4.17 for Y, so the figure is 4.18. An event with no conflict

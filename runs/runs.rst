@@ -449,6 +449,68 @@ area without pads and SRAMs.
      - DEF 2f5c9e7, release 1.2's byte for byte
      - 
      - 
+   * - r13-rebuild
+     - a98394e
+     - ``make gds eco scan-eco`` and ``measure-fails`` in a fresh clone of
+       release 1.3's mended commit
+     - 
+     - 
+     - 
+     - 
+     - DEFs 922ac45, 2f5c9e7, 2130fd2, release 1.3's byte for byte;
+       ``measure-fails`` passed
+     - 
+     - 
+   * - grade-place-1
+     - 270de05
+     - placement at 6.667 ns (150 MHz)
+     - +0.365
+     - 0.000
+     - 
+     - 
+     - 
+     - 32,522
+     - 
+   * - grade-route-1
+     - 270de05
+     - routed at 6.667 ns, own extraction
+     - +0.22
+     - 0.00
+     - +0.19; +0.07 fast
+     - 1 track
+     - 0
+     - 32,522
+     - 
+   * - grade-final-1
+     - 270de05
+     - scan enable chain sized, 5 cells; final GDS
+     - 
+     - 
+     - ``scan_en`` +0.297 fast
+     - 
+     - 
+     - 
+     - 0.858
+   * - grade-signoff-1
+     - 61058e0
+     - sign-off command at both grades on grade-final-1, stopped after routing
+     - -0.079 at 150 MHz (read mux); 133.3 MHz met
+     - -0.164
+     - +0.062 fast, test modes
+     - 
+     - 
+     - 
+     - 
+   * - grade-rc-1
+     - 45cce1e
+     - the flow with sign-off's parasitic values; chain of 4 cells
+     - +0.338 (sign-off's extraction method)
+     - 0.000
+     - +0.023 fast
+     - 1 track
+     - 0
+     - 32,522
+     - 0.869
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
@@ -460,14 +522,17 @@ gate-5b), ``release_run.rst`` (pre-release-1.1, release-1.1),
 ``supply_feed_eco.rst`` (diag-1, diag-2, feed-1 to feed-13, eco-1) and
 ``release_run_1_2.rst`` (release-1.2), ``scan_enable_eco.rst`` (scan-1,
 scan-trial-1, scan-2, scan-3) and ``release_run_1_3.rst`` (release-1.3,
-release-1.3-fix, r12-rebuild). Runs r11-rebuild and r12-rebuild are recorded
+release-1.3-fix, r12-rebuild), ``release_1_3_rebuild.rst`` (r13-rebuild),
+``grade_150_layout.rst`` (grade-place-1, grade-route-1, grade-final-1,
+grade-signoff-1, grade-rc-1). Runs r11-rebuild and r12-rebuild are recorded
 in their rows and in the README. ``power_table.rst`` is from run gate-5, which runs
 release-1.1 and release-1.2 gave again but for one figure
 (``release_run_1_2.rst``).
 ``ir_signoff.rst`` is the record exactly as ``make ir-record`` wrote it in run
 release-1.3, and ``ir_vdd.png`` and ``ir_vss.png`` are the maps of ``make
 ir-maps`` on that run's drop data. ``routed.png`` is the routed picture of
-``make routed-picture`` (run gate-5), ``gates.png`` that of ``make
+``make routed-picture`` (run gate-5), ``final_2_0.png`` that of ``make
+final-picture`` (the layout of run grade-rc-1), ``gates.png`` that of ``make
 gate-picture``, ``supply_feed.png`` that of ``make supply-picture`` and
 ``scan_enable.png`` that of ``make scan-picture`` (the layout of scan-2 and
 release-1.3), each reduced with ImageMagick (``convert -resize 700x -colors
