@@ -204,3 +204,42 @@ extraction (ns):
 
 The release run (``runs/release_run_2_0.rst``) gives the sign-off command's
 figures for this layout.
+
+Fast hold of hit_valid (analysis hv-1)
+--------------------------------------
+
+Release 1.3 held ``hit_valid`` by 6 ps at the fast corner in shift and
+capture. We timed release 1.3's routed database in one fast-corner session
+each way, under the shift constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Pad output net
+     - First hold cell
+     - Hold slack
+   * - Global-route estimate, kit's values (as the flow repaired)
+     - 0.28 pF
+     - 0.75 ns
+     - +0.477 ns
+   * - Global-route estimate, sign-off's values (``flow/layer_rc.tcl``)
+     - 0.24 pF
+     - 0.73 ns
+     - +0.400 ns
+   * - Sign-off's extraction of the routed layout
+     - 0.12 pF
+     - 0.33 ns
+     - +0.008 ns
+
+The global route of the net from the west pad to the first hold cell is
+about twice as long as its detailed route, so the slow input edge into the
+delay cell made the estimate 0.4 ns too generous, and the hold repair, which
+aims at 0.1 ns, left the path alone. Sign-off's parasitic values do not
+change that. In release 2.0's layouts the setup repair put a buffer on that
+net (``rebuffer8139`` in grade-final-1, ``rebuffer8437`` in grade-rc-1), and
+the path holds by +0.129 ns (grade-final-1, on sign-off's SPEF) and +0.229 ns
+(grade-rc-1, on the final stage's scaled extraction), so the 6 ps does not
+recur; but
+the cause stays, and a hold repair on the extracted, routed layout is what
+would remove it. It is listed as open.
