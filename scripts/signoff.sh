@@ -65,22 +65,22 @@ step bist-sim make bist-sim NETLIST_SIM=$netlist
 step xsim make xsim NETLIST_SIM=$netlist
 step gate-picture make gate-picture GATES_DEF=$final/6_final.def GATES_NETLIST=$netlist
 
-# Own checks whose figures follow the clock, at each grade
+# Own checks whose figures follow the clock, at each grade, each grade in a
+# measurement folder of its own so that no solve or activity of one grade is
+# taken for the other's
 for grade in 150 133; do
     if [ $grade = 150 ]; then period=6.667; dir=$out_150; else period=7.5; dir=$out; fi
-    step scan-enable-timing-$grade make scan-enable-timing SCAN_TIMING_SPEF_DIR=$dir/parasitics \
-        SCAN_TIMING_DIR=build/measure/scan_enable_$grade CORE_PERIOD=$period
+    grade_args=(CORE_PERIOD=$period MEASURE_DIR=build/measure/grade_$grade IR_DIR=$dir/ir IR_DEF=$final/6_final.def)
+    step scan-enable-timing-$grade make scan-enable-timing SCAN_TIMING_SPEF_DIR=$dir/parasitics "${grade_args[@]}"
     step clock-report-$grade make clock-report CLOCK_DEF=$final/6_final.def CLOCK_DIR=build/flow/clock_$grade \
         CORE_PERIOD=$period
     step power-table-$grade make power-table POWER_NETLIST=$netlist POWER_SPEF=$dir/parasitics/typ_1p20V_25C.spef \
-        POWER_DIR=build/measure/power_$grade CORE_PERIOD=$period
-    step ir-maps-$grade make ir-maps IR_DIR=$dir/ir IR_DEF=$final/6_final.def CORE_PERIOD=$period
-    step ir-record-$grade make ir-record IR_DIR=$dir/ir IR_DEF=$final/6_final.def CORE_PERIOD=$period
-    step em-check-$grade make em-check IR_DIR=$dir/ir IR_DEF=$final/6_final.def CORE_PERIOD=$period
-    step pad-open-$grade make pad-open IR_DIR=$dir/ir IR_DEF=$final/6_final.def PAD_OPEN_BONDED=build/measure/ir_scaled \
-        CORE_PERIOD=$period
-    step port-delays-$grade make port-delays PORT_DEF=$final/6_final.def PORT_SPEF_DIR=$dir/parasitics \
-        PORT_DIR=build/measure/ports_$grade CORE_PERIOD=$period
+        "${grade_args[@]}"
+    step ir-maps-$grade make ir-maps "${grade_args[@]}"
+    step ir-record-$grade make ir-record "${grade_args[@]}"
+    step em-check-$grade make em-check "${grade_args[@]}"
+    step pad-open-$grade make pad-open PAD_OPEN_BONDED=build/measure/grade_$grade/ir_scaled "${grade_args[@]}"
+    step port-delays-$grade make port-delays PORT_DEF=$final/6_final.def PORT_SPEF_DIR=$dir/parasitics "${grade_args[@]}"
 done
 
 # Each own check once on a bad input, at each grade where the figure follows the clock
@@ -91,15 +91,15 @@ step views-fails make views-fails VIEWS_RESULTS=$final VIEWS_SIGNOFF=$out_150 VI
 step port-compare-fails make port-compare-fails
 for grade in 150 133; do
     if [ $grade = 150 ]; then period=6.667; dir=$out_150; else period=7.5; dir=$out; fi
-    step measure-fails-$grade make measure-fails POWER_NETLIST=$netlist IR_DIR=$dir/ir IR_DEF=$final/6_final.def \
-        UTILIZATION_DEF=$final/6_final.def GATES_NETLIST=$netlist GATES_DEF=$final/6_final.def \
-        TOPMETAL_LAYOUT=$final/6_final.gds POWER_DIR=build/measure/power_$grade CORE_PERIOD=$period
-    step pad-open-fails-$grade make pad-open-fails IR_DIR=$dir/ir IR_DEF=$final/6_final.def \
-        PAD_OPEN_BONDED=build/measure/ir_scaled CORE_PERIOD=$period
+    grade_args=(CORE_PERIOD=$period MEASURE_DIR=build/measure/grade_$grade IR_DIR=$dir/ir IR_DEF=$final/6_final.def)
+    step measure-fails-$grade make measure-fails POWER_NETLIST=$netlist UTILIZATION_DEF=$final/6_final.def \
+        GATES_NETLIST=$netlist GATES_DEF=$final/6_final.def TOPMETAL_LAYOUT=$final/6_final.gds "${grade_args[@]}"
+    step pad-open-fails-$grade make pad-open-fails PAD_OPEN_BONDED=build/measure/grade_$grade/ir_scaled \
+        "${grade_args[@]}"
     step port-delays-fails-$grade make port-delays-fails PORT_DEF=$final/6_final.def PORT_SPEF_DIR=$dir/parasitics \
-        PORT_DIR=build/measure/ports_$grade CORE_PERIOD=$period
+        "${grade_args[@]}"
     step scan-enable-timing-fails-$grade make scan-enable-timing-fails SCAN_TIMING_SPEF_DIR=$dir/parasitics \
-        SCAN_TIMING_DIR=build/measure/scan_enable_$grade CORE_PERIOD=$period
+        "${grade_args[@]}"
 done
 
 grep -h '^SIGNOFF' $log_dir/command_150.out $log_dir/command.out 2>/dev/null
