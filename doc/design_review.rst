@@ -845,8 +845,8 @@ has been made yet.
 Outcome of the 150 MHz review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rows were taken up as follows. Figures of the release run are in
-``runs/release_run_2_0.rst`` once it has landed.
+The rows were taken up as follows. The release run's figures are in
+``runs/release_run_2_0.rst`` (run release-2.0).
 
 .. list-table::
    :header-rows: 1
@@ -876,7 +876,7 @@ The rows were taken up as follows. Figures of the release run are in
        grade-route-1); the read mux's miss came from the estimates (H2).
    * - H4
      - Covered by ``make port-delays`` at both grades and the sign-off timing
-       check under both configurations in the release run.
+       check under both configurations, which passed in run release-2.0.
    * - H5, H6
      - No change. The sign-off timing check covers the one-period bounds at
        6.667 ns, and the bench's ``fifo_full``, ``spi`` and ``bist`` runs at
@@ -890,14 +890,15 @@ The rows were taken up as follows. Figures of the release run are in
    * - H8
      - Open. Nothing before silicon checks a macro's cycle time at 6.667 ns.
    * - H9
-     - Covered by ``make clock-report`` at both grades in the release run
-       (gate enable setup +1.600 ns at 6.667 ns on the first layout).
+     - ``make clock-report`` at both grades: gate enable setup +1.564 ns at
+       6.667 ns and +2.397 ns at 7.5 ns, hold +0.353 ns (run release-2.0).
    * - H10
      - The supply feed step finds the busses, rings and straps in the grid it
        is given, and stops when a side has no supply pad. Its counts were those
        of release 1.2's ECO (36 ``VDD`` and 32 ``VSS`` straps, 30 TopMetal2
-       straps carried to the ring). ``make ir-record`` and ``make em-check``
-       at both grades cover the feed in the release run.
+       straps carried to the ring). At 150 MHz the pads carry 9.3% to 21.1%
+       of ``VDD`` and 9.5% to 28.4% of ``VSS``, and the worst current density
+       is 0.478 of half the kit's limit (run release-2.0).
    * - H11
      - No change needed. The flow repairs hold under the func and shift
        constraints, which hold ``scan_en`` by case analysis, so no repair
@@ -912,10 +913,12 @@ The rows were taken up as follows. Figures of the release run are in
    * - H13
      - The locked bench keeps its thresholds. At 6.667 ns the virus met them
        with ``hit_busy`` high on 0.507 of the link edges (threshold 0.50),
-       which stays an open item for its small margin (run grade-signoff-1).
+       which stays an open item for its small margin (runs grade-signoff-1
+       and release-2.0).
    * - H14
      - The 150 MHz configuration solves the drop from the virus run at
-       6.667 ns, because it reads ``design_150.json``.
+       6.667 ns, because it reads ``design_150.json``: 4.01 mV on ``VDD`` and
+       3.69 mV on ``VSS``, 5.01 and 4.61 mV at 1.25 times (run release-2.0).
    * - H15
      - The specification and the integration notes now give 40 ns as five
        core periods at 133.3 MHz and six at 150 MHz.

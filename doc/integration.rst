@@ -1078,7 +1078,8 @@ drop at that power is 3.35 mV (0.28%) on ``VDD`` and 2.99 mV (0.25%) on
 ``VSS`` (release 1.1: 6.35 and 4.74 mV). With every load at 1.25 times its
 power the rails solve to 4.19 and 3.74 mV, 17% and 16% of the 24 mV limit
 (release run release-1.2, ``make ir-record``, recorded in
-``runs/ir_signoff.rst``).
+``runs/ir_signoff.rst`` until commit 0dcfee1). Release 2.0's figures are
+under Sign-off state, and its record is ``runs/ir_signoff.rst``.
 
 Without the pads' own power the core draws 65.0 mW, 54.2 mA a rail, which
 is 9.0 mA a pad when the six pads share it evenly. Each supply pad's current
@@ -1321,134 +1322,89 @@ share the current between 6.1 and 23.3 mA a pad.
 Sign-off state
 --------------
 
-The chip is not signed off. Release 1.3's release run (commit f6af895, run
-release-1.3) ran the sign-off command on release 1.3's configuration
-(``signoff/partridge_scan.toml``), which ended SIGNOFF OPEN with 29 checks
-passed, its ``[frozen]`` check among them, and one item open, which stands in
-``signoff/pending``. Release 1.2's configuration, run on release 1.2's layout
-under the same constraints, ended SIGNOFF OPEN with 28 passed and its two
-``scan_en`` hold misses pending beside that item. Timing is the sign-off
-command's, with its own extraction of release 1.3's layout.
-
-``make signoff`` ended with 30 of its 33 steps passed. The two steps of the
-sign-off command fail on any verdict but SIGNOFF PASS. Every measurement and
-netlist run on release 1.3's layout passed, and so did every bad-input
-check; the step of the measurement checks' bad inputs failed on a fault of
-the sign-off script (a netlist it no longer builds), and passed once that was
-mended (commit a98394e, run release-1.3-fix).
+The chip is not signed off. Release 2.0's release run (commit 45cce1e, run
+release-2.0) ran the sign-off command on the one layout at both grades,
+``signoff/partridge.toml`` (133.3 MHz) and ``signoff/partridge_150.toml``
+(150 MHz). Each ended SIGNOFF OPEN with 28 checks passed and one item open,
+which stands in ``signoff/pending``. Timing is the sign-off command's, with
+its own extraction of the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Measured
+     - 133.3 MHz
+     - 150 MHz
    * - Setup, ``func`` and ``bist``
-     - 7.5 ns period, 0.25 ns uncertainty
-     - +0.440 ns slow (``hit_busy`` output), +0.621 ns slow on the next path,
-       +2.396 ns typical (``func``), +3.371 ns fast
-   * - Hold, ``func`` and ``bist``
+     - the core period, 0.25 ns uncertainty
+     - +0.511 ns slow (``hit_busy`` output), +2.568 typical, +3.558 fast
+     - +0.342 ns slow (FIFO X read data), +2.568 typical, +3.558 fast
+   * - Hold, every mode
      - 0.05 ns uncertainty
-     - +0.193 ns slow, +0.118 ns typical (``func``), +0.046 ns fast
-   * - Setup and hold, ``shift`` and ``capture``
+     - +0.145 ns slow, +0.023 ns fast (FIFO X write data)
+     - the same
+   * - Setup, ``shift`` and ``capture``
      - 50 ns period, ``rst_n`` within 10 ns
-     - setup +2.108 ns slow, +6.834 ns fast (the ``rst_n`` bound); hold
-       +0.066 ns slow, +0.006 ns fast (``hit_valid`` input)
+     - +3.167 ns slow, +7.229 ns fast (the ``rst_n`` bound)
+     - the same
    * - ``scan_en`` in ``capture``, every sink
      - 0 to 10 ns after the test clock at the pin
-     - scan flip-flop ``SCE`` hold +1.059 ns slow, +0.388 ns fast; clock gate
-       ``SCE`` hold +4.540 and +1.699 ns; setup at least +28.3 ns (``make
-       scan-enable-timing``)
+     - scan flip-flop ``SCE`` hold +0.846 ns slow, +0.334 ns fast; clock gate
+       ``SCE`` +4.274 and +1.583 ns; setup at least +31.4 ns
+     - the same
    * - Clock gate enables
-     - the cell's setup and hold arcs, every mode and corner
-     - setup +2.465 ns slow, hold +0.354 ns fast (``make clock-report``)
-   * - Link and ``hit_busy`` budgets
-     - 4.5 ns in, 4.0 ns out
-     - met, ``hit_busy`` by 0.440 ns
-   * - Seed port and SPI budgets
-     - 6.0 ns of 15 ns, 45 ns
-     - met
+     - the cell's arcs, every mode and corner
+     - setup +2.397 ns, hold +0.353 ns
+     - setup +1.564 ns, hold +0.353 ns
    * - Port skew of the link registers; of the test modes
      - 0.5 ns; 1.5 ns
-     - 0.362 ns; 1.211 ns
+     - 0.349 ns; 1.044 ns
+     - the same
    * - ``core_clk`` insertion delay and skew, through the gates
      - 3.5 ns and 0.6 ns, every mode and corner
-     - 2.846 ns and 0.274 ns, slow (``make clock-report``)
-   * - Electrical, with 5 pF on every output
-     - kit limits, output pads listed
-     - 28 of 28 items
-   * - Static drop, ``VDD`` and ``VSS``
-     - 19.2 mV at the virus power; at 1.25 times no higher than release
-       1.1's 7.93 and 5.93 mV
-     - 3.35 mV and 2.99 mV; 4.19 and 3.74 mV at 1.25 times
+     - 2.522 ns and 0.316 ns, slow (``make clock-report``)
+     - the same
+   * - Static drop at the virus power, ``VDD``
+     - 19.2 mV
+     - 3.62 mV (4.52 mV at 1.25 times)
+     - 4.01 mV (5.01 mV at 1.25 times)
    * - Share of each supply pad in its rail
      - 8.3% to 33.3%
-     - 9.1% to 21.3% (``VDD``), 9.4% to 28.5% (``VSS``)
-   * - Current density of ``VDD`` and ``VSS``, at 1.25 times the virus power
-     - half of the kit's maximum DC current
-     - 0.35 of it at worst, on a ``VSS`` Metal1 rail (``make em-check``)
-   * - Release 1.2's layout where the scan enable ECO does not change it
-     - unchanged
-     - ``[frozen]``, 11 of 11 items; 6 cells added
-   * - Power
-     - ``spi`` 40.0 mW, ``reference`` 80.0 mW, virus the highest
-     - 15.79, 66.22 and 71.61 mW (``make power-table``)
+     - 9.3% to 21.1% (``VDD``), 9.5% to 28.4% (``VSS``)
+     - the same
+   * - Power, ``spi`` and ``reference``, virus the highest
+     - 40.0 and 80.0 mW; 45.0 and 90.0 mW at 150 MHz
+     - 16.49, 66.99 and 72.37 mW
+     - 18.40, 74.70 and 79.46 mW
    * - DRC and LVS
      - no marker, every pin on its net
-     - no marker in the main, extra and density decks, LVS 25 of 25
-   * - Netlist runs
-     - 
-     - scan through all 16 chains, test entry by its rules, BIST passes on
-       all 12 SRAMs, no control output unknown after reset (``make scan-sim
-       entry-sim bist-sim xsim``)
+     - no marker, LVS 25 of 25
+     - the same
 
-These stay open:
-
-- The routing check counts the 48 signal ports as nets above Metal5, because
-  each is a pin on the kit's bond pad, whose opening is TopMetal2. This is
-  kept as a tool row in ``signoff/pending``, and ``make signal-layers`` finds
-  no routed signal wire or via above Metal5.
-- ``hit_busy`` keeps 0.440 ns of setup slack within its 4.0 ns budget. A
-  readout that needs ``hit_busy`` earlier than 4.0 ns ahead of the edge is not
-  covered.
-- Hold at the fast corner has 6 ps of margin on the ``hit_valid`` input in
-  shift and capture, and the delay cells of the busy flip-flop, the link's
-  test clock and the divider are chosen from the placement estimate (design
-  review, section "Weaknesses found since").
-- Four mutants survive the sign-off count, 29 of 30 caught and 17 of 20 in
-  control logic. The FIFO write gate stuck open on a full FIFO cannot be
-  reached by any input that the link allows, and a lane's ``vote_valid``
-  without its reset cannot be told apart while ``core_clk`` runs during
-  reset. The BIST compare stuck at "no mismatch" and the suppression of a
-  macro read at the address being written are caught only by the RTL-only
-  bench, ``tb/run_internal.sh`` (design review, section "Weaknesses found
-  since").
-- ``rst_n`` in the test modes is ruled, not timed against the test clock: a
-  tester that changes it within a period of an edge is outside the
-  specification, and only the test entry simulation checks the rule, on its
-  own sequence. No capture cycle of a real pattern is simulated (design
-  review, section "Weaknesses found since").
-- The weakest supply pads keep about one point above the share band's 8.3%
-  (``u_pad_vdd_1`` 9.1%, ``u_pad_vss_2`` 9.4%), under the virus load. The kit
-  gives no current rating for its supply pads, and the current inside a pad
-  cell is not in the drop solution. The new straps stand at exactly 30 um
-  wide (Slt.c) and 5 um from the other net (TM2.bR).
-- The sign-off DRC does not count 857 ``Pad.fR`` markers, which lie where the
-  kit's bond pad meets its I/O cell.
+The README lists what stays open. For the board and the tester: the routing
+check's open item is the 48 signal ports, each a pin on the kit's bond pad,
+whose opening is TopMetal2; the sign-off DRC does not count 857 ``Pad.fR``
+markers where the kit's bond pad meets its I/O cell; ``rst_n`` in the test
+modes is ruled, not timed (Test timing); and ``hit_busy`` keeps 0.511 ns of
+setup within its 4.0 ns budget at either grade.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views of the final layout into ``build/views/``,
-and ``make signoff`` builds them too. They are build products and are not
+and ``make signoff`` builds them once for each grade, into
+``build/views/150`` and ``build/views/133``, each with the Liberty and SDC of
+its core period and read back against its own sign-off figures. They are build products and are not
 kept in the repository. A ``manifest.txt`` beside them names the commit and
 the layout and holds their checksums.
 
 The netlist, the SPEF and the ``func`` SDC are read back into the timer at
 each corner, and the setup and hold slack of the read-back and of the timing
 models must come within 10 ps of the sign-off figures. Every RTL port must
-also be a LEF pin of the same direction. In the release run the read-back
-matched the sign-off figures to 0.0 ps and the models came within 4.2 ps.
+also be a LEF pin of the same direction. In release 2.0's release run the
+read-back matched the sign-off figures to 0.0 ps at both grades and the
+models came within 3.6 ps (150 MHz) and 3.5 ps (133.3 MHz).
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 partridge releases
 ==================
 
-partridge has four releases at 133.3 MHz, and release 2.0, a 150 MHz grade
-laid out once and signed off at both clocks, is being released. Release 1.0 is the RTL of the
+partridge has four releases at 133.3 MHz and release 2.0, a 150 MHz grade
+laid out once and signed off at both clocks. Release 1.0 is the RTL of the
 freeze, and release 1.1 adds clock gating and closes the layout again.
 Releases 1.2 and 1.3 are ECOs on release 1.1's routed database, the first in
 the supply metal and the second in the scan enable distribution. Each release
@@ -40,6 +40,12 @@ configurations and scripts named under a release are those of its commit.
        passes; ``scan_en`` timed
      - 71.61 / 66.22 / 15.79
      - 9.1% to 28.5%
+   * - 2.0
+     - 45cce1e
+     - SIGNOFF OPEN at 133.3 and 150 MHz, on the ``top_layer`` tool row
+       alone
+     - 150 MHz 79.46 / 74.70 / 18.40; 133.3 MHz 72.37 / 66.99 / 16.49
+     - 150 MHz 9.3% to 28.4%
 
 The power figures are those of ``make power-table`` on the final netlist at
 the typical corner, and the shares are those of ``make ir-record`` under the
@@ -53,10 +59,21 @@ Release 2.0 lays the chip out at 150 MHz from release 1.3's RTL, with release
 1.2's supply feed drawn in the grid step and release 1.3's scan enable chain
 as the flow's last stage, and signs the one layout off at 133.3 MHz
 (``signoff/partridge.toml``) and at 150 MHz (``signoff/partridge_150.toml``).
-Its flow is complete at commit 45cce1e. The layout's runs are recorded in
-``runs/grade_150_layout.rst``, and its release run (run release-2.0) in
-``runs/release_run_2_0.rst`` once it has landed. Release 1.3's configurations
-and ECO scripts left the head with release 2.0 and stay at their commits.
+The flow's parasitic estimates take sign-off's via resistances and corner
+scaling, which closed the register read mux that a first sign-off run found
+0.079 ns short (``runs/grade_150_layout.rst``). No RTL change was needed.
+
+Release 2.0 is commit 45cce1e. Its release run, ``make signoff`` in a fresh
+clone of that commit beside the locked limits and the locked testbench, built
+the layout from RTL to GDS (final DEF cf4e159, equal to run grade-rc-1) and
+ended SIGNOFF OPEN at both grades with 28 checks passed and ``top_layer`` open
+(run release-2.0, ``runs/release_run_2_0.rst``). Of its 45 steps, the two
+sign-off command steps fail as they ask for SIGNOFF PASS, and the 133.3 MHz
+grade's drop record failed on a fault of ``scripts/signoff.sh``, mended in
+10fa591 and passed when that grade's checks were run again (run
+release-2.0-fix). The README gives release 2.0's figures. Release 1.3's
+configurations and ECO scripts left the head with release 2.0 and stay at
+their commits.
 
 Release 1.3
 -----------
@@ -217,7 +234,7 @@ named.
      - 3.35 and 2.99 mV; 4.19 and 3.74 mV at 1.25 times
      - VDD 3.35 mV, VSS 2.99 mV under the virus (71.51 mW by the sign-off
        command); 4.19 and 3.74 mV at 1.25 times (``make ir-record``,
-       ``runs/ir_signoff.rst``)
+       ``runs/ir_signoff.rst`` at commit 0dcfee1)
    * - Static IR drop against release 1.2, at 1.25 times the virus power
      - no higher than 4.19 mV (VDD) and 3.74 mV (VSS)
      - 4.19 and 3.74 mV

@@ -955,7 +955,9 @@ sign-off run found the register read mux 0.079 ns short, because the flow's
 parasitic estimates left out sign-off's via resistances and its capacitance
 scaling at the slow and fast corners. The flow now estimates with those
 values (``flow/layer_rc.tcl``), and the layout meets 150 MHz by 0.338 ns on an
-extraction made as sign-off makes it (run grade-rc-1). The figures of the
+extraction made as sign-off makes it (run grade-rc-1). Its release run
+(run release-2.0, commit 45cce1e) ends SIGNOFF OPEN at both grades on the
+routing check's ``top_layer`` tool row alone. The figures of the
 150 MHz grade under Timing budgets and Power are derived from the kit's
 Liberty tables and release 1.3's layout, and the README gives the measured
 ones.

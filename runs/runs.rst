@@ -511,6 +511,28 @@ area without pads and SRAMs.
      - 0
      - 32,522
      - 0.869
+   * - release-2.0
+     - 45cce1e
+     - ``make signoff`` in a fresh clone; both grades SIGNOFF OPEN on
+       ``top_layer``; 42 of 45 steps passed (178 minutes)
+     - +0.342 at 150 MHz, +0.511 at 133.3 MHz
+     - 0.000
+     - +0.023 fast
+     - 
+     - 0 markers; LVS 25 of 25
+     - 32,490 (sign-off count)
+     - 0.869
+   * - release-2.0-fix
+     - 10fa591
+     - the 133.3 MHz grade's clock-dependent checks and bad inputs again,
+       each grade in its own folder, on release-2.0's build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
@@ -524,13 +546,15 @@ gate-5b), ``release_run.rst`` (pre-release-1.1, release-1.1),
 scan-trial-1, scan-2, scan-3) and ``release_run_1_3.rst`` (release-1.3,
 release-1.3-fix, r12-rebuild), ``release_1_3_rebuild.rst`` (r13-rebuild),
 ``grade_150_layout.rst`` (grade-place-1, grade-route-1, grade-final-1,
-grade-signoff-1, grade-rc-1). Runs r11-rebuild and r12-rebuild are recorded
+grade-signoff-1, grade-rc-1, hv-1) and ``release_run_2_0.rst``
+(release-2.0, release-2.0-fix). Runs r11-rebuild and r12-rebuild are recorded
 in their rows and in the README. ``power_table.rst`` is from run gate-5, which runs
 release-1.1 and release-1.2 gave again but for one figure
 (``release_run_1_2.rst``).
-``ir_signoff.rst`` is the record exactly as ``make ir-record`` wrote it in run
-release-1.3, and ``ir_vdd.png`` and ``ir_vss.png`` are the maps of ``make
-ir-maps`` on that run's drop data. ``routed.png`` is the routed picture of
+``ir_signoff.rst`` is the record exactly as ``make ir-record`` wrote it for
+the 150 MHz grade in run release-2.0-fix (on run release-2.0's sign-off drop
+data), and ``ir_vdd.png`` and ``ir_vss.png`` are the maps of ``make ir-maps``
+on the same data. ``routed.png`` is the routed picture of
 ``make routed-picture`` (run gate-5), ``final_2_0.png`` that of ``make
 final-picture`` (the layout of run grade-rc-1), ``gates.png`` that of ``make
 gate-picture``, ``supply_feed.png`` that of ``make supply-picture`` and
@@ -538,7 +562,7 @@ gate-picture``, ``supply_feed.png`` that of ``make supply-picture`` and
 release-1.3), each reduced with ImageMagick (``convert -resize 700x -colors
 128``).
 ``signoff.csv`` is written by the sign-off command's ``--record``: the rows
-of ``partridge`` by run release-1.1 (release-1.2 wrote them again unchanged),
-and those of ``partridge_eco`` and ``partridge_scan`` by run release-1.3,
-release 1.2's under the constraints that time ``scan_en``. Timing of route-1 is the
+of ``partridge`` (release 2.0 at 133.3 MHz) and ``partridge_150`` by run
+release-2.0, and those of ``partridge_eco`` and ``partridge_scan`` by run
+release-1.3, release 1.2's under the constraints that time ``scan_en``. Timing of route-1 is the
 sign-off command's, with its own extraction.

@@ -12,19 +12,45 @@ partridge,bench_virus_vote_fraction_y1,0.653
 partridge,bench_virus_vote_fraction_y2,0.653
 partridge,bench_virus_vote_fraction_y3,0.653
 partridge,bench_vote_cycles_per_hit,4.219
-partridge,cell_area_um2,860657
+partridge,cell_area_um2,868902
 partridge,core_area_um2,3.07257e+06
 partridge,die_area_um2,6.042e+06
-partridge,excepted_endpoints,33846
-partridge,exceptions,21
-partridge,hold_slack_ns,0.005629
+partridge,excepted_endpoints,33910
+partridge,exceptions,20
+partridge,hold_slack_ns,0.023268
 partridge,max_delays_ns,17.5
 partridge,period_ns,7.5
-partridge,power_mw,71.5055
-partridge,setup_slack_ns,0.440516
-partridge,synth_cells,32539
-partridge,timed_endpoints,104498
-partridge,wire_length_um,2.85975e+06
+partridge,power_mw,72.229
+partridge,setup_slack_ns,0.511408
+partridge,synth_cells,32490
+partridge,timed_endpoints,113097
+partridge,wire_length_um,2.8322e+06
+partridge_150,bench_virus_busy_fraction,0.507
+partridge_150,bench_virus_fifo_fill_min,251
+partridge_150,bench_virus_from_ns,10202
+partridge_150,bench_virus_to_ns,484807
+partridge_150,bench_virus_vote_fraction_x0,0.652
+partridge_150,bench_virus_vote_fraction_x1,0.652
+partridge_150,bench_virus_vote_fraction_x2,0.652
+partridge_150,bench_virus_vote_fraction_x3,0.652
+partridge_150,bench_virus_vote_fraction_y0,0.655
+partridge_150,bench_virus_vote_fraction_y1,0.655
+partridge_150,bench_virus_vote_fraction_y2,0.655
+partridge_150,bench_virus_vote_fraction_y3,0.655
+partridge_150,bench_vote_cycles_per_hit,4.219
+partridge_150,cell_area_um2,868902
+partridge_150,core_area_um2,3.07257e+06
+partridge_150,die_area_um2,6.042e+06
+partridge_150,excepted_endpoints,33910
+partridge_150,exceptions,20
+partridge_150,hold_slack_ns,0.023268
+partridge_150,max_delays_ns,16.667
+partridge_150,period_ns,6.667
+partridge_150,power_mw,79.3035
+partridge_150,setup_slack_ns,0.341926
+partridge_150,synth_cells,32490
+partridge_150,timed_endpoints,113097
+partridge_150,wire_length_um,2.8322e+06
 partridge_eco,bench_virus_busy_fraction,0.563
 partridge_eco,bench_virus_fifo_fill_min,251
 partridge_eco,bench_virus_from_ns,10202
