@@ -145,6 +145,9 @@ the kit's limit), ``pad-open``, ``port-delays`` and the bad inputs of
 again into its own folder for ``runs/ir_signoff.rst``. No whole ``make
 signoff`` of 10fa591 has run.
 
+The landing checks (``.ci/run`` with an empty HOME, in a fresh clone) passed
+10 of 10 on a5b3549 and on 10fa591.
+
 Not done in this run: a capture cycle of a real pattern; crosstalk analysis;
 the netlist simulations at 6.667 ns (the locked netlist benches run at their
 own clocks, and the sign-off command's gate-level runs are at 6.667 ns).
