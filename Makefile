@@ -237,7 +237,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash $(FLOW_DIR)/routed.def
 # corners, on the routed trial extracted as sign-off extracts it.
 FINAL_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/partridge/final
 FINAL_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/partridge/final
-FINAL_INPUTS := $(STAMPS)/gds.hash eco/scan_enable.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/fill_rules.json flow/extract.tcl \
+FINAL_INPUTS := $(STAMPS)/gds.hash flow/scan_enable.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/fill_rules.json flow/extract.tcl \
   flow/scan_enable_timing.tcl constraints/capture.sdc constraints/test.tcl constraints/board.tcl
 $(eval $(call inputs_hash,final,$(FINAL_INPUTS)))
 SCAN_EN_FIRST_CELLS ?= 3
@@ -258,7 +258,7 @@ $(FINAL_RESULTS)/6_final.gds: $(STAMPS)/final.hash $(RESULTS)/6_final.gds
 	    ECO_NETLIST=$$trial/6_final.v FILL_RULES=$(FINAL_RESULTS)/fill_rules_metal1_5.json \
 	    ECO_REPORTS=$$trial LIB_FILES="$(SLOW_LIBS)" PROJECT_ROOT=$(CURDIR) SCAN_EN_DELAY_CELLS=$$cells \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	    $(PNR_SCRIPT) eco/scan_enable.tcl > $$trial/scan_enable.log 2>&1 \
+	    $(PNR_SCRIPT) flow/scan_enable.tcl > $$trial/scan_enable.log 2>&1 \
 	    || { tail -n 20 $$trial/scan_enable.log; exit 1; }; \
 	  DEF=$$trial/6_final.def SPEF=$$trial/extracted.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl > $$trial/extract.log 2>&1 \
@@ -371,6 +371,8 @@ signoff:
 -include flow/bonding.mk
 -include flow/port_timing.mk
 -include flow/scan_timing.mk
+-include eco/mask.mk
+-include tools/mask.mk
 
 # Worst setup and hold by class of path (SRAM read data, SRAM inputs, ports,
 # crossings, registers by unit) at one corner: make path-classes
