@@ -20,7 +20,7 @@ SIM_CELLS := \
   $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
-.PHONY: scan-sim entry-sim bist-sim xsim sim-fails port-compare-4state port-compare-4state-fails
+.PHONY: scan-sim entry-sim bist-sim xsim sim-fails port-compare-4state port-compare-4state-fails port-compare-4state-mask
 
 # Netlists of saved stages and of the final layout, without bond pads, corner cells and pad
 # fillers
@@ -126,14 +126,15 @@ define four_state_runs
 	echo "$(1): ran in $$(( $$(date +%s) - start )) s, at most $$limit s a run"
 endef
 
-# A run passes with the bench's PASS line, a sample count, no port mismatch and exit 0
-port-compare-4state:
-	$(call four_state_runs,$(FOUR_STATE_DIR))
+# A run passes with the bench's PASS line, a sample count, no port mismatch and exit 0.
+# $(1) folder; named differences (release 2.1's mask registers) are shown with the counts.
+define four_state_verdicts
 	@passed=0; failed=0; \
 	while read -r plusargs; do \
-	  log=$(call four_state_log,$(FOUR_STATE_DIR),$$plusargs); \
+	  log=$(call four_state_log,$(1),$$plusargs); \
 	  read -r status seconds < $$log.status 2> /dev/null || { status=missing; seconds=0; }; \
 	  counts=$$(sed -n 's/^PORT COMPARE \([0-9]* samples, [0-9]* [a-z_]* cycles\)$$/\1/p' $$log 2> /dev/null); \
+	  named=$$(sed -n 's/^PORT NAMED //p' $$log 2> /dev/null); \
 	  if [ $$status = missing ] || [ ! -s $$log ]; then reason="no log"; \
 	  elif [ $$status = 124 ]; then reason="timed out"; \
 	  elif grep -q '^PORT MISMATCH' $$log; then reason=$$(grep -m 1 '^PORT MISMATCH' $$log); \
@@ -141,11 +142,22 @@ port-compare-4state:
 	  elif [ $$status != 0 ]; then reason="exit $$status"; \
 	  elif [ -z "$$counts" ]; then reason="no sample count"; \
 	  else reason=; fi; \
-	  if [ -z "$$reason" ]; then passed=$$((passed + 1)); echo "PASS $$plusargs: $$counts, $$seconds s"; \
+	  if [ -z "$$reason" ]; then passed=$$((passed + 1)); echo "PASS $$plusargs: $$counts$${named:+, $$named}, $$seconds s"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$plusargs: $$reason, $$seconds s, log $$log"; fi; \
-	done < $(FOUR_STATE_DIR)/runs.txt; \
+	done < $(1)/runs.txt; \
 	echo "port compare in four states: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+port-compare-4state:
+	$(call four_state_runs,$(FOUR_STATE_DIR))
+	$(call four_state_verdicts,$(FOUR_STATE_DIR))
+
+# Release 2.1's patched RTL against release 2.0 in four states (make port-compare-mask in two)
+FOUR_STATE_MASK_DIR := build/port_compare_mask/four_state
+port-compare-4state-mask: build/mask/src/patched
+	$(call four_state_runs,$(FOUR_STATE_MASK_DIR),--mask)
+	$(call four_state_verdicts,$(FOUR_STATE_MASK_DIR))
 
 # Every run must stop at the planted spi_miso delay, after the power-up reset (100 ns)
 port-compare-4state-fails:
