@@ -13,7 +13,7 @@ MASK_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/partridge/mask
 MASK_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/partridge/mask
 MASK_CHAIN_MAX := 560
 
-.PHONY: mask-sources mask-eco mask-picture
+.PHONY: mask-sources mask-eco mask-picture port-compare-mask port-compare-mask-fails
 
 # The copy is made again whenever the patch or a source changes.
 $(MASK_DIR)/src.sha256: FORCE
@@ -76,3 +76,22 @@ $(FLOW_DIR)/mask.png: $(MASK_RESULTS)/6_final.gds eco/strip_mask_picture.tcl flo
 	DEF=$(MASK_RESULTS)/6_final.def PNG=$(abspath $@) PROJECT_ROOT=$(CURDIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui \
 	  eco/strip_mask_picture.tcl > $(FLOW_DIR)/mask_picture.log 2>&1
 	test -s $@
+
+# Release 2.1's patched RTL against release 2.0 in every bench run of release 2.0, with every
+# mask disabled; spi_miso may differ only in the read frames of the five new registers
+port-compare-mask: $(MASK_SRC)/patched
+	bash scripts/port_compare.sh --mask build/port_compare_mask
+
+# The comparison must stop at the planted spi_miso fault in every run
+port-compare-mask-fails: $(MASK_SRC)/patched
+	! bash scripts/port_compare.sh --mask --fault build/port_compare_mask/fault
+	@logs=$$(ls build/port_compare_mask/fault/logs/*.log 2> /dev/null); \
+	missed=$$(grep -L '^PORT MISMATCH spi_miso at' $$logs); \
+	if [ -z "$$logs" ] || [ -n "$$missed" ]; then echo "port-compare-mask-fails: no spi_miso mismatch in $${missed:-any run}"; exit 1; fi
+	@echo "port-compare-mask-fails: every run stops at the planted spi_miso mismatch"
+
+# The ECO's netlist without bond pads, corner cells and pad fillers, for the
+# netlist simulations and the power table
+$(SIM_DIR)/mask.v: $(MASK_RESULTS)/6_final.odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	ODB=$< NETLIST_OUT=$@ $(SIM_PNR) flow/write_netlist.tcl > $(@:.v=.log) 2>&1 || { tail -n 20 $(@:.v=.log); exit 1; }

@@ -286,6 +286,15 @@ proc join_at {flop_name value_net goal tag} {
   set gate [$driver getInst]
   set master [[$gate getMaster] getName]
   regsub {_[0-9]+$} $master {} function
+  # A buffer that drives only this flop passes the value, so the join goes on
+  # its driver, off the buffer's own path.
+  while { $function eq "sg13g2_buf" && [load_count [pin_net $gate X]] == 1 } {
+    set driver [driver_of [pin_net $gate A]]
+    if { $driver eq "NULL" || [load_count [pin_net $gate A]] != 1 } { break }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    regsub {_[0-9]+$} $master {} function
+  }
   # the input ops that give old | value (goal or) or old & !value (goal mask)
   set choices {}
   if { $goal eq "or" } {
@@ -475,15 +484,19 @@ proc nearest_spare {candidates inst} {
   return [lindex $best 0]
 }
 
-# Candidate nets. The register block's clock comes from the leaves of the
-# height tables' gates, which start no tight path, and only from leaves with
-# a strong driver, whose latency a new load moves little.
+# Candidate nets. The register block's gates take their clock from the leaves
+# of the height tables' gates, and its ungated enable bits from the leaves of
+# the register file's ungated configuration registers, so that each new sink
+# sits at the level of its like. The gates' leaves must have a strong driver,
+# whose latency a new load moves little; there are too few such leaves among
+# the configuration registers' for the enable bits.
 set regs_clocks {}
 set core_resets {}
 set scan_flop_nets {}
 set scan_gate_nets {}
 set lane_clocks [dict create]
 set tight_clocks {}
+set regs_flop_clocks {}
 proc add_candidate {list_name net} {
   upvar $list_name candidates
   if { [lsearch -exact $candidates $net] < 0 } { lappend candidates $net }
@@ -496,6 +509,9 @@ foreach inst [$block getInsts] {
     add_candidate scan_flop_nets [pin_net $inst SCE]
     if { [string match "$regs.*" $name] || [string match "u_core.g_lane_*" $name] } {
       add_candidate core_resets [pin_net $inst RESET_B]
+    }
+    if { [regexp "^$regs\\.(threshold_|min_overlap_q|bist_start_q|request_seen)" $name] } {
+      add_candidate regs_flop_clocks [pin_net $inst CLK]
     }
     if { [regexp {^u_core\.g_lane_(.)\\?\[(\d)\\?\]\.u_lane\.first_} $name -> view lane] } {
       set clocks [expr { [dict exists $lane_clocks "$view:$lane"] ? [dict get $lane_clocks "$view:$lane"] : {} }]
@@ -515,14 +531,18 @@ foreach inst [$block getInsts] {
 foreach net $tight_clocks {
   set regs_clocks [lsearch -all -inline -not -exact $regs_clocks $net]
 }
-set strong_leaves {}
-foreach net $regs_clocks {
-  set driver [driver_of $net]
-  if { $driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_(8|16)$} [[[$driver getInst] getMaster] getName]] } {
-    lappend strong_leaves $net
+proc strong_leaves {nets} {
+  set strong {}
+  foreach net $nets {
+    set driver [driver_of $net]
+    if { $driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_(8|16)$} [[[$driver getInst] getMaster] getName]] } {
+      lappend strong $net
+    }
   }
+  if { [llength $strong] == 0 } { fail "no clock leaf with a strong driver among [llength $nets]" }
+  return $strong
 }
-set regs_clocks $strong_leaves
+set regs_clocks [strong_leaves $regs_clocks]
 
 # Resets of the new flops come through buffers of their own, each one new
 # load on a core reset net, because the reset's recovery paths into the
@@ -550,7 +570,13 @@ proc reset_for {inst} {
 foreach late $late_pins {
   lassign $late inst pin kind
   switch -glob -- $kind {
-    regs_clock { set net [nearest_spare $regs_clocks $inst] }
+    regs_clock {
+      if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
+        set net [nearest_spare $regs_clocks $inst]
+      } else {
+        set net [nearest_spare $regs_flop_clocks $inst]
+      }
+    }
     core_reset { set net [reset_for $inst] }
     scan_gate { set net [nearest_spare $scan_gate_nets $inst] }
     scan_flop { set net [nearest_spare $scan_flop_nets $inst] }

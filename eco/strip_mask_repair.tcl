@@ -56,7 +56,10 @@ global_route -start_incremental
 set fillers [lift_fillers]
 hold_release cells
 set count_before [llength $new_cells]
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
+# Release 2.0's register read paths kept 0.338 ns at 150 MHz and its FIFO read
+# 0.342 ns. A setup margin of 0.3 ns takes up the paths that the joins
+# lengthen and leaves the FIFO read as it is.
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.05
 detailed_placement
 puts "MASK_ECO repair added [free_release] cells"
 set changed [lrange $new_cells $count_before end]

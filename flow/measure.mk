@@ -10,6 +10,9 @@ MEASURE_THREADS ?= 4
 IR_SOLVE ?= openroad -no_splash -threads $(MEASURE_THREADS) -exit
 POWER_NETLIST ?= build/synth/partridge.v
 POWER_SPEF ?=
+POWER_DESIGN ?= design.json
+# Runs that release 1.0's bench did not have, named as the table names them
+POWER_NEW_RUNS ?=
 POWER_DIR ?= $(MEASURE_DIR)/power
 MEASURE_JOBS ?= 3
 GATES_DEF ?= $(FINAL_RESULTS)/6_final.def
@@ -54,7 +57,7 @@ signal-layers:
 # Power of each bench run
 power-table:
 	$(PYTHON) scripts/measure_power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  --out $(POWER_DIR) --jobs $(MEASURE_JOBS)
+	  --design $(POWER_DESIGN) $(foreach run,$(POWER_NEW_RUNS),--new-run $(run)) --out $(POWER_DIR) --jobs $(MEASURE_JOBS)
 
 # Clock gates and the flip-flops behind them, over the routed layout
 gate-picture:
@@ -184,12 +187,14 @@ em-check-fails: $(IR_DEF)
 # report without its SRAM row, so that the parts miss the total; the virus run's activity and
 # report given as the spi run's, so that spi misses its target; and a netlist with one clock gate
 # swapped for the kit's sighold cell, which has no model
-BAD_POWER = $(PYTHON) scripts/measure_power.py --netlist $(POWER_NETLIST) --jobs $(MEASURE_JOBS)
+BAD_POWER = $(PYTHON) scripts/measure_power.py --netlist $(POWER_NETLIST) --design $(POWER_DESIGN) \
+  $(foreach run,$(POWER_NEW_RUNS),--new-run $(run)) --jobs $(MEASURE_JOBS)
 BAD_TABLE = $(MEASURE_DIR)/bad/power
 BAD_GROUPS = $(MEASURE_DIR)/bad/power_groups
 BAD_TARGET = $(MEASURE_DIR)/bad/power_target
 BAD_MODEL = $(MEASURE_DIR)/bad/power_model
-BAD_MODEL_POWER = $(PYTHON) scripts/measure_power.py --netlist $(BAD_MODEL)/netlist.v --out $(BAD_MODEL)
+BAD_MODEL_POWER = $(PYTHON) scripts/measure_power.py --netlist $(BAD_MODEL)/netlist.v --design $(POWER_DESIGN) \
+  $(foreach run,$(POWER_NEW_RUNS),--new-run $(run)) --out $(BAD_MODEL)
 power-table-fails:
 	@test -f $(POWER_DIR)/test=virus.saif || { echo "run make power-table first"; exit 1; }
 	@mkdir -p $(BAD_TABLE) $(BAD_GROUPS)

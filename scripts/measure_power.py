@@ -532,7 +532,8 @@ def write_table(powers, before, gating, path):
     rows = []
     for power in powers:
         target = TARGETS_MW.get(power["name"], "highest" if power["name"] == WORKLOAD else "")
-        rows.append([cell(dict(before[power["name"]], release="1.0"), key) for _, key in HEADINGS])
+        if power["name"] in before:
+            rows.append([cell(dict(before[power["name"]], release="1.0"), key) for _, key in HEADINGS])
         rows.append([cell(dict(power, release="1.1", target=f"{target}"), key) for _, key in HEADINGS])
     lines = list_table([heading for heading, _ in HEADINGS], rows)
     lines += [""] + list_table(["Clock gates", "Flip-flops", "Behind a gate", "Share"],
@@ -575,6 +576,8 @@ def main():
     parser.add_argument("--spef", help="parasitics of a layout's netlist")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--before", default="runs/power_release_1_0.csv", help="figures of release 1.0")
+    parser.add_argument("--new-run", action="append", default=[],
+                        help="a run that release 1.0's bench did not have, so it has no figures to compare")
     parser.add_argument("--out", default="build/measure/power")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--period-ns", type=float, default=float(os.environ.get("CORE_PERIOD", "0")),
@@ -637,7 +640,7 @@ def main():
     if broken:
         print(f"FAILED: no power reported, see {', '.join(broken)}")
         return 1
-    unmatched = sorted(power["name"] for power in powers if power["name"] not in before)
+    unmatched = sorted(power["name"] for power in powers if power["name"] not in before and power["name"] not in args.new_run)
     if unmatched:
         print(f"FAILED: {args.before} has no figures for {', '.join(unmatched)}")
         return 1

@@ -1,22 +1,34 @@
 #!/bin/bash
 # Chip ports of the working tree's RTL against release 1.0, in lockstep, in every bench run
-# Usage: scripts/port_compare.sh [--fault] [--sources] [folder]
+# Usage: scripts/port_compare.sh [--fault] [--sources] [--mask] [folder]
 # With --sources it stops after printing the generated source list, for another simulator.
+# With --mask the new design is release 2.1's patched RTL (make mask-sources) and the reference
+# release 2.0; the bench runs on release 2.0's outputs, and spi_miso may differ only in the read
+# frames of the five mask registers, which the comparison counts and names.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 fault=0
 sources_only=0
+mask=0
 while [ $# -gt 0 ]; do
     case $1 in
         --fault) fault=1 ;;
         --sources) sources_only=1 ;;
+        --mask) mask=1 ;;
         *) break ;;
     esac
     shift
 done
 out=${1:-build/port_compare}
 release=f902bfe
+label="release 1.0"
+options=()
+if [ $mask -eq 1 ]; then
+    release=45cce1e
+    label="release 2.0"
+    options=(--bench-on-reference --named-reads 07,14,15,16,17)
+fi
 
 fail() {
     echo "port compare: FAIL, $*"
@@ -30,12 +42,22 @@ log_name() {
 rm -rf "$out/new" "$out/reference" "$out/generated" "$out/logs"
 mkdir -p "$out/new" "$out/reference" "$out/logs" || fail "no build folder $out"
 
-# Working tree's RTL, copied before anything else so that an edit during the run does not mix in
-cp -r rtl design.json "$out/new/" || fail "cannot copy the working tree's RTL"
+# Working tree's RTL, copied before anything else so that an edit during the run does not mix in.
+# Release 2.1's design gets the two new modules ahead of the register file.
+if [ $mask -eq 1 ]; then
+    [ -f build/mask/src/patched ] || fail "no patched sources, run make mask-sources"
+    cp -r build/mask/src/rtl "$out/new/" || fail "cannot copy the patched RTL"
+    python3 -c 'import json, sys; design = json.load(open("design.json")); files = design["files"]; \
+index = files.index("rtl/register_file.v"); \
+design["files"] = files[:index] + ["rtl/strip_mask_registers.v", "rtl/strip_mask_match.v"] + files[index:]; \
+json.dump(design, open(sys.argv[1], "w"), indent=2)' "$out/new/design.json" || fail "no design file for the patched RTL"
+else
+    cp -r rtl design.json "$out/new/" || fail "cannot copy the working tree's RTL"
+fi
 
-# Release 1.0
+# Reference release
 git archive "$release" rtl design.json | tar -x -C "$out/reference" \
-    || fail "release 1.0 ($release) cannot be read from git"
+    || fail "$label ($release) cannot be read from git"
 
 # Planted fault: spi_miso one core clock late. The bench samples it half an SPI clock after
 # it changes, so only the comparison can see this. The late flop is cleared while spi_cs_n
@@ -51,7 +73,7 @@ if [ $fault -eq 1 ]; then
 fi
 
 sources=$(python3 scripts/port_compare_sources.py --reference "$out/reference" --new "$out/new" \
-    --out "$out/generated" --clock seed_clk) || fail "sources not generated"
+    --out "$out/generated" --clock seed_clk --label "$label" "${options[@]}") || fail "sources not generated"
 if [ $sources_only -eq 1 ]; then
     echo "$sources"
     exit 0
@@ -125,7 +147,8 @@ for plusargs in "${runs[@]}"; do
     fi
     if [ -z "$reason" ]; then
         passed=$((passed + 1))
-        echo "PASS $plusargs: $counts, $seconds s"
+        named=$(sed -n 's/^PORT NAMED //p' "$log")
+        echo "PASS $plusargs: $counts${named:+, $named}, $seconds s"
     else
         failed=$((failed + 1))
         echo "FAIL $plusargs: $reason, $seconds s, log $log"

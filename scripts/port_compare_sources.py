@@ -13,7 +13,13 @@ parser.add_argument("--reference", required=True, help="folder with the referenc
 parser.add_argument("--new", required=True, help="folder with the new rtl/ and design.json")
 parser.add_argument("--out", required=True)
 parser.add_argument("--clock", action="append", default=[], help="output sampled on both edges, as the input clocks")
+parser.add_argument("--label", default="release 1.0", help="name of the reference in the messages")
+parser.add_argument("--bench-on-reference", action="store_true",
+                    help="the bench sees the reference's outputs, and the new design's are compared with them")
+parser.add_argument("--named-reads", default="",
+                    help="comma-separated hex addresses whose SPI read frames may differ on spi_miso; counted and named")
 args = parser.parse_args()
+named_reads = [int(address, 16) for address in args.named_reads.split(",") if address]
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
@@ -81,10 +87,16 @@ lines = [
     ",\n".join(f"    {direction} wire {width + ' ' if width else ''}{name}" for direction, width, name in ports),
     ");",
     "",
-    "    // Release 1.0 outputs",
 ]
-lines += [f"    wire {width + ' ' if width else ''}{name}_reference;" for direction, width, name in ports if direction != "input"]
-for module, instance, suffix in ((f"{top}_gated", "u_new", ""), (PREFIX + reference["top"], "u_reference", "_reference")):
+
+# The bench sees the new design's outputs, or with --bench-on-reference the
+# reference's; the other design's outputs go to wires of their own.
+new_suffix, reference_suffix = ("_new", "") if args.bench_on_reference else ("", "_reference")
+lines += [f"    // {'New design' if args.bench_on_reference else args.label.capitalize()} outputs"]
+lines += [f"    wire {width + ' ' if width else ''}{name}{new_suffix or reference_suffix};"
+          for direction, width, name in ports if direction != "input"]
+for module, instance, suffix in ((f"{top}_gated", "u_new", new_suffix),
+                                 (PREFIX + reference["top"], "u_reference", reference_suffix)):
     connections = [f"        .{name}({name}{suffix if direction != 'input' else ''})" for direction, _, name in ports]
     lines += ["", f"    {module} {instance} (", ",\n".join(connections), "    );"]
 
@@ -99,15 +111,48 @@ lines += [
     "        samples++;",
 ]
 for name in compared:
+    named = ""
+    if name == "spi_miso" and named_reads:
+        named = " && !named_frame"
+        lines += [
+            f"        if ({name}{new_suffix} !== {name}{reference_suffix} && named_frame)",
+            "            named_samples++;",
+        ]
     lines += [
-        f"        if ({name} !== {name}_reference) begin",
-        f'            $display("PORT MISMATCH {name} at %0.3f ns: new %h, release 1.0 %h", $realtime, {name}, {name}_reference);',
+        f"        if ({name}{new_suffix} !== {name}{reference_suffix}{named}) begin",
+        f'            $display("PORT MISMATCH {name} at %0.3f ns: new %h, {args.label} %h", $realtime, '
+        f"{name}{new_suffix}, {name}{reference_suffix});",
         '            $display("PORT COMPARE FAIL after %0d samples", samples);',
         "            $fatal(1);",
         "        end",
     ]
+lines += ["    endtask"]
+if named_reads:
+    addresses = ", ".join(f"7'h{address:02X}" for address in named_reads)
+    lines += [
+        "",
+        "    // SPI read frames of the named addresses: a frame's first bit is the read flag and the",
+        "    // next seven the address, taken on rising spi_sclk while spi_cs_n is low",
+        "    int frame_bits = 0;",
+        "    logic [7:0] frame_head = 8'h00;",
+        "    bit named_frame = 0;",
+        "    longint named_frames = 0;",
+        "    longint named_samples = 0;",
+        "    always @(posedge spi_cs_n) begin",
+        "        frame_bits = 0;",
+        "        named_frame = 0;",
+        "    end",
+        "    always @(posedge spi_sclk)",
+        "        if (!spi_cs_n && frame_bits < 8) begin",
+        "            frame_head = {frame_head[6:0], spi_mosi};",
+        "            frame_bits++;",
+        f"            if (frame_bits == 8 && frame_head[7] && frame_head[6:0] inside {{{addresses}}}) begin",
+        "                named_frame = 1;",
+        "                named_frames++;",
+        "            end",
+        "        end",
+    ]
 lines += [
-    "    endtask",
     "",
     "    task automatic sample();",
     "        if ($realtime != pending) begin",
@@ -122,13 +167,20 @@ lines += [
     "    initial sample();",
     "    always @(" + " or ".join(f"posedge {name} or negedge {name}" for name in clocks) + ")",
     "        sample();",
-    "    always @(" + " or ".join(f"{name} or {name}_reference" for name in compared) + ")",
+    "    always @(" + " or ".join(f"{name}{new_suffix} or {name}{reference_suffix}" for name in compared) + ")",
     "        sample();",
     f"    always @(posedge {clocks[0]})",
     "        cycles++;",
     "",
-    "    final",
+    "    final begin",
     f'        $display("PORT COMPARE %0d samples, %0d {clocks[0]} cycles", samples, cycles);',
+]
+if named_reads:
+    listed = ", ".join(f"0x{address:02X}" for address in named_reads)
+    lines += [f'        $display("PORT NAMED spi_miso differs in %0d samples of %0d read frames of {listed}", '
+              "named_samples, named_frames);"]
+lines += [
+    "    end",
     "",
     "endmodule",
     "",
