@@ -922,3 +922,140 @@ The rows were taken up as follows. The release run's figures are in
    * - H15
      - The specification and the integration notes now give 40 ns as five
        core periods at 133.3 MHz and six at 150 MHz.
+
+Strip mask review
+-----------------
+
+The plan of release 2.1 (Specification, Release 2.1, with Voting, SPI and
+registers, Resets and Throughput counters, and the interface's requests that
+meet) was reviewed from those two documents alone, by working concrete cases
+through it. Rows M1 to M14 are its findings. Cases that showed no fault: a
+hit that matches in each view at once, a hit that matches both entries of its
+view, an end-of-event word equal to an entry, a mask write in a hit's FIFO
+read cycle or last issue cycle, a view with every hit masked (hit counters,
+scan start, peaks, seeds and the next event), the masks after each kind of
+reset and after BIST, the clock gate size and reset rules, the average chain
+length, the added area and the 600-cell goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Each lane registered the match in every issue cycle, so a mask write
+       in cycle i, i+1 or i+2 of a hit issued from cycle i masks groups 0,
+       0 and 1, or 0 to 2, and the hit votes in 12, 8 or 4 of its 16 bins.
+     - high
+     - The match is taken with a hit's first slope group (issue group 0) and
+       kept for the other three (``vote_lane``; in the ECO one ``nor2`` a
+       view and one ``mux2`` a lane).
+     - equivalence of the ECO's netlist with the patched RTL
+       (``make mask-equivalence``, ``make mask-equivalence-eco``)
+   * - M2
+     - New loads on release 2.0 nets that start tight paths: the issue
+       fields (lane first stage through the height lookup), the lanes'
+       first-stage clock (launches ``in_range``) and the command registers
+       (register read, 0.338 ns at 150 MHz).
+     - medium
+     - The command registers' new loads hang behind buffers of their own.
+       The issue fields take two loads a bit, the lane clocks one.
+     - sign-off timing of the ECO at both grades, class by class against
+       release 2.0
+   * - M3
+     - The height table gates' leaves do start tight paths (height lookup,
+       register read), so new clock pins on them make those flops later.
+     - medium
+     - Only leaves with an 8x or 16x driver, at most two new loads a leaf,
+       and never a leaf of the command or read-data gates.
+     - sign-off timing; ``make clock-report`` on the ECO
+   * - M4
+     - The entries have loads at the register file and at the lanes, so one
+       single-cycle path crosses most of the core, and the plan's margins
+       left the wire out.
+     - medium
+     - The entries sit by the register file and their 32 bits a view run to
+       the lanes, where the match sits beside the issue fields; the long
+       nets are buffered and timed like any path.
+     - sign-off timing of entry to ``first_masked`` and of the read value
+   * - M5
+     - A join on a driver input chosen by slack alone can block the mask
+       value (a NOR, AND, AOI or mux input that does not decide D at the new
+       addresses), and 0x07 would read 0.
+     - medium
+     - The script joins only through inputs where the identity holds
+       (a NAND input takes old and not value, an OR, buffer or inverted NAND
+       input takes old or value, a NOR input takes old or mask) and stops on
+       any other driver.
+     - ``make mask-equivalence-eco``; the bench's read-back of the five
+       registers in the gate-level run
+   * - M6
+     - If the vote stage held its vote through a stall, anding the whole D
+       with the mask could drop a held vote.
+     - high if the stage holds
+     - No fault: the vote stage's clock is gated off in a stall, so its D is
+       not taken then, and the next state equals the RTL's.
+     - ``make mask-equivalence-eco``
+   * - M7
+     - No equivalence check, no mask case and no port comparison in the plan.
+     - medium
+     - Added: both equivalence steps, the ``strip_mask`` case and bench test,
+       and ``make port-compare`` of the ECO's netlist against release 2.0.
+     - those steps in ``make signoff``
+   * - M8
+     - How a view's vote-cycle window closes without a bank write was not
+       shown; with a masked strip it happens in most events.
+     - medium
+     - As in release 2.0 for a hit whose votes all fall out of range: the
+       window's cycles are committed only by bank writes, and an event's
+       pending cycles are dropped when its marker is released. The model
+       follows the RTL (Throughput counters).
+     - the ``strip_mask`` case's all-masked event, with ``VOTE_CYCLES``
+       against the model
+   * - M9
+     - The new gates and buffers hang on the tree by hand and nothing checks
+       their insertion delay or skew.
+     - medium
+     - ``make clock-report`` runs on the ECO's layout with the new flops and
+       gates among the sinks.
+     - ``make clock-report`` at both grades
+   * - M10
+     - The new flops' scan enable, chains, reset and patterns are unchecked;
+       the nearest-chain rule can clash with the 560 limit.
+     - medium
+     - The script stops before a chain passes 560 and puts a flop on its
+       next nearest chain with room. The shift, capture and reset timing of
+       sign-off covers the new sinks. The project has no ATPG, so patterns
+       are not generated.
+     - sign-off timing in ``shift`` and ``capture``; ``make scan-sim`` and
+       ``make entry-sim`` on the ECO's netlist
+   * - M11
+     - The estimate left out the command registers' 25 buffers and the
+       reset buffers.
+     - low
+     - The estimate counts them (Release 2.1).
+     - the sign-off configurations' ``cells_added`` goal
+   * - M12
+     - The reset after BIST clears the masks, and setting an enable bit to
+       probe a release 2.1 chip masks layer 0, strip 0 while the entry is 0.
+     - low
+     - The integration notes say to write the masks again after every
+       ``rst_n`` and to clear the enable after the probe.
+     - integration notes
+   * - M13
+     - The unit table, clock gate counts and flip-flop figures were release
+       2.0's.
+     - low
+     - Updated for release 2.1 (Specification, Clock gating).
+     - specification
+   * - M14
+     - Masked hits are counted as hits but their cycles after the last bank
+       write are not, so ``vote_cycles_per_hit`` reads lower with masks on.
+     - low
+     - The specification says so under Throughput counters; the figure is
+       measured on the virus, which has no masks.
+     - specification

@@ -21,7 +21,8 @@ every bench run, and the power is lower in every workload.
 
 Release 2.0, which is in progress, adds a 150 MHz grade of the same die
 (Clocks). Its figures below are derived from release 1.3's layout and are
-estimates until the 150 MHz layout is measured.
+estimates until the 150 MHz layout is measured. Release 2.1 adds strip masks,
+with which software silences noisy strips (Strip masks).
 
 Pads
 ----
@@ -681,9 +682,10 @@ takes 256 read cycles plus its pipeline, about 2 us, and STATUS bit 3
 3. Release ``rst_n``. ``hit_busy`` falls once the link domain has left reset.
 4. Wait for STATUS bit 3 to read 0, or send hits at once. Words sent during
    the clear-only scan wait in the FIFOs.
-5. Change thresholds, ``MIN_OVERLAP`` or the height tables over SPI only with
-   the readout stopped and the chip idle (interface page, section "Requests
-   that meet").
+5. Change thresholds, ``MIN_OVERLAP``, the height tables or the strip masks
+   over SPI only with the readout stopped and the chip idle (interface page,
+   section "Requests that meet"). The strip masks are 0 after reset and must
+   be written again (Strip masks).
 
 The four-state power-up run on the final netlist starts every flip-flop and
 SRAM unknown and holds ``rst_n`` low for 40 ns. No output was unknown after
@@ -745,6 +747,9 @@ Each chain output reaches its pad through a mux that selects the chain while
 ``test_mode`` is high, in shift and in capture alike. The chains are stitched
 by location in horizontal bands, chain 0 in the southernmost band and chain 15
 in the northernmost.
+Release 2.1 adds its new flip-flops to the chains beside their nearest chain
+flop, so some of its chains are longer than the table below gives, none over
+560 flip-flops.
 
 The lengths were counted along the ``SCD`` connections of the final netlist of
 run gate-5, which holds 8,458 scan flip-flops, and are those of release 1.0.
@@ -931,6 +936,65 @@ netlist with read bit 0 of the Y peak list forced to 1 gives ``STATUS`` 0x000a
 and ``BIST_FAIL`` 0x800 (release run, ``make sim-fails``). The RTL-only bench
 (``tb/run_internal.sh``) holds bit 5 of the read data of bank X0, FIFO X and
 peak list Y at 1 and expects ``BIST_FAIL`` 0x901.
+
+Strip masks
+-----------
+
+From release 2.1 software can mask up to two strips in each view. A strip that
+turns noisy fires in nearly every event, votes the same line of bins each
+time, and gives false seeds wherever that line crosses a real track. A masked
+hit is still read from the FIFO and counted, but casts no vote (specification,
+section "Voting").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``STRIP_MASK_ENABLE`` (0x07)
+     - 0
+     - X entry 0 enabled
+   * - 
+     - 1
+     - X entry 1 enabled
+   * - 
+     - 2
+     - Y entry 0 enabled
+   * - 
+     - 3
+     - Y entry 1 enabled
+   * - ``STRIP_MASK_X0``, ``STRIP_MASK_X1`` (0x14, 0x15)
+     - 15:0
+     - X entries, ``{layer[4:0], strip[10:0]}``, the hit word's bits 15:0
+   * - ``STRIP_MASK_Y0``, ``STRIP_MASK_Y1`` (0x16, 0x17)
+     - 15:0
+     - Y entries, in the same form
+
+All five registers reset to 0 and read back as written. Bits 15:4 of
+``STRIP_MASK_ENABLE`` read 0. An entry masks only hits of its own view, and
+never an end-of-event word.
+
+A noisy strip adds nearly one hit an event to its view, which software sees
+as a rise of ``HIT_COUNT_X`` or ``HIT_COUNT_Y`` against ``EVENT_COUNT``. The
+strip itself is found in the readout's own data or with an external monitor.
+Masked hits are still counted, so the hit count does not fall once the strip
+is masked. The masks are set between runs:
+
+1. Stop the readout and let the chip go idle.
+2. Write 0x000F to ``STRIP_MASK_ENABLE`` and read it back. A release 2.1 chip
+   returns 0x000F and a release 2.0 chip 0. Then write 0 to it again, because
+   an enabled entry of 0 masks layer 0, strip 0.
+3. Write the entries. Layer 5, strip 1000 of view X, for example, is
+   5 x 2048 + 1000 = 0x2BE8 in ``STRIP_MASK_X0``.
+4. Set the enable bits of the entries in use, here 0x0001 in
+   ``STRIP_MASK_ENABLE``.
+5. Start the readout.
+
+A strip is unmasked by clearing its enable bit, again between runs. ``rst_n``
+clears every mask, the reset after BIST included, so software writes the
+entries and the enables again after every ``rst_n``. ``spi_cs_n`` leaves them
+alone.
 
 Supply
 ------

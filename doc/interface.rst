@@ -138,11 +138,23 @@ Requests that meet
    * - A read of ``VOTE_CYCLES_*_LO`` then ``_HI``
      - The high half is the one copied by the read of the low half, so the
        pair is consistent.
-   * - An SPI write of a height, threshold or overlap register while events
-       are in flight
+   * - An SPI write of a height, threshold, overlap or strip mask register
+       while events are in flight
      - Takes effect from the next core cycle. Which in-flight votes, scans or
        pairings see the old value is free, so software changes them only
        with the readout stopped and the chip idle.
+   * - A strip mask write in the core cycle in which a hit of that view is
+       issued
+     - The hit is matched against the old value, because the mask flop
+       changes at the end of that cycle and the lanes register the match at
+       the same edge.
+   * - A hit that matches both enabled entries of its view
+     - Masked once, as for one match.
+   * - An X hit whose bits 15:0 equal an enabled Y entry, or a Y hit that
+       equals an enabled X entry
+     - Not masked. The masks are per view.
+   * - An end-of-event word whose bits 15:0 equal an enabled entry
+     - Never masked. The lane's marker path ignores ``first_masked``.
    * - SPI access during BIST
      - Served as usual. A ``bist_start`` while BIST runs is ignored.
    * - A scan ready to start while pairing still reads the peak lists

@@ -52,6 +52,22 @@ the typical corner, and the shares are those of ``make ir-record`` under the
 virus load. The README gives the figures of the released state against their
 targets.
 
+Release 2.1
+-----------
+
+Release 2.1 adds two strip mask entries a view, so that software can mask a
+noisy strip over SPI (Specification, Voting and Release 2.1). It is an ECO on
+release 2.0's final database: ``eco/strip_mask.patch`` changes the RTL, the
+model and the bench in a copy (``make mask-sources``), and ``make mask-eco``
+inserts the synthesized new logic into release 2.0's routed layout without
+moving a cell, repairs it on sign-off's extraction and writes the GDS.
+Release 2.0's RTL, scripts and configurations stay as they were, and its
+final DEF still rebuilds byte for byte (run mask-base). Its sign-off
+configurations are ``signoff/partridge_mask.toml`` (133.3 MHz) and
+``signoff/partridge_mask_150.toml`` (150 MHz), each with a ``[frozen]`` table
+on release 2.0's final DEF. The trials are in ``runs/strip_mask_eco.rst``.
+Release 2.1 has no release run yet.
+
 Release 2.0
 -----------
 

@@ -39,6 +39,10 @@ Y paths are identical up to the pairing.
    * - ``vote_lane``
      - 8
      - One slope bin's intercept bin per cycle, in two stages.
+   * - ``strip_mask_match``
+     - 2
+     - From release 2.1, compares the issued hit with its view's two strip
+       mask entries.
    * - ``vote_crossbar``
      - 2
      - Routes the four votes of a cycle into four bank queues, stalls the
@@ -136,6 +140,21 @@ Lane ``l`` (0 to 3) of a view computes slope bin ``s = 4k + l`` in the ``k``-th
 cycle of a hit (slope group ``k``, 0 to 3). A lane has two stages: the height
 lookup with the first multiply stage, then the last multiply stage with the
 subtraction, bin and range check.
+
+Strip masks. A tracker strip that turns noisy fires in nearly every event and
+votes the same line of bins each time, and where that line crosses a real
+track the peak finder reports false peaks. From release 2.1 each view has two
+mask entries (``STRIP_MASK_X0`` and ``_X1``, ``STRIP_MASK_Y0`` and ``_Y1``)
+with an enable bit each in ``STRIP_MASK_ENABLE``. A hit whose bits 15:0
+(``layer`` and ``strip``) equal an enabled entry of its own view is masked and
+casts no vote in any slope bin. It is still read from the FIFO and issued
+over its four cycles, and behaves exactly like a hit whose votes all fall out
+of range. An end-of-event word is never masked. ``strip_mask_match`` compares
+the generator's issue fields (``issue_layer``, ``issue_strip``) with the
+view's entries once a view. Each of the view's four lanes registers the
+result as ``first_masked`` in its first stage, on that stage's gated clock,
+and the second stage drops the vote
+(``vote_valid <= first_valid && in_range && !first_masked``).
 
 Accumulator cell and bank mapping
 ---------------------------------
@@ -375,6 +394,12 @@ the SPI domain during the eight turnaround bits. A frame cut short by
      - RW
      - 3
      - 5-bit pairing overlap count
+   * - 0x07
+     - ``STRIP_MASK_ENABLE``
+     - RW
+     - 0
+     - strip mask enables: bit 0 X entry 0, bit 1 X entry 1, bit 2 Y entry
+       0, bit 3 Y entry 1 (release 2.1)
    * - 0x08
      - ``EVENT_COUNT``
      - RW
@@ -405,6 +430,26 @@ the SPI domain during the eight turnaround bits. A frame cut short by
      - R
      - 0
      - Y peaks of the last scan, 9-bit
+   * - 0x14
+     - ``STRIP_MASK_X0``
+     - RW
+     - 0
+     - X mask entry 0, ``{layer[4:0], strip[10:0]}`` (release 2.1)
+   * - 0x15
+     - ``STRIP_MASK_X1``
+     - RW
+     - 0
+     - X mask entry 1, as 0x14
+   * - 0x16
+     - ``STRIP_MASK_Y0``
+     - RW
+     - 0
+     - Y mask entry 0, as 0x14
+   * - 0x17
+     - ``STRIP_MASK_Y1``
+     - RW
+     - 0
+     - Y mask entry 1, as 0x14
    * - 0x40 to 0x5F
      - ``HEIGHT_X[0..31]``
      - RW
@@ -420,6 +465,13 @@ Unused addresses read 0 and ignore writes. Unused upper data bits read 0. A
 counter written by SPI takes the written value; an increment in the same core
 cycle as the write is lost. A counter read returns its value in the core cycle
 in which the request was taken.
+
+A write of a strip mask register takes effect for hits issued from the next
+core cycle on. Which hits in flight see the old value is free, as for the
+height tables, so software changes the masks between events with the
+readout stopped. The ID stays 0x5048 in release 2.1. Software finds the masks
+by writing ``STRIP_MASK_ENABLE`` and reading it back, since a release 2.0 chip
+reads 0 at 0x07.
 
 The reference geometry, the reset value of the height tables, has 18 layers:
 ``HEIGHT_X[i] = 64 + 144 i`` and ``HEIGHT_Y[i] = 72 + 144 i`` for ``i`` = 0
@@ -522,7 +574,9 @@ cell's latch holds the enable (or'ed with the test enable, ``scan_en``) that
 is present at the rising edge of the clock at the gate's own CLK pin, and
 the group below sees that edge only if it was high. A gate drives one register group of at least 12 flip-flops and
 nothing else. There are 141 gates, and 7,392 of the 8,458 flip-flops (87%)
-are behind them.
+are behind them. Release 2.1 adds four gates for the strip mask entries (16
+flip-flops each) and one flip-flop to each lane's first-stage group, so 145
+gates hold 7,464 of 8,534 flip-flops (87%).
 
 .. list-table::
    :header-rows: 1
@@ -679,6 +733,10 @@ toggle, held address and data and the acknowledge synchronizer are reset by
 ``rst_n`` alone. A reset of either kind ends any transfer in progress: a
 hit word not yet written to a FIFO is dropped, and an SPI frame that has not
 completed does nothing.
+
+The core reset, ``rst_n`` through the core's reset synchronizer, clears every
+strip mask register to 0. ``spi_cs_n`` and the link reset leave the masks
+alone, and BIST neither uses nor changes them.
 
 Modes
 -----
@@ -913,8 +971,8 @@ reached them through the pad and a few repair buffers long before the clock
 did through its tree. Release 1.3 is an ECO on release 1.2's routed database
 that delays the whole distribution at its root: five delay cells and a
 buffer between the ``scan_en`` pad and the net that the pad drove, in the
-free row under the pad (``make scan-eco``, ``eco/scan_enable.tcl``). No
-other cell moves. The router adds the new nets and the metal fill of
+free row under the pad (``make scan-eco`` then, and ``flow/scan_enable.tcl``
+in the base flow's last stage since release 2.0). No other cell moves. The router adds the new nets and the metal fill of
 Metal1 to Metal5 is laid again by the flow's rules. Release 1.1's and 1.2's
 sources stay as they are, so ``make gds`` and ``make eco`` still rebuild
 their databases. Release 1.3 has its own sign-off configuration,
@@ -961,6 +1019,96 @@ routing check's ``top_layer`` tool row alone. The figures of the
 150 MHz grade under Timing budgets and Power are derived from the kit's
 Liberty tables and release 1.3's layout, and the README gives the measured
 ones.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 adds the strip masks (Voting). It is an ECO on release 2.0's final
+database at 150 MHz, the one layout of commit 45cce1e. Release 2.0's RTL and
+scripts stay as they are. The RTL change is a patch, ``eco/strip_mask.patch``,
+which make applies to a copy of ``rtl/``, ``model/`` and ``tb/`` in
+``build/``, and the layout change is the ECO script ``eco/strip_mask.tcl``
+(``make mask-eco``). The script works as follows:
+
+- Synthesis of the two new modules alone gives their cells, about 150 for
+  ``strip_mask_registers`` and about 45 for each ``strip_mask_match``.
+- The nets that the new cells join are found by query: the command
+  registers, and the issue fields at lane 0's first-stage flops.
+- Each ``ack_read_data_q`` D becomes the old D or'ed with the mask read
+  value, and each ``vote_valid`` D the old D and'ed with ``!first_masked``.
+  The one gate of each join goes on the input of the D driver that has the
+  most setup slack, so the release 2.0 cone stays as it is. Eight
+  ``first_masked`` flops are added, one a lane.
+- The four entry registers have a clock gate each (16 flops), and the
+  gates take their clock from ``core_clk`` leaves of the height tables'
+  gates, which start no tight path, with an 8x or 16x driver and at most two
+  new loads a leaf. Each gate drives its 16 flops through two buffers of
+  eight. The four enable bits are too few for a gate (Clock gating) and are
+  plain registers with an enable.
+- The command registers start the register file's read paths, so their new
+  loads hang behind buffers of their own. The new flops' resets come
+  through new buffers, one new load on a core reset net each. Scan enables
+  come from existing nets of the same kind nearby, at most two new loads a
+  net and never more than the fanout limit of 8.
+- The new flops join the scan chains beside their nearest chain flop, with
+  no chain over 560 flops.
+- The new nets are buffered and repaired for setup and hold with release
+  2.0's cells and nets held as they are. The changed nets are routed again
+  incrementally, setup and hold are repaired on the extracted, routed
+  layout, the fill is laid again and the GDS is written.
+
+No release 2.0 cell moves. Only the fill and decap cells under the new cells
+give way. We expect about 300 added cells, and the goal in release 2.1's
+sign-off configurations allows at most 600:
+
+.. list-table:: Cells added by the ECO
+   :header-rows: 1
+
+   * - Cells
+     - Estimate
+     - ECO (run mask-eco-11)
+   * - register block (``strip_mask_registers``)
+     - 149
+     - 158
+   * - match, X and Y (``strip_mask_match``)
+     - 90
+     - 90
+   * - ``first_masked`` flops, their hold muxes and group decodes
+     - 8
+     - 18
+   * - join gates, 16 on ``ack_read_data_q`` and 8 on ``vote_valid``
+     - 24
+     - 24
+   * - clock buffers of the register block
+     - 8
+     - 8
+   * - buffers behind the command registers and on the new flops' resets
+     - 5
+     - 39
+   * - repair cells, with the placement's estimates and after routing
+     - a few
+     - 76
+   * - Total
+     - about 300
+     - 413
+
+The estimate left out the command registers' own buffers (review row M11);
+the goal of at most 600 stands on the estimate of 300.
+
+The margins at 6.667 ns were judged on release 2.0's layout and then
+measured on the ECO's. The match synthesizes to about 1.2 ns between the
+issue fields and ``first_masked``, whose D the issue fields reach early in
+the cycle. The register read data had 0.338 ns in release 2.0, so each read
+join goes on the driver input with the most slack (0.9 to 2.8 ns in release
+2.0 by the placement's estimate), a buffer that drives only its flop hands
+the join to its own driver, and the register block is synthesized so that its
+read value is ready 3.5 ns before the capturing edge. The ``vote_valid`` join
+goes on a NOR input with more than 5 ns of slack, so the lane's ``in_range``
+path, one of the tightest in the chip, gets no longer. On the ECO's layout
+the worst setup path through new cells keeps +0.37 ns at 150 MHz (register
+address to ``ack_read_data_q[7]`` through its join) and the worst hold +0.09
+ns at the fast corner (``command_data`` into a mask entry), with sign-off's
+parasitics (runs mask-eco-11 and mask-signoff-150).
 
 Pads
 ~~~~
@@ -1548,6 +1696,12 @@ cycle is counted once even where two events' windows meet. An event with no hits
 ``n`` hits with no bank conflicts and no stall counts exactly
 ``4 (n - 1) + 11`` cycles: one hit read every four cycles, and the last slope
 group written ten cycles after the last read.
+
+A hit masked by a strip mask (Voting) is read from the FIFO and counted in
+``HIT_COUNT_X`` or ``HIT_COUNT_Y`` like any other, but writes no bank. Since
+only a bank write closes the window, a masked last hit adds no cycles after
+the last bank write of the unmasked hits before it, and an event whose hits
+in a view are all masked counts no vote cycles in that view.
 
 .. list-table::
    :header-rows: 1

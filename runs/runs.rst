@@ -533,6 +533,86 @@ area without pads and SRAMs.
      - 
      - 
      - 
+   * - mask-eco-1 to mask-eco-6
+     - 33ea737 (script as it grew)
+     - strip-mask ECO trials on a stale start database (DEF 79eeaa9), routed; ``runs/strip_mask_eco.rst``
+     - -3.73 to -0.48 (probe, sign-off on mask-eco-6)
+     - 
+     - -0.36 to +0.21
+     - 
+     - 0
+     - 288 to 335 added
+     - 
+   * - mask-base
+     - 3d65929
+     - ``make final``: release 2.0's final DEF rebuilt byte for byte (sha1 cf4e159)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - mask-eco-7, mask-eco-8
+     - 33ea737 (script as it grew)
+     - first trials on release 2.0's database; mask-eco-8's in-session repair chased the pad nets
+     - +0.23 (probe)
+     - 
+     - +0.19 (probe)
+     - 
+     - 0
+     - 526 added
+     - 
+   * - mask-eco-9
+     - 33ea737
+     - ``make mask-eco``, two stages, repair margin 0.05 ns; sign-off slack, electrical and clocks
+     - +0.056 at 150 MHz, +0.511 at 133.3 MHz
+     - 
+     - +0.054
+     - 
+     - 0
+     - 427 added
+     - 
+   * - mask-eco-10
+     - working tree
+     - buffer drivers pass the join up; repair margin 0.3 ns; clock skew 0.578 ns from the ungated enable bits on gate-level leaves
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 414 added
+     - 
+   * - mask-eco-11
+     - working tree
+     - enable bits on register-level leaves; skew 0.363 ns; sign-off runs mask-signoff-150 and mask-signoff-133
+     - +0.342 (sign-off)
+     - 
+     - 
+     - 
+     - 0
+     - 413 added
+     - 
+   * - mask-signoff-150
+     - 9afc196
+     - sign-off command under ``signoff/partridge_mask_150.toml`` on mask-eco-11: 29 passed, ``top_layer`` open, ``record`` failed (no row yet)
+     - +0.342
+     - 0.000
+     - +0.056 fast
+     - 
+     - 0 markers; LVS 25 of 25
+     - 32,121 (sign-off count), 413 added
+     - 
+   * - mask-signoff-133
+     - 9afc196
+     - the same under ``signoff/partridge_mask.toml``
+     - +0.511
+     - 0.000
+     - +0.056 fast
+     - 
+     - 0 markers; LVS 25 of 25
+     - 32,121 (sign-off count), 413 added
+     - 
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
@@ -547,7 +627,9 @@ scan-trial-1, scan-2, scan-3) and ``release_run_1_3.rst`` (release-1.3,
 release-1.3-fix, r12-rebuild), ``release_1_3_rebuild.rst`` (r13-rebuild),
 ``grade_150_layout.rst`` (grade-place-1, grade-route-1, grade-final-1,
 grade-signoff-1, grade-rc-1, hv-1) and ``release_run_2_0.rst``
-(release-2.0, release-2.0-fix). Runs r11-rebuild and r12-rebuild are recorded
+(release-2.0, release-2.0-fix), ``strip_mask_eco.rst`` (mask-base, mask-eco-1 to
+mask-eco-11, mask-signoff-150, mask-signoff-133); ``mask_2_1.png`` is the
+picture of ``make mask-picture`` (mask-eco-11). Runs r11-rebuild and r12-rebuild are recorded
 in their rows and in the README. ``power_table.rst`` is from run gate-5, which runs
 release-1.1 and release-1.2 gave again but for one figure
 (``release_run_1_2.rst``).
