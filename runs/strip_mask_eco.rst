@@ -183,7 +183,16 @@ utilization 52.88%; ``make clock-report`` at 150 MHz 10 of 10 (insertion
 the virus highest (79.68 mW, reference 74.86, spi 18.51, the new
 ``strip_mask`` and ``marker_wait`` run 30.54 mW); scan enable timing, drop
 record, current density (0.479), pad-open, port delays and their bad inputs
-at 150 MHz.
+at 150 MHz. At 133.3 MHz: clock report 10 of 10 (skew 0.363 ns), power
+table with the virus highest (72.56 mW, reference 67.13, spi 16.59, the new
+run 28.90 mW), drop at 1.25 times the virus 4.53 mV on VDD and 4.17 mV on
+VSS (5.02 and 4.62 mV at 150 MHz), pad shares VDD 9.3% to 21.1% and VSS
+9.5% to 28.4% at both grades, current density 0.427, scan enable timing,
+pad-open, port delays, the measurement bad inputs. The hand-off views of
+the ECO's layout read back within 10 ps of sign-off at both grades, and
+``make sim-fails``, ``make clock-report-fails`` and ``make views-fails``
+passed. Not run on release 2.1: ``make port-compare`` against release 1.0,
+its bad input and ``make check-fails``, which the ECO does not touch.
 
 Open
 ----
