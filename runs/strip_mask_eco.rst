@@ -171,7 +171,7 @@ the bank's address compare, the FIFO's write gate when full, a lane's
 ``vote_valid`` reset); ``marker_release`` stuck at 0, which survived at
 150 MHz in release 2.0, is caught by the new ``marker_wait`` test.
 
-Own checks on the same layout (commit 9afc196, run by hand in the order of
+Own checks on the same layout (commit 9afc196, run step by step in the order of
 ``make signoff``): ``make mask-equivalence`` and ``make mask-equivalence-eco``
 EQUIVALENT; ``make port-compare-mask`` and ``make port-compare-4state-mask``
 11 of 11, with ``spi_miso`` differing only in 5 read frames of the mask
