@@ -191,8 +191,8 @@ VSS (5.02 and 4.62 mV at 150 MHz), pad shares VDD 9.3% to 21.1% and VSS
 pad-open, port delays, the measurement bad inputs. The hand-off views of
 the ECO's layout read back within 10 ps of sign-off at both grades, and
 ``make sim-fails``, ``make clock-report-fails`` and ``make views-fails``
-passed. Not run on release 2.1: ``make port-compare`` against release 1.0,
-its bad input and ``make check-fails``, which the ECO does not touch.
+passed, as did ``make port-compare`` against release 1.0 (11 of 11), its bad
+input and ``make check-fails``.
 
 Open
 ----
