@@ -19,10 +19,12 @@ gave the same figures. Release 1.1 differs from release 1.0 (commit
 f902bfe) by its clock gates: every output port is the same in every cycle of
 every bench run, and the power is lower in every workload.
 
-Release 2.0, which is in progress, adds a 150 MHz grade of the same die
-(Clocks). Its figures below are derived from release 1.3's layout and are
-estimates until the 150 MHz layout is measured. Release 2.1 adds strip masks,
-with which software silences noisy strips (Strip masks).
+Release 2.0 (commit 45cce1e) lays the die out once at 150 MHz and signs it
+off at both grades (Clocks). Release 2.1 (commit c48e83b) adds strip masks,
+with which software silences noisy strips (Strip masks), as an ECO on
+release 2.0's layout; the sign-off state and the hand-off views below are
+release 2.1's (run release-2.1). Tables that name an earlier release or run
+keep that release's figures.
 
 Pads
 ----
@@ -1291,18 +1293,10 @@ the drop solution, so it is not checked. Neither are the contacts, which the
 drop solution leaves out. No run has measured the current of
 ``IOVDD``.
 
-The power of the 150 MHz grade has not been measured. Nearly all of it is
-dynamic, so we estimate it by scaling release 1.3's figures by 150/133.3,
-which errs high because the link and SPI keep their clocks. The virus then
-draws about 80.6 mW, ``reference`` 74.5 mW and ``spi`` 17.8 mW, against
-targets of 90.0 and 45.0 mW at that grade (specification, section "Power").
-Without the pads the core draws about 73.1 mW, 60.9 mA a rail and 10.2 mA a
-pad when the six pads share it evenly, or 76.1 mA a rail at 1.25 times. The
-drop scales with it to about 3.77 mV on ``VDD`` and 3.36 mV on ``VSS`` under
-the virus, and 4.71 and 4.21 mV at 1.25 times. The busiest pad,
-``u_pad_vss_0``, would carry about 17.4 mA under the virus and 21.7 mA at
-1.25 times, and the worst wire or via about 0.39 of its limit. These are
-estimates until the 150 MHz layout is measured.
+This section's tables are from releases 1.1 to 1.3. The 150 MHz grade was
+measured on release 2.0's and release 2.1's layouts: release 2.1's power,
+drop, pad shares and current density at both grades are under Sign-off
+state.
 
 For the package's bonding, the worst drop of each rail at 1.25 times the
 virus power with one supply pad left unbonded (``make pad-open``, release
@@ -1386,12 +1380,12 @@ share the current between 6.1 and 23.3 mA a pad.
 Sign-off state
 --------------
 
-The chip is not signed off. Release 2.0's release run (commit 45cce1e, run
-release-2.0) ran the sign-off command on the one layout at both grades,
-``signoff/partridge.toml`` (133.3 MHz) and ``signoff/partridge_150.toml``
-(150 MHz). Each ended SIGNOFF OPEN with 28 checks passed and one item open,
-which stands in ``signoff/pending``. Timing is the sign-off command's, with
-its own extraction of the layout.
+The chip is not signed off. Release 2.1's release run (commit c48e83b, run
+release-2.1) ran the sign-off command on the ECO's layout at both grades,
+``signoff/partridge_mask.toml`` (133.3 MHz) and
+``signoff/partridge_mask_150.toml`` (150 MHz). Each ended SIGNOFF OPEN with
+29 checks passed and one item open, which stands in ``signoff/pending``.
+Timing is the sign-off command's, with its own extraction of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -1406,41 +1400,44 @@ its own extraction of the layout.
      - +0.342 ns slow (FIFO X read data), +2.568 typical, +3.558 fast
    * - Hold, every mode
      - 0.05 ns uncertainty
-     - +0.145 ns slow, +0.023 ns fast (FIFO X write data)
+     - +0.195 ns slow, +0.056 ns fast (bank Y3 SRAM address)
      - the same
    * - Setup, ``shift`` and ``capture``
      - 50 ns period, ``rst_n`` within 10 ns
-     - +3.167 ns slow, +7.229 ns fast (the ``rst_n`` bound)
+     - +3.153 ns slow, +7.222 ns fast (the ``rst_n`` bound)
      - the same
    * - ``scan_en`` in ``capture``, every sink
      - 0 to 10 ns after the test clock at the pin
-     - scan flip-flop ``SCE`` hold +0.846 ns slow, +0.334 ns fast; clock gate
-       ``SCE`` +4.274 and +1.583 ns; setup at least +31.4 ns
+     - scan flip-flop ``SCE`` hold +0.845 ns slow, +0.334 ns fast; clock gate ``SCE`` +4.248 and +1.567 ns; setup at least +31.2 ns
      - the same
    * - Clock gate enables
      - the cell's arcs, every mode and corner
-     - setup +2.397 ns, hold +0.353 ns
-     - setup +1.564 ns, hold +0.353 ns
+     - setup +2.251 ns, hold +0.370 ns (fast)
+     - setup +1.418 ns, hold +0.370 ns (fast)
    * - Port skew of the link registers; of the test modes
      - 0.5 ns; 1.5 ns
-     - 0.349 ns; 1.044 ns
+     - 0.355 ns, 1.054 ns
      - the same
    * - ``core_clk`` insertion delay and skew, through the gates
      - 3.5 ns and 0.6 ns, every mode and corner
-     - 2.522 ns and 0.316 ns, slow (``make clock-report``)
+     - 2.582 ns and 0.363 ns, slow (``make clock-report``)
      - the same
-   * - Static drop at the virus power, ``VDD``
+   * - Static drop at the virus power, ``VDD`` and ``VSS``
      - 19.2 mV
-     - 3.62 mV (4.52 mV at 1.25 times)
-     - 4.01 mV (5.01 mV at 1.25 times)
+     - 3.62 and 3.33 mV (4.53 and 4.17 mV at 1.25 times)
+     - 4.02 and 3.70 mV (5.02 and 4.62 mV at 1.25 times)
    * - Share of each supply pad in its rail
      - 8.3% to 33.3%
-     - 9.3% to 21.1% (``VDD``), 9.5% to 28.4% (``VSS``)
-     - the same
+     - VDD 9.3% to 21.1%, VSS 9.5% to 28.4%
+     - VDD 9.3% to 21.1%, VSS 9.5% to 28.4%
+   * - Current density at 1.25 times the virus
+     - half the kit's DC limit
+     - 0.427 of it at worst
+     - 0.479 of it at worst
    * - Power, ``spi`` and ``reference``, virus the highest
      - 40.0 and 80.0 mW; 45.0 and 90.0 mW at 150 MHz
-     - 16.49, 66.99 and 72.37 mW
-     - 18.40, 74.70 and 79.46 mW
+     - 16.59, 67.13 and 72.56 mW
+     - 18.51, 74.86 and 79.68 mW
    * - DRC and LVS
      - no marker, every pin on its net
      - no marker, LVS 25 of 25
@@ -1468,7 +1465,8 @@ each corner, and the setup and hold slack of the read-back and of the timing
 models must come within 10 ps of the sign-off figures. Every RTL port must
 also be a LEF pin of the same direction. In release 2.0's release run the
 read-back matched the sign-off figures to 0.0 ps at both grades and the
-models came within 3.6 ps (150 MHz) and 3.5 ps (133.3 MHz).
+models came within 3.6 ps (150 MHz) and 3.5 ps (133.3 MHz). In release 2.1's release run,
+built for the ECO's layout, the read-back matched to 0.0 ps and the models came within 3.6 ps (150 MHz) and 3.5 ps (133.3 MHz).
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,9 @@
 partridge releases
 ==================
 
-partridge has four releases at 133.3 MHz and release 2.0, a 150 MHz grade
-laid out once and signed off at both clocks. Release 1.0 is the RTL of the
+partridge has four releases at 133.3 MHz, release 2.0, a 150 MHz grade
+laid out once and signed off at both clocks, and release 2.1, a functional
+ECO on release 2.0's layout. Release 1.0 is the RTL of the
 freeze, and release 1.1 adds clock gating and closes the layout again.
 Releases 1.2 and 1.3 are ECOs on release 1.1's routed database, the first in
 the supply metal and the second in the scan enable distribution. Each release
@@ -46,6 +47,12 @@ configurations and scripts named under a release are those of its commit.
        alone
      - 150 MHz 79.46 / 74.70 / 18.40; 133.3 MHz 72.37 / 66.99 / 16.49
      - 150 MHz 9.3% to 28.4%
+   * - 2.1
+     - c48e83b
+     - SIGNOFF OPEN at 133.3 and 150 MHz, on the ``top_layer`` tool row
+       alone; ``[frozen]`` passes
+     - 150 MHz 79.68 / 74.86 / 18.51; 133.3 MHz 72.56 / 67.13 / 16.59
+     - 150 MHz 9.3% to 28.4% (both grades)
 
 The power figures are those of ``make power-table`` on the final netlist at
 the typical corner, and the shares are those of ``make ir-record`` under the
@@ -66,7 +73,18 @@ final DEF still rebuilds byte for byte (run mask-base). Its sign-off
 configurations are ``signoff/partridge_mask.toml`` (133.3 MHz) and
 ``signoff/partridge_mask_150.toml`` (150 MHz), each with a ``[frozen]`` table
 on release 2.0's final DEF. The trials are in ``runs/strip_mask_eco.rst``.
-Release 2.1 has no release run yet.
+
+Release 2.1 is commit c48e83b. Its release run, ``make signoff`` in a fresh
+clone of that commit beside the locked limits and the locked testbench,
+rebuilt release 2.0 (final DEF cf4e159, byte for byte) and the ECO on it
+(final DEF 3cb3d55, equal to run mask-eco-11), and ended SIGNOFF OPEN under
+both of release 2.1's configurations with 29 checks passed and ``top_layer``
+open (run release-2.1, ``runs/release_run_2_1.rst``). Release 2.0's two
+configurations, run in the same release run on release 2.0's rebuilt
+layout, ended SIGNOFF OPEN with 28 checks passed and ``top_layer`` open, as
+in run release-2.0, and wrote the same figures to ``runs/signoff.csv``. All
+51 of its own steps passed; the four sign-off command steps fail as they ask
+for SIGNOFF PASS. The README gives release 2.1's figures.
 
 Release 2.0
 -----------

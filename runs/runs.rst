@@ -613,6 +613,18 @@ area without pads and SRAMs.
      - 0 markers; LVS 25 of 25
      - 32,121 (sign-off count), 413 added
      - 
+   * - release-2.1
+     - c48e83b
+     - ``make signoff`` in a fresh clone: release 2.0 rebuilt (DEF cf4e159),
+       the ECO (DEF 3cb3d55), four configurations, own checks; both of
+       release 2.1's configurations SIGNOFF OPEN on ``top_layer``; 51 of 55 steps passed, the four failing being the sign-off command steps (326 minutes)
+     - +0.342 at 150 MHz, +0.511 at 133.3 MHz
+     - 0.000
+     - +0.056 fast
+     - 
+     - 0 markers; LVS 25 of 25
+     - 32,121 (sign-off count), 413 added
+     - 
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
@@ -628,8 +640,9 @@ release-1.3-fix, r12-rebuild), ``release_1_3_rebuild.rst`` (r13-rebuild),
 ``grade_150_layout.rst`` (grade-place-1, grade-route-1, grade-final-1,
 grade-signoff-1, grade-rc-1, hv-1) and ``release_run_2_0.rst``
 (release-2.0, release-2.0-fix), ``strip_mask_eco.rst`` (mask-base, mask-eco-1 to
-mask-eco-11, mask-signoff-150, mask-signoff-133); ``mask_2_1.png`` is the
-picture of ``make mask-picture`` (mask-eco-11). Runs r11-rebuild and r12-rebuild are recorded
+mask-eco-11, mask-signoff-150, mask-signoff-133) and ``release_run_2_1.rst``
+(release-2.1); ``mask_2_1.png`` is the picture of ``make mask-picture``
+(mask-eco-11, the same layout as release-2.1). Runs r11-rebuild and r12-rebuild are recorded
 in their rows and in the README. ``power_table.rst`` is from run gate-5, which runs
 release-1.1 and release-1.2 gave again but for one figure
 (``release_run_1_2.rst``).
@@ -644,7 +657,8 @@ gate-picture``, ``supply_feed.png`` that of ``make supply-picture`` and
 release-1.3), each reduced with ImageMagick (``convert -resize 700x -colors
 128``).
 ``signoff.csv`` is written by the sign-off command's ``--record``: the rows
-of ``partridge`` (release 2.0 at 133.3 MHz) and ``partridge_150`` by run
-release-2.0, and those of ``partridge_eco`` and ``partridge_scan`` by run
+of ``partridge_mask`` (release 2.1 at 133.3 MHz) and ``partridge_mask_150``
+by run release-2.1, those of ``partridge`` (release 2.0 at 133.3 MHz) and
+``partridge_150`` by run release-2.0 (written again, unchanged, by run release-2.1), and those of ``partridge_eco`` and ``partridge_scan`` by run
 release-1.3, release 1.2's under the constraints that time ``scan_en``. Timing of route-1 is the
 sign-off command's, with its own extraction.

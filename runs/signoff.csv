@@ -77,6 +77,58 @@ partridge_eco,setup_slack_ns,0.440224
 partridge_eco,synth_cells,32539
 partridge_eco,timed_endpoints,113097
 partridge_eco,wire_length_um,2.85975e+06
+partridge_mask,bench_virus_busy_fraction,0.563
+partridge_mask,bench_virus_fifo_fill_min,251
+partridge_mask,bench_virus_from_ns,10202
+partridge_mask,bench_virus_to_ns,544017
+partridge_mask,bench_virus_vote_fraction_x0,0.652
+partridge_mask,bench_virus_vote_fraction_x1,0.652
+partridge_mask,bench_virus_vote_fraction_x2,0.652
+partridge_mask,bench_virus_vote_fraction_x3,0.652
+partridge_mask,bench_virus_vote_fraction_y0,0.653
+partridge_mask,bench_virus_vote_fraction_y1,0.653
+partridge_mask,bench_virus_vote_fraction_y2,0.653
+partridge_mask,bench_virus_vote_fraction_y3,0.653
+partridge_mask,bench_vote_cycles_per_hit,4.219
+partridge_mask,cell_area_um2,877431
+partridge_mask,core_area_um2,3.07257e+06
+partridge_mask,die_area_um2,6.042e+06
+partridge_mask,excepted_endpoints,34214
+partridge_mask,exceptions,20
+partridge_mask,hold_slack_ns,0.055643
+partridge_mask,max_delays_ns,17.5
+partridge_mask,period_ns,7.5
+partridge_mask,power_mw,72.4224
+partridge_mask,setup_slack_ns,0.511394
+partridge_mask,synth_cells,33524
+partridge_mask,timed_endpoints,114105
+partridge_mask,wire_length_um,2.96e+06
+partridge_mask_150,bench_virus_busy_fraction,0.507
+partridge_mask_150,bench_virus_fifo_fill_min,251
+partridge_mask_150,bench_virus_from_ns,10202
+partridge_mask_150,bench_virus_to_ns,484807
+partridge_mask_150,bench_virus_vote_fraction_x0,0.652
+partridge_mask_150,bench_virus_vote_fraction_x1,0.652
+partridge_mask_150,bench_virus_vote_fraction_x2,0.652
+partridge_mask_150,bench_virus_vote_fraction_x3,0.652
+partridge_mask_150,bench_virus_vote_fraction_y0,0.655
+partridge_mask_150,bench_virus_vote_fraction_y1,0.655
+partridge_mask_150,bench_virus_vote_fraction_y2,0.655
+partridge_mask_150,bench_virus_vote_fraction_y3,0.655
+partridge_mask_150,bench_vote_cycles_per_hit,4.219
+partridge_mask_150,cell_area_um2,877431
+partridge_mask_150,core_area_um2,3.07257e+06
+partridge_mask_150,die_area_um2,6.042e+06
+partridge_mask_150,excepted_endpoints,34214
+partridge_mask_150,exceptions,20
+partridge_mask_150,hold_slack_ns,0.055643
+partridge_mask_150,max_delays_ns,16.667
+partridge_mask_150,period_ns,6.667
+partridge_mask_150,power_mw,79.5188
+partridge_mask_150,setup_slack_ns,0.341927
+partridge_mask_150,synth_cells,33524
+partridge_mask_150,timed_endpoints,114105
+partridge_mask_150,wire_length_um,2.96e+06
 partridge_scan,bench_virus_busy_fraction,0.563
 partridge_scan,bench_virus_fifo_fill_min,251
 partridge_scan,bench_virus_from_ns,10202
