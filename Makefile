@@ -373,6 +373,8 @@ signoff:
 -include flow/scan_timing.mk
 -include eco/mask.mk
 -include tools/mask.mk
+-include eco/bist_restart.mk
+-include tools/restart.mk
 
 # Worst setup and hold by class of path (SRAM read data, SRAM inputs, ports,
 # crossings, registers by unit) at one corner: make path-classes
