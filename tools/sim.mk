@@ -5,6 +5,7 @@ NETLIST_SIM ?= $(SIM_DIR)/placed.v
 SIM_OUT ?= $(SIM_DIR)
 SIM_EXTRA ?=
 SIM_SEED ?= 1
+SIM_BENCH ?= tb
 SIM_THREADS := 4
 SIM_PNR = OMP_NUM_THREADS=2 $(PNR_EXE) -threads 2 -exit
 
@@ -51,19 +52,19 @@ endef
 SCAN_FLOPS = $$(grep -c -E '^ *sg13g2_sdfrbpq?_[0-9]+ ' $(NETLIST_SIM))
 
 scan-sim: $(NETLIST_SIM)
-	$(call sim_run,scan,tb/netlist/scan_shift_tb.sv,scan_shift_tb,+flops=$(SCAN_FLOPS),SCAN)
+	$(call sim_run,scan,$(SIM_BENCH)/netlist/scan_shift_tb.sv,scan_shift_tb,+flops=$(SCAN_FLOPS),SCAN)
 
 # Test mode entered and reset by the test timing rules, then shifted: every chain
 # at its length, known from the reset, and the rules kept
 ENTRY_PLUSARGS ?=
 entry-sim: $(NETLIST_SIM)
-	$(call sim_run,entry,tb/netlist/test_entry_tb.sv,test_entry_tb,+flops=$(SCAN_FLOPS) $(ENTRY_PLUSARGS),ENTRY)
+	$(call sim_run,entry,$(SIM_BENCH)/netlist/test_entry_tb.sv,test_entry_tb,+flops=$(SCAN_FLOPS) $(ENTRY_PLUSARGS),ENTRY)
 
 bist-sim: $(NETLIST_SIM)
-	$(call sim_run,bist,tb/spi_master.sv tb/netlist/bist_tb.sv,bist_tb,,BIST)
+	$(call sim_run,bist,$(SIM_BENCH)/spi_master.sv $(SIM_BENCH)/netlist/bist_tb.sv,bist_tb,,BIST)
 
 xsim: $(NETLIST_SIM)
-	$(call sim_run,xsim,tb/spi_master.sv tb/netlist/power_up_tb.sv,power_up_tb,,XSIM)
+	$(call sim_run,xsim,$(SIM_BENCH)/spi_master.sv $(SIM_BENCH)/netlist/power_up_tb.sv,power_up_tb,,XSIM)
 
 # Faults the three runs must find, each in a copy under build/sim/fault: chain 3's output
 # tied low, read bit 0 of the Y peak list's SRAM stuck at 1, and the seed clock divider
