@@ -67,3 +67,12 @@ $(RESTART_RESULTS)/6_final.gds: $(RESTART_RESULTS)/6_final.def
 $(SIM_DIR)/restart.v: $(RESTART_RESULTS)/6_final.odb flow/write_netlist.tcl
 	@mkdir -p $(@D)
 	ODB=$< NETLIST_OUT=$@ $(SIM_PNR) flow/write_netlist.tcl > $(@:.v=.log) 2>&1 || { tail -n 20 $(@:.v=.log); exit 1; }
+
+# The ECO's layout with the sequencer and its new cells highlighted. Highlights
+# need the GUI, which runs offscreen; the script ends it.
+restart-picture: $(FLOW_DIR)/restart.png
+$(FLOW_DIR)/restart.png: $(RESTART_RESULTS)/6_final.gds eco/bist_restart_picture.tcl flow/picture_read.tcl
+	DEF=$(RESTART_RESULTS)/6_final.def PNG=$(abspath $@) ZOOM_PNG=$(abspath $(FLOW_DIR)/restart_cells.png) \
+	  PROJECT_ROOT=$(CURDIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui \
+	  eco/bist_restart_picture.tcl > $(FLOW_DIR)/restart_picture.log 2>&1
+	test -s $@ && test -s $(FLOW_DIR)/restart_cells.png

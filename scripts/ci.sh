@@ -1,6 +1,6 @@
 #!/bin/bash
-# Landing checks: cases, the RTL-only bench, bench, coverage and mutants of release 2.0 and of the patched
-# sources, the flow through placement and its checks
+# Landing checks: cases, the RTL-only bench, bench, coverage and mutants of release 2.0 and of the two
+# releases' patched sources, the flow through placement and its checks
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -30,6 +30,9 @@ step mask-sources make mask-sources
 step mask-cases python3 build/mask/src/model/gen_cases.py --check --cases tests/cases
 step mask-function signoff run signoff/partridge_mask_150.toml --only lock,design,bench,coverage,mutants -j 8 \
     --out build/ci/mask_function
+step restart-sources make restart-sources
+step restart-function signoff run signoff/partridge_restart_150.toml --only lock,design,bench,coverage,mutants -j 8 \
+    --out build/ci/restart_function
 step place make place
 step placed-checks make check-placed
 step floorplan make check check-fails
@@ -38,6 +41,6 @@ step equivalence-placed make equivalence-placed
 step netlist-sims make scan-sim entry-sim bist-sim xsim
 step early signoff run signoff/partridge_150.toml --early build/flow/placed.def -j 8 --out build/ci/early
 
-grep -h "^SIGNOFF\|^PASS\|^FAIL\|^ERROR" build/ci/function.log build/ci/mask-function.log build/ci/early.log 2>/dev/null
+grep -h "^SIGNOFF\|^PASS\|^FAIL\|^ERROR" build/ci/function.log build/ci/mask-function.log build/ci/restart-function.log build/ci/early.log 2>/dev/null
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
