@@ -681,7 +681,9 @@ takes 256 read cycles plus its pipeline, about 2 us, and STATUS bit 3
    ``test_mode`` and ``scan_en`` low.
 2. Start ``core_clk`` and ``hit_clk`` and hold ``rst_n`` low for at least
    40 ns.
-3. Release ``rst_n``. ``hit_busy`` falls once the link domain has left reset.
+3. Release ``rst_n``. ``hit_busy`` falls at the fourth rising edge of
+   ``hit_clk`` after the release (the fifth if ``rst_n`` rises just before an
+   edge), and a held word transfers at the next edge.
 4. Wait for STATUS bit 3 to read 0, or send hits at once. Words sent during
    the clear-only scan wait in the FIFOs.
 5. Change thresholds, ``MIN_OVERLAP``, the height tables or the strip masks
@@ -898,7 +900,9 @@ follows, with ``test_mode`` and ``scan_en`` low:
 3. Read ``STATUS`` (0x02) until ``bist_done`` is set. SPI is served as usual
    meanwhile, and a second ``bist_start`` is ignored.
 4. Read ``bist_pass`` in ``STATUS`` and the fail mask in ``BIST_FAIL``
-   (0x03).
+   (0x03). To test again, go back to step 2, with or without a reset. The
+   new start clears ``bist_done`` and ``bist_pass``, and ``BIST_FAIL`` is
+   loaded again when the run ends.
 5. Reset the chip with ``rst_n`` before the readout sends again. BIST switches
    each FIFO's write port to the core clock, so the FIFO contents are lost.
 
@@ -930,9 +934,11 @@ views run a clear-only scan.
        the Y banks, 8 and 9 the X and Y FIFOs, 10 and 11 the X and Y peak
        lists
 
-On the final netlist of the release run, ``bist_done`` was seen 23.0 us after
-the start, at the seventh ``STATUS`` read, with ``STATUS`` 0x000e (done, pass
-and the clear-only scan running) and ``BIST_FAIL`` 0x000 (``make bist-sim``).
+On release 2.2's final netlist ``bist_done`` was seen 23.0 us after the
+start, at the seventh ``STATUS`` read, with ``STATUS`` 0x000e (done, pass and
+the clear-only scan running) and ``BIST_FAIL`` 0x000, and the same again
+after a second start with no reset between (``make bist-sim``, run
+restart-eco-1).
 The kit's SRAM models have no faults, so BIST fails only on a planted one. A
 netlist with read bit 0 of the Y peak list forced to 1 gives ``STATUS`` 0x000a
 and ``BIST_FAIL`` 0x800 (release run, ``make sim-fails``). The RTL-only bench

@@ -97,7 +97,11 @@ The readout drives ``hit_data`` and ``hit_valid`` from the rising edge of
 and ``hit_busy`` is low. A word offered while ``hit_busy`` is high is refused,
 and the readout holds it until an edge with ``hit_busy`` low. ``hit_busy`` is
 high while ``rst_n`` is low, until the link domain has left reset, while BIST
-runs, and while either FIFO is within ``BUSY_MARGIN`` entries of full.
+runs, and while either FIFO is within ``BUSY_MARGIN`` entries of full. After
+``rst_n`` rises, ``hit_busy`` falls at the fourth rising edge of ``hit_clk``
+(the fifth if ``rst_n`` rises just before an edge), because the link reset
+takes two edges and the FIFO's free count one more. A held word transfers at
+the next edge.
 
 For example, with ``hit_busy`` low at edge k and high at edge k + 1, the word
 offered at edge k transfers and the word offered at edge k + 1 does not.
@@ -157,6 +161,10 @@ Requests that meet
      - Never masked. The lane's marker path ignores ``first_masked``.
    * - SPI access during BIST
      - Served as usual. A ``bist_start`` while BIST runs is ignored.
+   * - A ``bist_start`` after BIST has ended, with no ``rst_n`` between
+     - BIST runs again and reports its own result. ``bist_done`` and
+       ``bist_pass`` clear at the start, and ``BIST_FAIL`` is loaded at the
+       end.
    * - A scan ready to start while pairing still reads the peak lists
      - The scan waits until pairing has released both lists.
    * - A hit word offered in the cycle that ``hit_busy`` rises
@@ -164,7 +172,11 @@ Requests that meet
    * - ``rst_n`` during a hit word transfer
      - A word not yet written to a FIFO is dropped. The readout must send the
        event again.
-   * - ``rst_n`` or ``spi_cs_n`` during an SPI frame
+   * - ``rst_n`` during an SPI frame
      - The frame does nothing.
+   * - ``spi_cs_n`` during an SPI frame
+     - A write does nothing. A read whose address is complete has been
+       taken, so a cut read of ``VOTE_CYCLES_*_LO`` still copies the high
+       half into the shadow.
    * - ``rst_n`` while seeds are being sent
      - The seed port goes low at once. A seed may be cut after word 0.

@@ -118,7 +118,9 @@ value of ``hit_busy`` at each edge, and writes the word into the FIFOs in the
 next cycle if it was valid and not refused. ``hit_busy`` rises when either FIFO
 has fewer than ``BUSY_MARGIN`` = 4 free entries counted with the words still in
 the receiver, and is high while the link domain is in reset and while BIST
-runs. The FIFO word is the hit word in bits 17:0 with bits 31:18 zero.
+runs. With the reads stopped, an empty FIFO takes 254 words before
+``hit_busy`` refuses one. The FIFO word is the hit word in bits 17:0 with bits
+31:18 zero.
 
 Voting
 ------
@@ -346,8 +348,11 @@ the fall of ``spi_cs_n``. Every frame is 32 bits, most significant first.
 
 A write takes effect only when all 32 bits have been received. A read frame
 samples the register when the address is complete, and the data crosses to
-the SPI domain during the eight turnaround bits. A frame cut short by
-``spi_cs_n`` does nothing. ``spi_miso`` is low while ``spi_cs_n`` is high.
+the SPI domain during the eight turnaround bits. A write frame cut short by
+``spi_cs_n`` does nothing. A read frame is taken once its address is complete,
+so a read of ``VOTE_CYCLES_X_LO`` or ``VOTE_CYCLES_Y_LO`` cut after that still
+copies the high half into the shadow. ``spi_miso`` is 0 in every bit but the 16
+data bits of a read, and low while ``spi_cs_n`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -372,23 +377,25 @@ the SPI domain during the eight turnaround bits. A frame cut short by
      - R
      - 0
      - bit 0 ``bist_busy``, bit 1 ``bist_done``, bit 2 ``bist_pass``, bit 3
-       ``clearing`` (clear-only scan in progress)
+       ``clearing`` (clear-only scan in progress); done and pass clear at the
+       next ``bist_start``
    * - 0x03
      - ``BIST_FAIL``
      - R
      - 0
      - bit ``i`` set when macro ``i`` failed (0 to 3 X banks, 4 to 7 Y banks,
-       8 and 9 FIFO X and Y, 10 and 11 peak list X and Y)
+       8 and 9 FIFO X and Y, 10 and 11 peak list X and Y), loaded when BIST
+       ends and held until the next run ends
    * - 0x04
      - ``THRESHOLD_X``
      - RW
      - 6
-     - 6-bit peak threshold of view X
+     - 6-bit peak threshold of view X, the lowest count that a peak may have
    * - 0x05
      - ``THRESHOLD_Y``
      - RW
      - 6
-     - 6-bit peak threshold of view Y
+     - 6-bit peak threshold of view Y, the lowest count that a peak may have
    * - 0x06
      - ``MIN_OVERLAP``
      - RW
@@ -404,7 +411,8 @@ the SPI domain during the eight turnaround bits. A frame cut short by
      - ``EVENT_COUNT``
      - RW
      - 0
-     - events whose pairing finished, 16-bit, wraps
+     - events whose pairing finished, 16-bit, wraps; every event counts, one
+       without peaks too
    * - 0x09
      - ``HIT_COUNT_X``
      - RW
@@ -424,12 +432,12 @@ the SPI domain during the eight turnaround bits. A frame cut short by
      - ``PEAK_COUNT_X``
      - R
      - 0
-     - X peaks of the last scan, 9-bit
+     - X peaks of the last event's scan, 9-bit; a clear-only scan leaves it
    * - 0x0D
      - ``PEAK_COUNT_Y``
      - R
      - 0
-     - Y peaks of the last scan, 9-bit
+     - Y peaks of the last event's scan, 9-bit; a clear-only scan leaves it
    * - 0x14
      - ``STRIP_MASK_X0``
      - RW
@@ -487,8 +495,12 @@ wrapper compares its registered read data with the expected value and keeps a
 sticky fail bit. BIST is started only with the readout stopped and no event in
 flight. While it runs ``hit_busy`` is high, the generators do not read the
 FIFOs, and ``seed_valid`` and ``trigger_accept`` stay low. When it ends,
-``bist_done`` is set and ``bist_pass`` is high when no macro failed. Both
-views then run a clear-only scan. The FIFO contents are lost, because
+``bist_done`` is set, ``bist_pass`` is high when no macro failed and
+``BIST_FAIL`` is loaded. Both views then run a clear-only scan. A
+``bist_start`` written while BIST runs is ignored, and one written after it
+has ended runs it again. ``bist_done`` and ``bist_pass`` hold until the next
+``bist_start`` or ``rst_n``, and ``BIST_FAIL`` until the next run ends or
+``rst_n``. The FIFO contents are lost, because
 ``A_BIST_EN`` switches the FIFO's write port to the core clock. The chip must
 be reset with ``rst_n`` before traffic resumes.
 
@@ -730,9 +742,10 @@ in reset the seed port sends nothing.
 ``spi_cs_n`` high resets the SPI bit counter and shift register
 asynchronously. It must be high for at least 50 ns between frames. The request
 toggle, held address and data and the acknowledge synchronizer are reset by
-``rst_n`` alone. A reset of either kind ends any transfer in progress: a
-hit word not yet written to a FIFO is dropped, and an SPI frame that has not
-completed does nothing.
+``rst_n`` alone. A reset of either kind ends any transfer in progress, and
+a hit word not yet written to a FIFO is dropped. An SPI frame cut by
+``rst_n`` does nothing, and so does a write frame cut by ``spi_cs_n`` (SPI and
+registers).
 
 The core reset, ``rst_n`` through the core's reset synchronizer, clears every
 strip mask register to 0. ``spi_cs_n`` and the link reset leave the masks
@@ -1109,6 +1122,29 @@ the worst setup path through new cells keeps +0.37 ns at 150 MHz (register
 address to ``ack_read_data_q[7]`` through its join) and the worst hold +0.09
 ns at the fast corner (``command_data`` into a mask entry), with sign-off's
 parasitics (runs mask-eco-11 and mask-signoff-150).
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 lets BIST run again without a reset (Memory BIST). It is an ECO
+on release 2.1's final database, and release 2.1's patch, scripts and layout
+stay as they are. The RTL change is ``eco/bist_restart.patch``, which make
+applies to a copy of release 2.1's patched sources in ``build/``. With it the
+sequencer takes a start whenever BIST is not active and clears ``done_q`` and
+``pass_q`` as it does. The bench part adds two runs with no reset between to
+``+test=bist`` and to the netlist BIST bench.
+
+In release 2.1's netlist the start term is one ``sg13g2_nand3b_1`` whose
+inverted input is ``done_q``, and it feeds every register that a start
+loads. The ECO script ``eco/bist_restart.tcl`` (``make restart-eco``) finds
+it and the hold terms of ``done_q`` and ``pass_q`` by query, and adds three
+cells: a tie-low cell on the nand's ``done_q`` input, and an ``and2`` of
+each hold term with the nand's output, so that a taken start clears both
+flops. The cells are placed beside the gates that they drive, the six
+changed nets are routed again, and release 2.1's repair stage
+(``eco/strip_mask_repair.tcl``) repairs the result on the extracted layout
+and lays the fill again. No release 2.1 cell moves or changes. The goal in
+release 2.2's sign-off configurations allows at most 20 added cells.
 
 Pads
 ~~~~
@@ -1729,4 +1765,5 @@ in a view are all masked counts no vote cycles in that view.
      - as 0x11, view Y
 
 ``vote_cycles_per_hit`` of a view is its counter divided by its hit count
-over a run, and the figure is the larger of the two views' values.
+over a run, and the figure is the larger of the two views' values. The
+counters and their shadows reset to 0.
