@@ -1,6 +1,7 @@
 #!/bin/bash
-# Landing checks: cases, the RTL-only bench, bench, coverage and mutants of release 2.0 and of the two
-# releases' patched sources, the flow through placement and its checks
+# Landing checks: cases, the RTL-only bench, bench, coverage and mutants of release 2.0 and of release
+# 2.2's patched sources, the flow through placement and its checks. Release 2.1's sources are release
+# 2.2's without the BIST patch, and its bench runs whole within release 2.2's.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -28,8 +29,6 @@ step internal-bench bash tb/run_internal.sh build/ci/internal
 step function signoff run signoff/partridge_150.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 step mask-sources make mask-sources
 step mask-cases python3 build/mask/src/model/gen_cases.py --check --cases tests/cases
-step mask-function signoff run signoff/partridge_mask_150.toml --only lock,design,bench,coverage,mutants -j 8 \
-    --out build/ci/mask_function
 step restart-sources make restart-sources
 step restart-function signoff run signoff/partridge_restart_150.toml --only lock,design,bench,coverage,mutants -j 8 \
     --out build/ci/restart_function
@@ -41,6 +40,6 @@ step equivalence-placed make equivalence-placed
 step netlist-sims make scan-sim entry-sim bist-sim xsim
 step early signoff run signoff/partridge_150.toml --early build/flow/placed.def -j 8 --out build/ci/early
 
-grep -h "^SIGNOFF\|^PASS\|^FAIL\|^ERROR" build/ci/function.log build/ci/mask-function.log build/ci/restart-function.log build/ci/early.log 2>/dev/null
+grep -h "^SIGNOFF\|^PASS\|^FAIL\|^ERROR" build/ci/function.log build/ci/restart-function.log build/ci/early.log 2>/dev/null
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
