@@ -22,9 +22,11 @@ every bench run, and the power is lower in every workload.
 Release 2.0 (commit 45cce1e) lays the die out once at 150 MHz and signs it
 off at both grades (Clocks). Release 2.1 (commit c48e83b) adds strip masks,
 with which software silences noisy strips (Strip masks), as an ECO on
-release 2.0's layout; the sign-off state and the hand-off views below are
-release 2.1's (run release-2.1). Tables that name an earlier release or run
-keep that release's figures.
+release 2.0's layout. Release 2.2 (commit e5dee6e) lets BIST run again
+without a reset (Memory BIST), as an ECO on release 2.1's layout. The
+sign-off state and the hand-off views below are release 2.2's (run
+release-2.2). Tables that name an earlier release or run keep that
+release's figures.
 
 Pads
 ----
@@ -1300,9 +1302,8 @@ drop solution leaves out. No run has measured the current of
 ``IOVDD``.
 
 This section's tables are from releases 1.1 to 1.3. The 150 MHz grade was
-measured on release 2.0's and release 2.1's layouts: release 2.1's power,
-drop, pad shares and current density at both grades are under Sign-off
-state.
+measured on the layouts of releases 2.0 to 2.2: release 2.2's power, drop,
+pad shares and current density at both grades are under Sign-off state.
 
 For the package's bonding, the worst drop of each rail at 1.25 times the
 virus power with one supply pad left unbonded (``make pad-open``, release
@@ -1386,10 +1387,10 @@ share the current between 6.1 and 23.3 mA a pad.
 Sign-off state
 --------------
 
-The chip is not signed off. Release 2.1's release run (commit c48e83b, run
-release-2.1) ran the sign-off command on the ECO's layout at both grades,
-``signoff/partridge_mask.toml`` (133.3 MHz) and
-``signoff/partridge_mask_150.toml`` (150 MHz). Each ended SIGNOFF OPEN with
+The chip is not signed off. Release 2.2's release run (commit e5dee6e, run
+release-2.2) ran the sign-off command on the ECO's layout at both grades,
+``signoff/partridge_restart.toml`` (133.3 MHz) and
+``signoff/partridge_restart_150.toml`` (150 MHz). Each ended SIGNOFF OPEN with
 29 checks passed and one item open, which stands in ``signoff/pending``.
 Timing is the sign-off command's, with its own extraction of the layout.
 
@@ -1406,7 +1407,7 @@ Timing is the sign-off command's, with its own extraction of the layout.
      - +0.342 ns slow (FIFO X read data), +2.568 typical, +3.558 fast
    * - Hold, every mode
      - 0.05 ns uncertainty
-     - +0.195 ns slow, +0.056 ns fast (bank Y3 SRAM address)
+     - +0.195 ns slow, +0.058 ns fast (bank X1 SRAM write data)
      - the same
    * - Setup, ``shift`` and ``capture``
      - 50 ns period, ``rst_n`` within 10 ns
@@ -1471,8 +1472,10 @@ each corner, and the setup and hold slack of the read-back and of the timing
 models must come within 10 ps of the sign-off figures. Every RTL port must
 also be a LEF pin of the same direction. In release 2.0's release run the
 read-back matched the sign-off figures to 0.0 ps at both grades and the
-models came within 3.6 ps (150 MHz) and 3.5 ps (133.3 MHz). In release 2.1's release run,
-built for the ECO's layout, the read-back matched to 0.0 ps and the models came within 3.6 ps (150 MHz) and 3.5 ps (133.3 MHz).
+models came within 3.6 ps (150 MHz) and 3.5 ps (133.3 MHz). In the release
+runs of releases 2.1 and 2.2, built for each ECO's layout, the read-back
+matched to 0.0 ps and the models came within 3.6 ps (150 MHz) and 3.5 ps
+(133.3 MHz).
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,8 @@ partridge releases
 ==================
 
 partridge has four releases at 133.3 MHz, release 2.0, a 150 MHz grade
-laid out once and signed off at both clocks, and release 2.1, a functional
-ECO on release 2.0's layout. Release 1.0 is the RTL of the
+laid out once and signed off at both clocks, and releases 2.1 and 2.2,
+functional ECOs on release 2.0's and release 2.1's layouts. Release 1.0 is the RTL of the
 freeze, and release 1.1 adds clock gating and closes the layout again.
 Releases 1.2 and 1.3 are ECOs on release 1.1's routed database, the first in
 the supply metal and the second in the scan enable distribution. Each release
@@ -53,11 +53,47 @@ configurations and scripts named under a release are those of its commit.
        alone; ``[frozen]`` passes
      - 150 MHz 79.68 / 74.86 / 18.51; 133.3 MHz 72.56 / 67.13 / 16.59
      - 150 MHz 9.3% to 28.4% (both grades)
+   * - 2.2
+     - e5dee6e
+     - SIGNOFF OPEN at 133.3 and 150 MHz, on the ``top_layer`` tool row
+       alone; ``[frozen]`` passes
+     - 150 MHz 79.68 / 74.86 / 18.51; 133.3 MHz 72.56 / 67.13 / 16.59
+     - 150 MHz 9.3% to 28.4% (both grades)
 
 The power figures are those of ``make power-table`` on the final netlist at
 the typical corner, and the shares are those of ``make ir-record`` under the
 virus load. The README gives the figures of the released state against their
 targets.
+
+Release 2.2
+-----------
+
+Release 2.2 lets software run the memory BIST again without a reset: a
+``bist_start`` after BIST has ended runs a full march and reports its own
+result (Specification, Memory BIST and Release 2.2). It is an ECO on release
+2.1's final database: ``eco/bist_restart.patch`` changes the BIST sequencer
+and adds two runs with no reset between to the bench and the netlist BIST
+bench, in a copy of release 2.1's patched sources (``make
+restart-sources``), and ``make restart-eco`` adds three cells to release
+2.1's routed layout without moving a cell, repairs it with release 2.1's
+repair stage and writes the GDS. Releases 2.0 and 2.1 stay as they were.
+Its sign-off configurations are ``signoff/partridge_restart.toml`` (133.3
+MHz) and ``signoff/partridge_restart_150.toml`` (150 MHz), each with a
+``[frozen]`` table on release 2.1's final DEF. The ECO is recorded in
+``runs/bist_restart_eco.rst``.
+
+Release 2.2 is commit e5dee6e. Its release run, ``make signoff`` in a fresh
+clone of that commit beside the locked limits and the locked testbench,
+rebuilt release 2.0 (final DEF cf4e159), release 2.1 (3cb3d55) and release
+2.2 (ffd6a1e, equal to run restart-eco-1), and ended SIGNOFF OPEN under both
+of release 2.2's configurations with 29 checks passed and ``top_layer`` open
+(run release-2.2, ``runs/release_run_2_2.rst``). All 53 of its own steps
+passed; the two sign-off command steps fail as they ask for SIGNOFF PASS.
+From release 2.2 on,
+``make signoff`` runs the sign-off command on the head release's two
+configurations only; releases 2.0 and 2.1 keep the verdicts of their own
+release runs, and their layouts are rebuilt as its first stages. The README
+gives release 2.2's figures.
 
 Release 2.1
 -----------
@@ -84,7 +120,7 @@ configurations, run in the same release run on release 2.0's rebuilt
 layout, ended SIGNOFF OPEN with 28 checks passed and ``top_layer`` open, as
 in run release-2.0, and wrote the same figures to ``runs/signoff.csv``. All
 51 of its own steps passed; the four sign-off command steps fail as they ask
-for SIGNOFF PASS. The README gives release 2.1's figures.
+for SIGNOFF PASS.
 
 Release 2.0
 -----------

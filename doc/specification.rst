@@ -1144,7 +1144,8 @@ flops. The cells are placed beside the gates that they drive, the six
 changed nets are routed again, and release 2.1's repair stage
 (``eco/strip_mask_repair.tcl``) repairs the result on the extracted layout
 and lays the fill again. No release 2.1 cell moves or changes. The goal in
-release 2.2's sign-off configurations allows at most 20 added cells.
+release 2.2's sign-off configurations allows at most 20 added cells, and the
+ECO added 4, the repair's one hold buffer among them (run restart-eco-1).
 
 Pads
 ~~~~

@@ -625,6 +625,42 @@ area without pads and SRAMs.
      - 0 markers; LVS 25 of 25
      - 32,121 (sign-off count), 413 added
      - 
+   * - restart-eco-1
+     - 0d7ed1f
+     - ``make restart-eco`` on release 2.1's final database (DEF 3cb3d55):
+       3 cells, one hold buffer by the repair, DEF ffd6a1e; both equivalence
+       proofs pass
+     - +0.34 (repair estimate)
+     - 
+     - +0.20 (estimate)
+     - 
+     - 0
+     - 4 added
+     - 
+   * - ci-23
+     - fb47501
+     - local CI in a fresh clone, empty HOME, beside the sign-off pair of
+       release-2.2: 15 of 15 passed in 25 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release-2.2
+     - e5dee6e
+     - ``make signoff`` in a fresh clone: releases 2.0, 2.1 and 2.2 rebuilt
+       (DEF cf4e159, 3cb3d55, ffd6a1e), release 2.2's two configurations
+       SIGNOFF OPEN on ``top_layer``; 53 of 55 steps passed, the two failing
+       being the sign-off command steps (156 minutes)
+     - +0.342 at 150 MHz, +0.511 at 133.3 MHz
+     - 0.000
+     - +0.058 fast
+     - 
+     - 0 markers; LVS 25 of 25
+     - 31,959 (sign-off count), 4 added
+     - 
 
 Records: ``synthesis_cell_count.rst`` (synth-1, synth-2) and
 ``placed_lane_path.rst`` (place-1 to place-2) and
@@ -641,8 +677,11 @@ release-1.3-fix, r12-rebuild), ``release_1_3_rebuild.rst`` (r13-rebuild),
 grade-signoff-1, grade-rc-1, hv-1) and ``release_run_2_0.rst``
 (release-2.0, release-2.0-fix), ``strip_mask_eco.rst`` (mask-base, mask-eco-1 to
 mask-eco-11, mask-signoff-150, mask-signoff-133) and ``release_run_2_1.rst``
-(release-2.1); ``mask_2_1.png`` is the picture of ``make mask-picture``
-(mask-eco-11, the same layout as release-2.1). Runs r11-rebuild and r12-rebuild are recorded
+(release-2.1), ``bist_restart_eco.rst`` (restart-eco-1) and
+``release_run_2_2.rst`` (release-2.2, ci-23); ``mask_2_1.png`` is the picture
+of ``make mask-picture`` (mask-eco-11, the same layout as release-2.1) and
+``restart_2_2.png`` that of ``make restart-picture`` (restart-eco-1, the same
+layout as release-2.2). Runs r11-rebuild and r12-rebuild are recorded
 in their rows and in the README. ``power_table.rst`` is from run gate-5, which runs
 release-1.1 and release-1.2 gave again but for one figure
 (``release_run_1_2.rst``).
@@ -657,8 +696,9 @@ gate-picture``, ``supply_feed.png`` that of ``make supply-picture`` and
 release-1.3), each reduced with ImageMagick (``convert -resize 700x -colors
 128``).
 ``signoff.csv`` is written by the sign-off command's ``--record``: the rows
-of ``partridge_mask`` (release 2.1 at 133.3 MHz) and ``partridge_mask_150``
-by run release-2.1, those of ``partridge`` (release 2.0 at 133.3 MHz) and
+of ``partridge_restart`` (release 2.2 at 133.3 MHz) and
+``partridge_restart_150`` by run release-2.2, those of ``partridge_mask``
+(release 2.1 at 133.3 MHz) and ``partridge_mask_150`` by run release-2.1, those of ``partridge`` (release 2.0 at 133.3 MHz) and
 ``partridge_150`` by run release-2.0 (written again, unchanged, by run release-2.1), and those of ``partridge_eco`` and ``partridge_scan`` by run
 release-1.3, release 1.2's under the constraints that time ``scan_en``. Timing of route-1 is the
 sign-off command's, with its own extraction.

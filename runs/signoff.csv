@@ -129,6 +129,58 @@ partridge_mask_150,setup_slack_ns,0.341927
 partridge_mask_150,synth_cells,33524
 partridge_mask_150,timed_endpoints,114105
 partridge_mask_150,wire_length_um,2.96e+06
+partridge_restart,bench_virus_busy_fraction,0.563
+partridge_restart,bench_virus_fifo_fill_min,251
+partridge_restart,bench_virus_from_ns,10202
+partridge_restart,bench_virus_to_ns,544017
+partridge_restart,bench_virus_vote_fraction_x0,0.652
+partridge_restart,bench_virus_vote_fraction_x1,0.652
+partridge_restart,bench_virus_vote_fraction_x2,0.652
+partridge_restart,bench_virus_vote_fraction_x3,0.652
+partridge_restart,bench_virus_vote_fraction_y0,0.653
+partridge_restart,bench_virus_vote_fraction_y1,0.653
+partridge_restart,bench_virus_vote_fraction_y2,0.653
+partridge_restart,bench_virus_vote_fraction_y3,0.653
+partridge_restart,bench_vote_cycles_per_hit,4.219
+partridge_restart,cell_area_um2,877464
+partridge_restart,core_area_um2,3.07257e+06
+partridge_restart,die_area_um2,6.042e+06
+partridge_restart,excepted_endpoints,34214
+partridge_restart,exceptions,20
+partridge_restart,hold_slack_ns,0.057875
+partridge_restart,max_delays_ns,17.5
+partridge_restart,period_ns,7.5
+partridge_restart,power_mw,72.4233
+partridge_restart,setup_slack_ns,0.511394
+partridge_restart,synth_cells,33338
+partridge_restart,timed_endpoints,114105
+partridge_restart,wire_length_um,2.96048e+06
+partridge_restart_150,bench_virus_busy_fraction,0.507
+partridge_restart_150,bench_virus_fifo_fill_min,251
+partridge_restart_150,bench_virus_from_ns,10202
+partridge_restart_150,bench_virus_to_ns,484807
+partridge_restart_150,bench_virus_vote_fraction_x0,0.652
+partridge_restart_150,bench_virus_vote_fraction_x1,0.652
+partridge_restart_150,bench_virus_vote_fraction_x2,0.652
+partridge_restart_150,bench_virus_vote_fraction_x3,0.652
+partridge_restart_150,bench_virus_vote_fraction_y0,0.655
+partridge_restart_150,bench_virus_vote_fraction_y1,0.655
+partridge_restart_150,bench_virus_vote_fraction_y2,0.655
+partridge_restart_150,bench_virus_vote_fraction_y3,0.655
+partridge_restart_150,bench_vote_cycles_per_hit,4.219
+partridge_restart_150,cell_area_um2,877464
+partridge_restart_150,core_area_um2,3.07257e+06
+partridge_restart_150,die_area_um2,6.042e+06
+partridge_restart_150,excepted_endpoints,34214
+partridge_restart_150,exceptions,20
+partridge_restart_150,hold_slack_ns,0.057875
+partridge_restart_150,max_delays_ns,16.667
+partridge_restart_150,period_ns,6.667
+partridge_restart_150,power_mw,79.5197
+partridge_restart_150,setup_slack_ns,0.341926
+partridge_restart_150,synth_cells,33338
+partridge_restart_150,timed_endpoints,114105
+partridge_restart_150,wire_length_um,2.96048e+06
 partridge_scan,bench_virus_busy_fraction,0.563
 partridge_scan,bench_virus_fifo_fill_min,251
 partridge_scan,bench_virus_from_ns,10202
