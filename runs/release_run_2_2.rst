@@ -195,4 +195,5 @@ Run ci-23 is ``.ci/run`` in a fresh clone of fb47501 with an empty HOME,
 during the sign-off pair of this run: 15 of 15 steps passed in 25 minutes,
 release 2.2's bench, coverage and mutants (412 s) among them. CI has since
 dropped release 2.1's own function step (450 s), whose sources and bench
-release 2.2's contain, to stay near its 20 minutes.
+release 2.2's contain, to stay near its 20 minutes. Run ci-24 is the same
+on bfeaa45 with nothing else running: 14 of 14 steps passed in 15 minutes.

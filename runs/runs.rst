@@ -648,6 +648,17 @@ area without pads and SRAMs.
      - 
      - 
      - 
+   * - ci-24
+     - bfeaa45
+     - local CI in a fresh clone, empty HOME, after dropping release 2.1's
+       function step: 14 of 14 passed in 15 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - release-2.2
      - e5dee6e
      - ``make signoff`` in a fresh clone: releases 2.0, 2.1 and 2.2 rebuilt
@@ -678,7 +689,7 @@ grade-signoff-1, grade-rc-1, hv-1) and ``release_run_2_0.rst``
 (release-2.0, release-2.0-fix), ``strip_mask_eco.rst`` (mask-base, mask-eco-1 to
 mask-eco-11, mask-signoff-150, mask-signoff-133) and ``release_run_2_1.rst``
 (release-2.1), ``bist_restart_eco.rst`` (restart-eco-1) and
-``release_run_2_2.rst`` (release-2.2, ci-23); ``mask_2_1.png`` is the picture
+``release_run_2_2.rst`` (release-2.2, ci-23, ci-24); ``mask_2_1.png`` is the picture
 of ``make mask-picture`` (mask-eco-11, the same layout as release-2.1) and
 ``restart_2_2.png`` that of ``make restart-picture`` (restart-eco-1, the same
 layout as release-2.2). Runs r11-rebuild and r12-rebuild are recorded
