@@ -484,10 +484,10 @@ new bench runs catch three more (mutant run tb-mut: 29 of 30 caught, and 18
 of 20 in control logic):
 
 - Bit 4 of a FIFO's free count stuck at 0. In ``test=fifo_full`` a long
-  pairing holds the reads of the next event, which fills a FIFO from empty.
-  With a busy margin of 4, exactly 254 words must go in before ``hit_busy`` is
-  seen high, and the mutant lets in 238. While ``hit_busy`` is high the link
-  offers other words, and none may be taken.
+  pairing holds the reads of the next event, which fills a FIFO from empty
+  with words of one view. With a busy margin of 4, exactly 254 words must go
+  in before ``hit_busy`` is seen high, and the mutant lets in 238. While
+  ``hit_busy`` is high the link offers other words, and none may be taken.
 - The generator's marker count when a marker is issued in the cycle that a
   bank releases one, and the generator's read rule stuck open.
   ``test=back_to_back`` sends events back to back, empty ones among them, and

@@ -118,9 +118,10 @@ value of ``hit_busy`` at each edge, and writes the word into the FIFOs in the
 next cycle if it was valid and not refused. ``hit_busy`` rises when either FIFO
 has fewer than ``BUSY_MARGIN`` = 4 free entries counted with the words still in
 the receiver, and is high while the link domain is in reset and while BIST
-runs. With the reads stopped, an empty FIFO takes 254 words before
-``hit_busy`` refuses one. The FIFO word is the hit word in bits 17:0 with bits
-31:18 zero.
+runs. With the reads stopped and every word for one view, an empty FIFO
+takes 254 words before ``hit_busy`` refuses one (253 when the word offered at
+the edge where ``hit_busy`` rises is for the other view). The FIFO word is
+the hit word in bits 17:0 with bits 31:18 zero.
 
 Voting
 ------
